@@ -1,0 +1,499 @@
+Kavieng-QM interface
+====================
+
+Kavieng-QM is the shared-buffer queue manager of one switch port group. It takes cells from eight
+ingress ports, holds them in a buffer of 1,024 cells as 32 queues (four classes for each of eight
+outputs) and sends them to eight egress ports. This note gives what is seen at the ports and the
+registers of ``qm_top``. All timing is in cycles of ``clk`` (937.5 MHz) unless ``reg_clk`` is
+named.
+
+Ports
+-----
+
+Vectors are packed. ``rx_data[p]`` is the 64-bit beat of port ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - main reset, active low, asynchronous to ``clk`` at the pin
+   * - ``reg_clk``
+     - in
+     - 1
+     - register port clock, 125 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register port reset, active low
+   * - ``rx_data``
+     - in
+     - 8 x 64
+     - ingress beat of each port
+   * - ``rx_valid``
+     - in
+     - 8
+     - ingress beat present
+   * - ``rx_first``
+     - in
+     - 8
+     - ingress beat is the first of a cell
+   * - ``rx_dest``
+     - in
+     - 8 x 3
+     - output of the cell, read on its first beat
+   * - ``rx_class``
+     - in
+     - 8 x 2
+     - class of the cell (0 is the highest priority), read on its first beat
+   * - ``rx_ready``
+     - out
+     - 8
+     - the port takes a beat at the next rising edge
+   * - ``tx_data``
+     - out
+     - 8 x 64
+     - egress beat of each port
+   * - ``tx_valid``
+     - out
+     - 8
+     - egress beat present
+   * - ``tx_first``
+     - out
+     - 8
+     - egress beat is the first of a cell
+   * - ``tx_class``
+     - out
+     - 8 x 2
+     - class of the cell being sent, steady over its eight beats
+   * - ``tx_credit``
+     - in
+     - 8
+     - one credit returned per cycle in which it is high
+   * - ``reg_req``
+     - in
+     - 1
+     - register request (four-phase)
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address, a multiple of 4
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - register acknowledge (four-phase)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 40
+     - scan chain inputs, bit ``8*s+c`` is chain ``c`` of slice ``s``, bits 32 to 39 the top's chains
+   * - ``scan_out``
+     - out
+     - 40
+     - scan chain outputs, numbered as ``scan_in``
+
+Ingress
+-------
+
+A cell is eight beats of 64 bits. A beat moves on a rising edge of ``clk`` at which both
+``rx_valid[p]`` and ``rx_ready[p]`` are high. ``rx_first[p]`` is high on the first beat of each
+cell and low on the other seven. ``rx_dest[p]`` and ``rx_class[p]`` are read on the first beat
+only. The sender may leave gaps between beats (``rx_valid`` low). ``rx_ready`` is a registered
+output and does not depend on ``rx_valid`` or ``rx_first`` in the same cycle.
+
+Framing:
+
+- A beat without ``rx_first`` where a first beat is expected is dropped. This happens after a
+  main reset that cut a cell, and the port then resynchronizes on the next first beat.
+- A beat with ``rx_first`` after one to seven beats of a cell drops the part received and starts
+  a new cell.
+
+``rx_ready[p]`` falls before the first beat of a cell when the port's staging holds
+``STAGE_DEPTH`` cells (2 by default), and when traffic is disabled (``CONTROL.TRAFFIC_ENABLE`` is
+0). Once the first beat of a cell has moved, ``rx_ready[p]`` stays high until its eighth beat
+has moved. A cell whose eighth beat has moved is accepted.
+
+The queue of a cell is ``q = 4*dest + class``. An accepted cell is dropped, and counted in
+``DROP_COUNT``, when its queue is in the failed state as the cell leaves staging.
+
+Each output has 32 buffer rows reserved, and the other 768 rows are shared. A staged cell for
+output ``o`` is written when ``o`` holds fewer than 32 rows or a shared row is free. Otherwise it
+waits in staging, the cells behind it on that input wait too, and that input's ``rx_ready`` falls
+once its staging is full. Inputs sending to other outputs keep moving.
+
+Egress
+------
+
+A cell leaves as eight beats in eight consecutive cycles with ``tx_valid[p]`` high,
+``tx_first[p]`` high on the first, and ``tx_class[p]`` steady. Two cells can follow each other
+with no gap. Egress has no ready signal. Flow control is by credits:
+
+- The credit count of each output is 0 after a main reset.
+- Each rising edge at which ``tx_credit[p]`` is high adds one credit, up to 63. A credit above 63
+  is ignored and sets ``STATUS.CREDIT_OVERFLOW``.
+- A cell takes one credit when it is scheduled, before its first beat.
+- The receiver gives one credit for each free cell buffer, so after every main reset it must
+  announce all its free buffers again. Credits sent while ``rst_n`` is low are ignored.
+- A main reset can cut a cell short (``tx_valid`` falls before the eighth beat). The receiver
+  must drop such a cell.
+
+Ordering and integrity
+----------------------
+
+Every accepted cell that is not dropped for a failed queue leaves once, on output ``dest``, with
+its class and the data of all eight beats, unless a main reset or a reinitialization clears the
+buffer first. Cells of one queue leave in the order in which they were accepted. That holds
+across a repaired link fault too.
+
+When an output is scheduled it takes the lowest class that has a linked cell. A cell is linked
+into its queue within 12 cycles of its last beat while rows are available, and the first beat of a
+scheduled cell appears 7 to 8 cycles after it was scheduled. A testbench can therefore flag a cell
+of class ``c`` that starts on output ``o`` at edge ``T`` while a lower-class cell for ``o``, whose
+last beat moved at or before ``T - 24``, is still waiting.
+
+Cells of different queues, and of different outputs, have no set order.
+
+Throughput and latency
+----------------------
+
+The buffer writes one cell and reads one cell in every cycle. With every input sending
+back-to-back cells to its own output and every credit returned at once, at least 998 cells leave
+in every 1,000 cycles once the pipeline is full.
+
+With the buffer empty and a credit available, the first beat of a cell is seen at most 14 rising
+edges after the edge at which its last beat moved in (``tx_first`` high at edge ``t + 14`` or
+earlier, where ``t`` is the edge of the last ingress beat).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. Every input is sampled on the rising
+edge of ``reg_clk``.
+
+1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. They stay
+   steady until ``reg_ack`` is high.
+2. The block performs the access once and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
+   while ``reg_ack`` is high.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The master raises ``reg_req`` again only after it has seen
+   ``reg_ack`` low.
+
+Outside reset, ``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req``. Every address
+acknowledges. Unmapped addresses read as 0 and ignore writes. Register accesses are served
+during BIST and reinitialization.
+
+Resets
+------
+
+Both resets are synchronized inside the block by two flip-flops, so each takes effect two rising
+edges of its own clock after the pin changes, and ends two edges after the pin rises. Hold each
+reset low for at least four cycles of its clock.
+
+Main reset (``rst_n`` alone):
+
+- From the third rising edge of ``clk`` after ``rst_n`` falls, until ``rst_n`` has been high for
+  two edges, ``rx_ready`` and ``tx_valid`` are low and ``tx_credit`` is ignored.
+- Every queue, staged cell, egress cell, credit count, BIST result and register returns to its
+  reset value. The buffer is empty afterwards, and no reinitialization is needed.
+- From the third rising edge of ``reg_clk`` after ``rst_n`` falls, until two ``reg_clk`` edges
+  after the main domain has left reset, ``reg_ack`` is low and no request is passed on.
+  A request that is still pending then (``reg_req`` high and ``reg_ack`` low) is performed once,
+  on the registers as they are after the reset. A write performed before the reset is lost with
+  it. A read acknowledged just before the reset keeps its data.
+
+Register port reset (``reg_rst_n`` alone):
+
+- From the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, until it has been high
+  for two edges, ``reg_ack`` is low and requests are ignored.
+- An access that has already reached the main domain completes there, and its acknowledge is
+  discarded. The register side takes a new request only once it has seen the main side's
+  acknowledge low.
+- Traffic, queues and registers are not affected.
+
+An access in the first cycle after either reset ends is served normally.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4B514D01
+     - block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``TRAFFIC_ENABLE``
+   * - 0x0008
+     - ``COMMAND``
+     - WO
+     - 
+     - bit 0 ``REINIT``, reads as 0
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0x2
+     - bits below
+   * - 0x0010
+     - ``QUEUE_FAILED``
+     - RO
+     - 0
+     - bit ``q`` set while queue ``q`` is failed
+   * - 0x0014
+     - ``QUEUE_REPAIR``
+     - RO
+     - 0
+     - bit ``q`` set while queue ``q`` is under repair
+   * - 0x0018
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - cells dropped for failed queues, saturating
+   * - 0x001C
+     - ``REPAIR_COUNT``
+     - RO
+     - 0
+     - link faults repaired, saturating
+   * - 0x0020
+     - ``BUFFER_USED``
+     - RO
+     - 0
+     - rows in use, 0 to 1,024
+   * - 0x0100 + 4i
+     - ``BIST[i]``
+     - RW
+     - 0
+     - BIST of macro ``i``, 0 to 23
+   * - 0x0200 + 4q
+     - ``QUEUE[q]``
+     - RO
+     - 0
+     - bits 10:0 cell count, bits 17:16 state (0 normal, 1 repair, 2 failed)
+   * - 0x0300 + 4o
+     - ``CREDIT[o]``
+     - RO
+     - 0
+     - credits held for output ``o``, 0 to 63
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``REINIT_BUSY``
+     - a reinitialization is waiting for the pipelines or clearing
+   * - 1
+     - ``IDLE``
+     - no cell in staging, buffer or egress, and nothing in flight
+   * - 2
+     - ``BIST_BUSY``
+     - some macro's BIST runs
+   * - 3
+     - ``REINIT_REFUSED``
+     - sticky, a reinitialization was refused; cleared by an accepted one
+   * - 4
+     - ``BIST_REFUSED``
+     - sticky, a BIST start was refused; cleared by an accepted start
+   * - 5
+     - ``CREDIT_OVERFLOW``
+     - sticky, a credit above 63 was ignored
+   * - 6
+     - ``QUEUE_FAILED``
+     - some queue is failed
+   * - 7
+     - ``REINIT_REQUIRED``
+     - set by a BIST start and by a queue failure, cleared by a completed reinitialization
+   * - 8
+     - ``ENABLE_REFUSED``
+     - sticky, ``TRAFFIC_ENABLE`` was written 1 while ``REINIT_REQUIRED`` was set
+
+Sticky bits clear only as stated and on a main reset. No register clears on a read.
+
+Traffic enable
+--------------
+
+``CONTROL.TRAFFIC_ENABLE`` is 1 after a main reset. Writing 0 stops new cells at the ingress
+ports: a cell whose first beat has moved is still taken whole. Staged cells are still written,
+and queues keep draining to outputs that have credits. Writing 1 is refused while
+``REINIT_REQUIRED`` is set (the bit stays 0 and ``ENABLE_REFUSED`` is set).
+
+Reinitialization
+----------------
+
+Writing 1 to ``COMMAND.REINIT`` empties the buffer and clears the queue table and all
+allocation state. It is refused (``REINIT_REFUSED``) while traffic is enabled or any BIST runs.
+Once accepted, ``REINIT_BUSY`` is set, no further queue is scheduled and no staged cell is
+written. The block waits until every write, link update, read, dequeue check and free in flight
+has finished, then clears every queue, count, state, the free lists, the never-used counters,
+``QUEUE_FAILED``, ``QUEUE_REPAIR`` and ``DROP_COUNT``, and clears ``REINIT_BUSY`` and
+``REINIT_REQUIRED``. Cells that were in the buffer are lost. Cells in ingress staging are kept
+and written afterwards. An egress cell whose first beat has been sent finishes. Credits are kept.
+
+A reinitialization is required after BIST and after a queue has failed, before traffic is
+enabled again.
+
+Memory BIST
+-----------
+
+Each of the 24 macros has its own BIST register and runs March C- with a solid and a checkerboard
+background at the full clock rate. Macro ``i = 4*s + b`` is bank ``b`` of slice ``s`` (0 to 15).
+16 and 17 hold ``next`` for addresses 0 to 511 and 512 to 1,023, 18 and 19 hold ``prev`` likewise,
+and 20 to 23 are the free lists of banks 0 to 3.
+
+``BIST[i]`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``START`` / ``BUSY``
+     - W / R
+     - writing 1 starts the test; reads 1 while it runs
+   * - 1
+     - ``DONE``
+     - R
+     - the last test finished
+   * - 2
+     - ``FAIL``
+     - R
+     - the last test found a mismatch
+   * - 15:8
+     - ``FAIL_ROW``
+     - R
+     - macro row of the first mismatch, 0 when ``FAIL`` is 0
+
+A start is accepted only with ``TRAFFIC_ENABLE`` at 0, ``IDLE`` at 1 and no reinitialization
+busy. Otherwise it is refused (``BIST_REFUSED``) and the register keeps its contents. An
+accepted start clears ``DONE``, ``FAIL`` and ``FAIL_ROW`` and sets ``REINIT_REQUIRED``. Any
+number of macros may run together. A test takes at most 6,000 cycles on a 256-row bank, 3,000 on
+a 128-row pointer macro and 1,500 on a 64-row free-list macro. Writing 1 to ``START`` while that
+macro's test runs has no effect.
+
+Procedure: write ``CONTROL`` to 0, wait for ``STATUS.IDLE``, start the macros, wait for
+``DONE``, read ``FAIL`` and ``FAIL_ROW``, write ``COMMAND.REINIT``, wait until ``REINIT_BUSY``
+falls, and write ``CONTROL`` to 1.
+
+Link faults
+-----------
+
+Each dequeue checks that the ``prev`` entry of the queue's second cell names its head. On a
+mismatch the queue is walked back from its tail, one cell per cycle, and repaired, and its cells
+then leave in their original order. Other outputs keep moving during the walk. While a queue is
+under repair (``QUEUE_REPAIR``) its new cells are appended as usual. When two faults make a queue
+unrepairable, the queue enters the failed state: ``QUEUE_FAILED`` and ``STATUS.QUEUE_FAILED`` are
+set, it sends no more cells, new cells for it are dropped and counted, and the other queues keep
+running. A reinitialization restores it.
+
+Pointer writes follow a fixed rule that the testbench's fault injection can count on. An enqueue
+onto a non-empty queue writes one ``next`` entry (the old tail's) and one ``prev`` entry (the new
+cell's). An enqueue onto an empty queue writes neither. A repair of a ``prev`` fault writes one
+``prev`` entry. Nothing else writes the pointer macros outside BIST.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - enqueue and dequeue of one queue in one cycle
+     - both take effect; a new cell of a queue whose last cell is leaving becomes its head
+   * - two dequeues of one queue
+     - at most one every other cycle; cells leave in order
+   * - enqueue to a queue under repair
+     - appended to its tail and repaired in order with it
+   * - a dequeue that needs the ``prev`` macro that a repair walk is reading
+     - retried later; the cell is not lost or repeated
+   * - a cell to a failed queue
+     - dropped and counted
+   * - write and read of one bank in one cycle
+     - never issued; writes go to another bank
+   * - a freed row and a new write
+     - the row can be written again in the cycle after its read
+   * - register access during a main reset
+     - held until the reset ends, then performed once
+   * - register access during BIST or reinitialization
+     - served
+   * - BIST start with traffic enabled, the block not idle, or a reinitialization busy
+     - refused, ``BIST_REFUSED``
+   * - reinitialization with traffic enabled or a BIST running
+     - refused, ``REINIT_REFUSED``
+   * - reinitialization with dequeues, writes or frees in flight
+     - waits until they finish, then clears
+   * - ``TRAFFIC_ENABLE`` written 1 with ``REINIT_REQUIRED`` set
+     - refused, ``ENABLE_REFUSED``
+   * - two BIST starts of one macro
+     - the second, while the first runs, has no effect
+
+Testbench fault injection
+-------------------------
+
+The macro models read the package ``qm_fault_pkg``, which the testbench sets. A model's
+macro index follows the BIST numbering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``stuck_macro``
+     - index of the macro with a stuck bit, -1 for none
+   * - ``stuck_row``, ``stuck_bit``, ``stuck_value``
+     - that bit of that row always reads ``stuck_value``
+   * - ``link_kind``
+     - 0 none, 1 a ``next`` fault, 2 a ``prev`` fault
+   * - ``link_victim``
+     - ordinal (from 1) of the entry write, counted in ``next_writes`` or ``prev_writes``, whose
+       entry is corrupted
+   * - ``link_source``
+     - 0: the victim write stores its value XOR ``link_xor``. Greater than ``link_victim``: when
+       that write happens, the victim's entry is overwritten with the value it writes
+   * - ``link_xor``
+     - 10-bit mask for ``link_source`` 0
+   * - ``next_writes``, ``prev_writes``
+     - entry writes to the ``next`` and ``prev`` macros outside BIST; the testbench may clear them
+   * - ``collisions``
+     - reads of a row in the cycle in which it is written; every such read returns X and must
+       never be used, so the testbench checks that this stays 0
