@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the slow corner
+(SS, 0.63 V, 100 C) with ``flow.sdc`` and the scan flops in. Placement
+timing uses ideal clocks and placement parasitics, so hold is only
+indicative. Nothing has been routed yet, so there is no DRC count.
+Areas are the placed instance area, macros and slice views included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `qm_slice placement <qm_slice_place.rst>`_
+     - detailed placement
+     - 0 (worst +85)
+     - 0
+     - -7.5
+     - 0.099
+     - not routed
+     - 8,348
+   * - `qm_top placement, first <qm_top_place.rst>`_
+     - detailed placement
+     - -273.6
+     - -246.5
+     - -4.1
+     - 0.099
+     - not routed
+     - 69,906
+   * - `qm_top placement, second <qm_top_place.rst>`_
+     - detailed placement
+     - -207.3
+     - -166.4
+     - -1.8
+     - 0.099
+     - not routed
+     - 70,053
+   * - `qm_top placement, third <qm_top_place.rst>`_
+     - detailed placement
+     - -310.3
+     - -283.8
+     - -1.5
+     - 0.099
+     - not routed
+     - 70,280
+   * - `CI checks on bad inputs <ci_checks.rst>`_
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
