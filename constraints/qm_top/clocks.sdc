@@ -1,0 +1,11 @@
+# MAIN CLOCK
+create_clock -name clk -period $main_period [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# REGISTER PORT CLOCK
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 10 [get_clocks reg_clk]
