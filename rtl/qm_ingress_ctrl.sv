@@ -1,0 +1,121 @@
+// Framing, staging slots and ready of one ingress port.
+module qm_ingress_ctrl
+  import qm_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               traffic_enable,
+
+  // PORT, raw pins
+  input  logic               rx_valid,
+  input  logic               rx_first,
+  input  logic [PORT_W-1:0]  rx_dest,
+  input  logic [1:0]         rx_class,
+  output logic               rx_ready,
+
+  // CAPTURE FIELD
+  output logic               cap_en,
+  output logic [SLOT_W-1:0]  cap_slot,
+  output logic [BEAT_W-1:0]  cap_beat,
+
+  // OLDEST COMPLETE CELL
+  output logic               cell_valid,
+  output logic [SLOT_W-1:0]  cell_slot,
+  output logic [QUEUE_W-1:0] cell_queue,
+  input  logic               cell_taken,     // written or dropped in this cycle
+
+  output logic               staged
+);
+
+  localparam int DEPTH = STAGE_DEPTH;
+
+  logic [DEPTH-1:0][QUEUE_W-1:0] slot_queue_q;
+  logic [SLOT_W-1:0]             fill_slot_q;      // slot of the cell being received
+  logic [SLOT_W-1:0]             oldest_slot_q;
+  logic [2:0]                    complete_q;       // cells that may be written
+  logic                          last_q;           // beat 7 moved at the last edge
+  logic                          partial_q;
+  logic [BEAT_W-1:0]             beat_q;           // next beat of the partial cell
+
+  logic                          take;
+  logic                          start;
+  logic                          follow;
+  logic                          finish;
+  logic                          partial_d;
+  logic [2:0]                    complete_d;
+  logic [2:0]                    occupied_d;
+  logic                          ready_d;
+
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
+    if (slot == SLOT_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return slot + 1'b1;
+  endfunction
+
+  // FRAMING
+  assign take = rx_valid & rx_ready;
+  assign start = take & rx_first;
+  assign follow = take & ~rx_first & partial_q;
+  assign finish = follow & (beat_q == 3'd7);
+
+  // READY FOR THE NEXT EDGE
+  // A beat that moves at this edge is counted at once, so a port can never start a cell without a free slot.
+  assign partial_d = start | (partial_q & ~finish);
+  assign complete_d = complete_q + {2'b0, last_q} - {2'b0, cell_taken};
+  assign occupied_d = complete_d + {2'b0, finish};
+  assign ready_d = partial_d | (traffic_enable & (occupied_d < 3'(DEPTH)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_ready <= 1'b0;
+      partial_q <= 1'b0;
+      beat_q <= '0;
+      last_q <= 1'b0;
+      complete_q <= '0;
+      fill_slot_q <= '0;
+      oldest_slot_q <= '0;
+      cap_en <= 1'b0;
+      cap_slot <= '0;
+      cap_beat <= '0;
+    end else begin
+      rx_ready <= ready_d;
+      partial_q <= partial_d;
+      last_q <= finish;
+      complete_q <= complete_d;
+
+      if (start) begin
+        beat_q <= 3'd1;
+      end else if (follow) begin
+        beat_q <= beat_q + 3'd1;
+      end
+
+      if (finish) begin
+        fill_slot_q <= next_slot(fill_slot_q);
+      end
+
+      if (cell_taken) begin
+        oldest_slot_q <= next_slot(oldest_slot_q);
+      end
+
+      cap_en <= start | follow;
+      cap_slot <= fill_slot_q;
+      cap_beat <= start ? '0 : beat_q;
+    end
+  end
+
+  // QUEUE OF EACH SLOT
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (start && fill_slot_q == SLOT_W'(slot)) begin
+        slot_queue_q[slot] <= {rx_dest, rx_class};
+      end
+    end
+  end
+
+  assign cell_valid = complete_q != '0;
+  assign cell_slot = oldest_slot_q;
+  assign cell_queue = slot_queue_q[oldest_slot_q];
+  assign staged = partial_q | last_q | (complete_q != '0);
+
+endmodule

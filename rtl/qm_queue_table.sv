@@ -1,0 +1,111 @@
+// Head, second, tail, count and state of every queue.
+module qm_queue_table
+  import qm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              clear,
+
+  // ENQUEUE
+  input  logic                              enq_valid,
+  input  logic [QUEUE_W-1:0]                enq_queue,
+  input  logic [ADDR_W-1:0]                 enq_addr,
+  input  logic [QUEUES-1:0]                 in_flight,      // a dequeue of q is in the loop
+
+  // PICK, decrement at the edge that registers it
+  input  logic                              take_valid,
+  input  logic [QUEUE_W-1:0]                take_queue,
+
+  // LOOP RESULT
+  input  logic                              advance_valid,
+  input  logic [QUEUE_W-1:0]                advance_queue,
+  input  logic [ADDR_W-1:0]                 advance_ra1,
+  input  logic [ADDR_W-1:0]                 advance_ra2,
+  input  logic                              restore_valid,
+  input  logic [QUEUE_W-1:0]                restore_queue,
+  input  logic                              fault_valid,
+  input  logic [QUEUE_W-1:0]                fault_queue,
+
+  // REPAIR RESULT
+  input  logic                              finish_valid,
+  input  logic [QUEUE_W-1:0]                finish_queue,
+  input  logic                              finish_failed,
+  input  logic                              finish_set_ra2,
+  input  logic [ADDR_W-1:0]                 finish_ra2,
+
+  // TABLE
+  output logic [QUEUES-1:0][ADDR_W-1:0]     queue_ra1,
+  output logic [QUEUES-1:0][ADDR_W-1:0]     queue_ra2,
+  output logic [QUEUES-1:0][ADDR_W-1:0]     queue_tail,
+  output logic [QUEUES-1:0][COUNT_W-1:0]    queue_count,
+  output queue_state_t [QUEUES-1:0]         queue_state
+);
+
+  logic [QUEUES-1:0] enq_here;
+  logic [QUEUES-1:0] take_here;
+  logic [QUEUES-1:0] restore_here;
+  logic [QUEUES-1:0] advance_here;
+  logic [QUEUES-1:0] finish_here;
+  logic [QUEUES-1:0] fault_here;
+  logic [QUEUES-1:0][COUNT_W-1:0] count_base;
+
+
+  // DECODE
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      enq_here[q] = enq_valid && enq_queue == QUEUE_W'(q);
+      take_here[q] = take_valid && take_queue == QUEUE_W'(q);
+      restore_here[q] = restore_valid && restore_queue == QUEUE_W'(q);
+      advance_here[q] = advance_valid && advance_queue == QUEUE_W'(q);
+      finish_here[q] = finish_valid && finish_queue == QUEUE_W'(q);
+      fault_here[q] = fault_valid && fault_queue == QUEUE_W'(q);
+      count_base[q] = queue_count[q] + COUNT_W'(enq_here[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      // POINTERS
+      // The count excludes dequeues in flight, so a count of 0 means the queue is empty or its
+      // last cell is leaving without a check. The new cell then becomes the head at once.
+      if (advance_here[q]) begin
+        queue_ra1[q] <= advance_ra1;
+      end else if (enq_here[q] && queue_count[q] == '0) begin
+        queue_ra1[q] <= enq_addr;
+      end
+
+      // A dequeue in flight with a count of 1 is reading the tail as ra2, and its write-back
+      // takes the new cell through forwarding. Writing ra2 here would break a squashed dequeue.
+      if (advance_here[q]) begin
+        queue_ra2[q] <= advance_ra2;
+      end else if (finish_here[q] && finish_set_ra2) begin
+        queue_ra2[q] <= finish_ra2;
+      end else if (enq_here[q] && queue_count[q] == COUNT_W'(1) && !in_flight[q]) begin
+        queue_ra2[q] <= enq_addr;
+      end
+
+      if (enq_here[q]) begin
+        queue_tail[q] <= enq_addr;
+      end
+
+      // COUNT AND STATE
+      if (!rst_n || clear) begin
+        queue_count[q] <= '0;
+        queue_state[q] <= Q_NORMAL;
+      end else begin
+        // The pick and the restore arrive late, so they only select among sums formed early.
+        case ({take_here[q], restore_here[q]})
+          2'b01: queue_count[q] <= count_base[q] + COUNT_W'(1);
+          2'b10: queue_count[q] <= count_base[q] - COUNT_W'(1);
+          default: queue_count[q] <= count_base[q];
+        endcase
+        if (fault_here[q]) begin
+          queue_state[q] <= Q_REPAIR;
+        end else if (finish_here[q]) begin
+          queue_state[q] <= finish_failed ? Q_FAILED : Q_NORMAL;
+        end
+      end
+    end
+  end
+
+endmodule
