@@ -109,11 +109,12 @@ Vectors are packed. ``rx_data[p]`` is the 64-bit beat of port ``p``.
      - scan shift enable, 0 in functional use
    * - ``scan_in``
      - in
-     - 40
-     - scan chain inputs, bit ``8*s+c`` is chain ``c`` of slice ``s``, bits 32 to 39 the top's chains
+     - 56
+     - scan chain inputs, bit ``12*s+c`` is chain ``c`` of slice ``s``, bits 48 to 55 the top's
+       chains
    * - ``scan_out``
      - out
-     - 40
+     - 56
      - scan chain outputs, numbered as ``scan_in``
 
 Ingress
@@ -133,7 +134,7 @@ Framing:
   a new cell.
 
 ``rx_ready[p]`` falls before the first beat of a cell when the port's staging holds
-``STAGE_DEPTH`` cells (2 by default), and when traffic is disabled (``CONTROL.TRAFFIC_ENABLE`` is
+``STAGE_DEPTH`` cells (3, set in ``qm_pkg``), and when traffic is disabled (``CONTROL.TRAFFIC_ENABLE`` is
 0). Once the first beat of a cell has moved, ``rx_ready[p]`` stays high until its eighth beat
 has moved. A cell whose eighth beat has moved is accepted.
 
@@ -166,14 +167,19 @@ Ordering and integrity
 
 Every accepted cell that is not dropped for a failed queue leaves once, on output ``dest``, with
 its class and the data of all eight beats, unless a main reset or a reinitialization clears the
-buffer first. Cells of one queue leave in the order in which they were accepted. That holds
-across a repaired link fault too.
+buffer first. Cells of one queue that came in on one input leave in the order in which they were
+accepted. That holds across a repaired link fault too. Cells of one queue from different inputs
+may be written in another order than they completed, because the write arbiter takes inputs by
+round robin and one input can wait behind a cell held by its output's reservation.
 
 When an output is scheduled it takes the lowest class that has a linked cell. A cell is linked
-into its queue within 12 cycles of its last beat while rows are available, and the first beat of a
-scheduled cell appears 7 to 8 cycles after it was scheduled. A testbench can therefore flag a cell
-of class ``c`` that starts on output ``o`` at edge ``T`` while a lower-class cell for ``o``, whose
-last beat moved at or before ``T - 24``, is still waiting.
+into its queue within 12 cycles of its last beat while rows are available. An output is scheduled
+only while one of its ``STAGE_DEPTH`` egress slots is free, and a scheduled cell's first beat
+follows the pick by 6 cycles, or later when cells scheduled before it are still ahead of it, which
+at ``STAGE_DEPTH`` 3 can add 16 cycles. A cell of class ``c`` that starts on output ``o`` at edge
+``T`` was therefore scheduled at or after ``T - 6 - 8*(STAGE_DEPTH - 1)``, and a testbench can flag
+it while a lower-class cell for ``o``, whose last beat moved at or before
+``T - 8*STAGE_DEPTH - 12``, is still waiting (``T - 36`` at ``STAGE_DEPTH`` 3).
 
 Cells of different queues, and of different outputs, have no set order.
 
@@ -219,8 +225,10 @@ Main reset (``rst_n`` alone):
   two edges, ``rx_ready`` and ``tx_valid`` are low and ``tx_credit`` is ignored.
 - Every queue, staged cell, egress cell, credit count, BIST result and register returns to its
   reset value. The buffer is empty afterwards, and no reinitialization is needed.
-- From the third rising edge of ``reg_clk`` after ``rst_n`` falls, until two ``reg_clk`` edges
-  after the main domain has left reset, ``reg_ack`` is low and no request is passed on.
+- From the fourth rising edge of ``reg_clk`` after ``rst_n`` falls at the latest, until 33
+  ``clk`` cycles and two ``reg_clk`` edges after the main domain has left reset, ``reg_ack`` is
+  low and no request is passed on. The 32-cycle hold-off after the reset makes the register side
+  see even a four-cycle main reset, which is shorter than one ``reg_clk`` period.
   A request that is still pending then (``reg_req`` high and ``reg_ack`` low) is performed once,
   on the registers as they are after the reset. A write performed before the reset is lost with
   it. A read acknowledged just before the reset keeps its data.
@@ -426,9 +434,18 @@ set, it sends no more cells, new cells for it are dropped and counted, and the o
 running. A reinitialization restores it.
 
 Pointer writes follow a fixed rule that the testbench's fault injection can count on. An enqueue
-onto a non-empty queue writes one ``next`` entry (the old tail's) and one ``prev`` entry (the new
-cell's). An enqueue onto an empty queue writes neither. A repair of a ``prev`` fault writes one
-``prev`` entry. Nothing else writes the pointer macros outside BIST.
+onto a queue whose count is not 0 writes one ``next`` entry (the old tail's) and one ``prev``
+entry (the new cell's). An enqueue onto a queue whose count is 0 writes neither, and that
+includes a queue whose last cell has been scheduled but not yet sent. A repair of a ``prev``
+fault writes one ``prev`` entry. Nothing else writes the pointer macros outside BIST. A write
+can wait in a pointer macro's write buffer while its row is read, so entry writes can reach the
+macro in another order than their enqueues under read traffic. Functional writes set the mask
+of bits 9 to 0 of each entry only, and bits 15 to 10 are never read.
+
+The check cannot see every ``next`` fault. A corrupted ``next`` entry of cell X that names a cell
+Y whose stale ``prev`` entry already names X passes the check, and the queue then sends a cell
+that is not its own. This needs ``prev[Y] == X`` left over from an earlier use of Y, so it is
+rare in traffic but likelier right after BIST, which leaves one background in every entry.
 
 Where requests meet
 -------------------
@@ -462,6 +479,8 @@ Where requests meet
      - refused, ``REINIT_REFUSED``
    * - reinitialization with dequeues, writes or frees in flight
      - waits until they finish, then clears
+   * - reinitialization written while one is busy
+     - accepted under the same rules; the clear runs again
    * - ``TRAFFIC_ENABLE`` written 1 with ``REINIT_REQUIRED`` set
      - refused, ``ENABLE_REFUSED``
    * - two BIST starts of one macro
@@ -481,7 +500,7 @@ macro index follows the BIST numbering.
    * - ``stuck_macro``
      - index of the macro with a stuck bit, -1 for none
    * - ``stuck_row``, ``stuck_bit``, ``stuck_value``
-     - that bit of that row always reads ``stuck_value``
+     - that bit of that row always reads ``stuck_value``, in BIST and in functional reads
    * - ``link_kind``
      - 0 none, 1 a ``next`` fault, 2 a ``prev`` fault
    * - ``link_victim``
@@ -493,7 +512,9 @@ macro index follows the BIST numbering.
    * - ``link_xor``
      - 10-bit mask for ``link_source`` 0
    * - ``next_writes``, ``prev_writes``
-     - entry writes to the ``next`` and ``prev`` macros outside BIST; the testbench may clear them
+     - entry writes to the ``next`` and ``prev`` macros (a 16-bit entry with any mask bit set;
+       writes with all 64 mask bits set are BIST writes and are not counted); the testbench may
+       clear them with ``clear_counters()``
    * - ``collisions``
      - reads of a row in the cycle in which it is written; every such read returns X and must
        never be used, so the testbench checks that this stays 0

@@ -63,6 +63,7 @@ module qm_core
   logic [PORTS-1:0]                cell_valid;
   logic [PORTS-1:0][SLOT_W-1:0]    cell_slot;
   logic [PORTS-1:0][QUEUE_W-1:0]   cell_queue;
+  logic [PORTS-1:0]                cell_failed;
   logic [PORTS-1:0]                cell_taken;
   logic [PORTS-1:0]                staged;
 
@@ -82,7 +83,9 @@ module qm_core
       .cell_valid     (cell_valid[port]),
       .cell_slot      (cell_slot[port]),
       .cell_queue     (cell_queue[port]),
+      .cell_failed    (cell_failed[port]),
       .cell_taken     (cell_taken[port]),
+      .queue_failed   (queue_failed),
       .staged         (staged[port])
     );
   end
@@ -98,17 +101,28 @@ module qm_core
   logic [QUEUE_W-1:0]              pick_queue;
   logic [ADDR_W-1:0]               pick_addr;
   logic                            reinit_clear;
+  logic                            cleared_q;
+
+  // The failed flags of the staged cells lag the queue table by one cycle, so writes wait
+  // one more cycle after a reinitialization clears the failed states.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleared_q <= 1'b0;
+    end else begin
+      cleared_q <= reinit_clear;
+    end
+  end
 
   qm_write_arb u_write_arb (
     .clk          (clk),
     .rst_n        (rst_n),
-    .stop         (reinit_busy),
+    .stop         (reinit_busy | cleared_q),
     .cell_valid   (cell_valid),
     .cell_slot    (cell_slot),
     .cell_queue   (cell_queue),
+    .cell_failed  (cell_failed),
     .cell_taken   (cell_taken),
     .allowed      (allowed),
-    .queue_failed (queue_failed),
     .free_count   (free_count),
     .head_row     (head_row),
     .pop          (pop),

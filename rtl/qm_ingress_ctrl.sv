@@ -22,7 +22,9 @@ module qm_ingress_ctrl
   output logic               cell_valid,
   output logic [SLOT_W-1:0]  cell_slot,
   output logic [QUEUE_W-1:0] cell_queue,
+  output logic               cell_failed,    // its queue was failed in the last cycle
   input  logic               cell_taken,     // written or dropped in this cycle
+  input  logic [QUEUES-1:0]  queue_failed,
 
   output logic               staged
 );
@@ -116,6 +118,18 @@ module qm_ingress_ctrl
   assign cell_valid = complete_q != '0;
   assign cell_slot = oldest_slot_q;
   assign cell_queue = slot_queue_q[oldest_slot_q];
+
+  // FAILED FLAG
+  // Looked up a cycle ahead for the cell that will be oldest, which keeps the 32-way select
+  // off the write arbiter. The write side thus sees a queue failure one cycle late, which
+  // looks the same as a repair test that finished one cycle later.
+  always_ff @(posedge clk) begin
+    if (cell_taken) begin
+      cell_failed <= queue_failed[slot_queue_q[next_slot(oldest_slot_q)]];
+    end else begin
+      cell_failed <= queue_failed[slot_queue_q[oldest_slot_q]];
+    end
+  end
   assign staged = partial_q | last_q | (complete_q != '0);
 
 endmodule

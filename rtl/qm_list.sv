@@ -50,11 +50,15 @@ module qm_list
   logic [QUEUES-1:0]                 count_zero;
   logic [QUEUES-1:0]                 count_one;
   logic [QUEUES-1:0]                 in_flight;
+  logic [QUEUES-1:0]                 queue_empty;
 
   // SCHEDULER
   logic                              choose_valid;
   logic [QUEUE_W-1:0]                choose_queue;
   logic                              choose_kill;
+  logic [QUEUES-1:0]                 head_forward;
+  logic [QUEUES-1:0][ADDR_W-1:0]     head_next;
+  logic [PORTS-1:0][ADDR_W-1:0]      output_head;
 
   // LOOP CYCLE 1
   logic                              loop1_valid;
@@ -87,6 +91,8 @@ module qm_list
   logic                              advance_valid;
   logic [ADDR_W-1:0]                 advance_ra2;
   logic                              restore_valid;
+  logic [QUEUES-1:0]                 give_back;      // a squash returns the cell at the next edge
+  logic [QUEUES-1:0]                 fault_seen;     // a mismatch moves the queue to repair there
 
   // POINTER WRITES OF AN ENQUEUE
   logic                              link_valid;
@@ -118,11 +124,13 @@ module qm_list
   logic                              repaired;
   logic                              repair_busy;
 
+  // A queue whose check failed in the last cycle enters repair at the next edge, so it is held
+  // from picks now. A pending give-back counts toward readiness.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       count_zero[q] = queue_count[q] == '0;
       count_one[q] = queue_count[q] == COUNT_W'(1);
-      queue_ready[q] = state[q] == Q_NORMAL && !count_zero[q];
+      queue_ready[q] = state[q] == Q_NORMAL && !fault_seen[q] && !queue_empty[q];
       queue_state[q] = state[q];
       queue_failed[q] = state[q] == Q_FAILED;
       queue_repair[q] = state[q] == Q_REPAIR;
@@ -142,13 +150,37 @@ module qm_list
     .choose_queue (choose_queue)
   );
 
-  // A pick of the queue whose dequeue is squashed in this cycle is registered cancelled and
-  // takes nothing from the count, so the count is whole before the repair freezes it. A
+  // A pick of the queue whose dequeue is squashed in this cycle is registered cancelled. A
   // cancelled dequeue kills nothing, or a queue picked every other cycle would never recover.
   assign choose_kill = choose_valid && restore_valid && choose_queue == loop2_queue;
 
+  // HEAD OF THE PICK
+  // The head is registered with the pick, so the buffer read starts from a register. A dequeue
+  // of the same queue in its second loop cycle moves the head at this edge, so its ra2 is taken
+  // instead. Should that dequeue fail its check, the pick is cancelled and the address unused.
+  // Each output's head is formed beside the round robin, which then only selects one of eight.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      head_forward[q] = loop2_valid && !loop2_cancel && !loop2_retry && !loop2_single
+                        && loop2_queue == QUEUE_W'(q);
+      head_next[q] = head_forward[q] ? loop2_ra2 : queue_ra1[q];
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      output_head[o] = head_next[CLASSES * o + CLASSES - 1];
+      for (int c = CLASSES - 2; c >= 0; c--) begin
+        if (queue_ready[CLASSES * o + c]) begin
+          output_head[o] = head_next[CLASSES * o + c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_addr <= output_head[choose_queue[QUEUE_W-1:2]];
+  end
+
   // LOOP CYCLE 1
-  assign loop1_ra1 = queue_ra1[loop1_queue];
+  assign loop1_ra1 = pick_addr;
   assign loop1_ra2 = queue_ra2[loop1_queue];
   assign loop1_live = loop1_valid && !loop1_cancel;
   assign loop1_single = count_zero[loop1_queue];
@@ -161,10 +193,16 @@ module qm_list
       loop1_valid <= 1'b0;
       loop2_valid <= 1'b0;
       done_valid <= 1'b0;
+      give_back <= '0;
+      fault_seen <= '0;
     end else begin
       loop1_valid <= choose_valid;
       loop2_valid <= loop1_valid;
       done_valid <= loop2_valid;
+      for (int q = 0; q < QUEUES; q++) begin
+        give_back[q] <= restore_valid && loop2_queue == QUEUE_W'(q);
+        fault_seen[q] <= loop2_mismatch && loop2_queue == QUEUE_W'(q);
+      end
     end
   end
 
@@ -186,7 +224,6 @@ module qm_list
 
   assign pick_valid = loop1_valid;
   assign pick_queue = loop1_queue;
-  assign pick_addr = loop1_ra1;
 
   // LOOP CYCLE 2
   assign loop2_next = bank_read_data[{1'b0, loop2_ra2[HALF]}];
@@ -208,6 +245,11 @@ module qm_list
     end
   end
 
+  // COUNT AND STATE AFTER A SQUASH
+  // The check decides only the pointer write-back, to keep the count off the read data. Every
+  // pick takes its cell from the count, and a squashed dequeue and the pick it cancelled give
+  // theirs back one edge after the squash, together with the move to repair. Until then, picks
+  // and enqueues judge emptiness with the give-back included.
   qm_queue_table u_table (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -216,16 +258,16 @@ module qm_list
     .enq_queue      (enq_queue),
     .enq_addr       (enq_addr),
     .in_flight      (in_flight),
-    .take_valid     (choose_valid && !choose_kill),
+    .take_valid     (choose_valid),
     .take_queue     (choose_queue),
     .advance_valid  (advance_valid),
     .advance_queue  (loop2_queue),
     .advance_ra1    (loop2_ra2),
     .advance_ra2    (advance_ra2),
-    .restore_valid  (restore_valid),
-    .restore_queue  (loop2_queue),
-    .fault_valid    (loop2_mismatch),
-    .fault_queue    (loop2_queue),
+    .restore        (give_back),
+    .cancel_valid   (loop1_valid && loop1_cancel),
+    .cancel_queue   (loop1_queue),
+    .fault          (fault_seen),
     .finish_valid   (finish_valid),
     .finish_queue   (finish_queue),
     .finish_failed  (finish_failed),
@@ -235,7 +277,8 @@ module qm_list
     .queue_ra2      (queue_ra2),
     .queue_tail     (queue_tail),
     .queue_count    (queue_count),
-    .queue_state    (state)
+    .queue_state    (state),
+    .queue_empty    (queue_empty)
   );
 
   // ENQUEUE POINTER WRITES
@@ -244,7 +287,7 @@ module qm_list
     if (!rst_n) begin
       link_valid <= 1'b0;
     end else begin
-      link_valid <= enq_valid && !count_zero[enq_queue];
+      link_valid <= enq_valid && !queue_empty[enq_queue];
     end
   end
 

@@ -2,7 +2,7 @@
 package qm_pkg;
 
   // SIZES
-  parameter int STAGE_DEPTH = 2;          // cells staged per port each way, 1 to 3
+  parameter int STAGE_DEPTH = 3;          // cells staged per port each way, 1 to 3
   parameter int PORTS = 8;
   parameter int SLICES = 4;
   parameter int BANKS = 4;
@@ -30,7 +30,7 @@ package qm_pkg;
   parameter int SHARED_ROWS = CELLS - PORTS * RESERVED_ROWS;
 
   // scan
-  parameter int SLICE_CHAINS = 8;
+  parameter int SLICE_CHAINS = 12;
   parameter int TOP_CHAINS = 8;
   parameter int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 

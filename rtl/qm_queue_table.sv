@@ -12,7 +12,7 @@ module qm_queue_table
   input  logic [ADDR_W-1:0]                 enq_addr,
   input  logic [QUEUES-1:0]                 in_flight,      // a dequeue of q is in the loop
 
-  // PICK, decrement at the edge that registers it
+  // PICK, decrement at the edge that registers it, cancelled or not
   input  logic                              take_valid,
   input  logic [QUEUE_W-1:0]                take_queue,
 
@@ -21,10 +21,12 @@ module qm_queue_table
   input  logic [QUEUE_W-1:0]                advance_queue,
   input  logic [ADDR_W-1:0]                 advance_ra1,
   input  logic [ADDR_W-1:0]                 advance_ra2,
-  input  logic                              restore_valid,
-  input  logic [QUEUE_W-1:0]                restore_queue,
-  input  logic                              fault_valid,
-  input  logic [QUEUE_W-1:0]                fault_queue,
+
+  // GIVE-BACK AND FAULT, in the cycle after a squash
+  input  logic [QUEUES-1:0]                 restore,
+  input  logic                              cancel_valid,
+  input  logic [QUEUE_W-1:0]                cancel_queue,
+  input  logic [QUEUES-1:0]                 fault,
 
   // REPAIR RESULT
   input  logic                              finish_valid,
@@ -38,15 +40,17 @@ module qm_queue_table
   output logic [QUEUES-1:0][ADDR_W-1:0]     queue_ra2,
   output logic [QUEUES-1:0][ADDR_W-1:0]     queue_tail,
   output logic [QUEUES-1:0][COUNT_W-1:0]    queue_count,
-  output queue_state_t [QUEUES-1:0]         queue_state
+  output queue_state_t [QUEUES-1:0]         queue_state,
+  output logic [QUEUES-1:0]                 queue_empty     // count with the pending give-back is 0
 );
 
   logic [QUEUES-1:0] enq_here;
   logic [QUEUES-1:0] take_here;
-  logic [QUEUES-1:0] restore_here;
+  logic [QUEUES-1:0] cancel_here;
+  logic [QUEUES-1:0][1:0] give_back;
+  logic [QUEUES-1:0] queue_single;
   logic [QUEUES-1:0] advance_here;
   logic [QUEUES-1:0] finish_here;
-  logic [QUEUES-1:0] fault_here;
   logic [QUEUES-1:0][COUNT_W-1:0] count_base;
 
 
@@ -55,11 +59,14 @@ module qm_queue_table
     for (int q = 0; q < QUEUES; q++) begin
       enq_here[q] = enq_valid && enq_queue == QUEUE_W'(q);
       take_here[q] = take_valid && take_queue == QUEUE_W'(q);
-      restore_here[q] = restore_valid && restore_queue == QUEUE_W'(q);
+      cancel_here[q] = cancel_valid && cancel_queue == QUEUE_W'(q);
       advance_here[q] = advance_valid && advance_queue == QUEUE_W'(q);
       finish_here[q] = finish_valid && finish_queue == QUEUE_W'(q);
-      fault_here[q] = fault_valid && fault_queue == QUEUE_W'(q);
-      count_base[q] = queue_count[q] + COUNT_W'(enq_here[q]);
+      give_back[q] = 2'(restore[q]) + 2'(cancel_here[q]);
+      count_base[q] = queue_count[q] + COUNT_W'(give_back[q]);
+      queue_empty[q] = queue_count[q] == '0 && give_back[q] == 2'd0;
+      queue_single[q] = queue_count[q] == '0 ? give_back[q] == 2'd1
+                                             : queue_count[q] == COUNT_W'(1) && give_back[q] == 2'd0;
     end
   end
 
@@ -70,7 +77,7 @@ module qm_queue_table
       // last cell is leaving without a check. The new cell then becomes the head at once.
       if (advance_here[q]) begin
         queue_ra1[q] <= advance_ra1;
-      end else if (enq_here[q] && queue_count[q] == '0) begin
+      end else if (enq_here[q] && queue_empty[q]) begin
         queue_ra1[q] <= enq_addr;
       end
 
@@ -80,7 +87,7 @@ module qm_queue_table
         queue_ra2[q] <= advance_ra2;
       end else if (finish_here[q] && finish_set_ra2) begin
         queue_ra2[q] <= finish_ra2;
-      end else if (enq_here[q] && queue_count[q] == COUNT_W'(1) && !in_flight[q]) begin
+      end else if (enq_here[q] && queue_single[q] && !in_flight[q]) begin
         queue_ra2[q] <= enq_addr;
       end
 
@@ -93,13 +100,13 @@ module qm_queue_table
         queue_count[q] <= '0;
         queue_state[q] <= Q_NORMAL;
       end else begin
-        // The pick and the restore arrive late, so they only select among sums formed early.
-        case ({take_here[q], restore_here[q]})
+        // The pick and the enqueue arrive late, so they only select among sums formed early.
+        case ({take_here[q], enq_here[q]})
           2'b01: queue_count[q] <= count_base[q] + COUNT_W'(1);
           2'b10: queue_count[q] <= count_base[q] - COUNT_W'(1);
           default: queue_count[q] <= count_base[q];
         endcase
-        if (fault_here[q]) begin
+        if (fault[q]) begin
           queue_state[q] <= Q_REPAIR;
         end else if (finish_here[q]) begin
           queue_state[q] <= finish_failed ? Q_FAILED : Q_NORMAL;

@@ -86,8 +86,14 @@ module qm_repair
   assign walk_addr = wp2_now;
 
   // TEST
-  assign ra1 = queue_ra1[queue];
-  assign ra2 = queue_ra2[queue];
+  // Head and second are taken a cycle early, which keeps the 32-way select off the queue
+  // table's write enables. They cannot move once the walk starts, because the queue takes no
+  // dequeue and an enqueue only moves them while fewer than two cells are counted.
+  always_ff @(posedge clk) begin
+    ra1 <= queue_ra1[queue];
+    ra2 <= queue_ra2[queue];
+  end
+
   assign next_fault = wp2 == ra1;
   assign prev_fault = wp1 == ra2;
 

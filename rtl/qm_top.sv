@@ -321,7 +321,7 @@ module qm_top
     .sts_bist_fail  (slice_bist_fail[0]),
     .sts_bist_row   (slice_bist_row[0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[0+:SLICE_CHAINS]),
+    .scan_in        (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[0])
   );
 
@@ -404,7 +404,7 @@ module qm_top
     .sts_bist_fail  (slice_bist_fail[1]),
     .sts_bist_row   (slice_bist_row[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8+:SLICE_CHAINS]),
+    .scan_in        (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[1])
   );
 
@@ -487,7 +487,7 @@ module qm_top
     .sts_bist_fail  (slice_bist_fail[2]),
     .sts_bist_row   (slice_bist_row[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[16+:SLICE_CHAINS]),
+    .scan_in        (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[2])
   );
 
@@ -570,7 +570,7 @@ module qm_top
     .sts_bist_fail  (slice_bist_fail[3]),
     .sts_bist_row   (slice_bist_row[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[24+:SLICE_CHAINS]),
+    .scan_in        (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[3])
   );
 

@@ -10,10 +10,10 @@ module qm_write_arb
   input  logic [PORTS-1:0]                cell_valid,
   input  logic [PORTS-1:0][SLOT_W-1:0]    cell_slot,
   input  logic [PORTS-1:0][QUEUE_W-1:0]   cell_queue,
+  input  logic [PORTS-1:0]                cell_failed,
   output logic [PORTS-1:0]                cell_taken,
 
   input  logic [PORTS-1:0]                allowed,
-  input  logic [QUEUES-1:0]               queue_failed,
 
   // FREE LISTS
   input  logic [BANKS-1:0][8:0]           free_count,
@@ -45,11 +45,11 @@ module qm_write_arb
   logic [PORTS-1:0]               failed;
   logic [PORTS-1:0]               write_request;
   logic [PORTS-1:0]               drop_request;
-  logic [PORTS-1:0]               request;
   logic [PORTS-1:0]               upper;
   logic [PORTS-1:0]               first_upper;
   logic [PORTS-1:0]               first_any;
-  logic                           grant;
+  logic [PORTS-1:0]               write_taken;
+  logic [PORTS-1:0]               drop_taken;
   logic [PORT_W-1:0]              port;
 
   // BANKS OPEN TO A WRITE
@@ -91,14 +91,13 @@ module qm_write_arb
   // A cell of a failed queue needs no row and leaves staging as a drop.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      failed[p] = queue_failed[cell_queue[p]];
+      failed[p] = cell_failed[p];
       write_request[p] = cell_valid[p] && !stop && !failed[p] && allowed[cell_queue[p][4:2]] && any_bank;
       drop_request[p] = cell_valid[p] && !stop && failed[p];
     end
-    request = write_request | drop_request;
   end
 
-  // ROUND ROBIN
+  // ROUND ROBIN OF WRITES
   // Ports from next_port_q upwards go first, then the rest from port 0.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -107,15 +106,29 @@ module qm_write_arb
     first_upper = '0;
     first_any = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (request[p] && upper[p]) begin
+      if (write_request[p] && upper[p]) begin
         first_upper = PORTS'(1) << p;
       end
-      if (request[p]) begin
+      if (write_request[p]) begin
         first_any = PORTS'(1) << p;
       end
     end
-    cell_taken = (|(request & upper)) ? first_upper : first_any;
+    write_taken = (|(write_request & upper)) ? first_upper : first_any;
   end
+
+  // DROPS
+  // Drops take their own lane, lowest port first, so the write enable never waits for the
+  // round robin. Only a failed queue makes them, and each leaves in one cycle.
+  always_comb begin
+    drop_taken = '0;
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (drop_request[p]) begin
+        drop_taken = PORTS'(1) << p;
+      end
+    end
+  end
+
+  assign cell_taken = write_taken | drop_taken;
 
   // COMMAND
   always_comb begin
@@ -123,15 +136,14 @@ module qm_write_arb
     wr_slot = '0;
     wr_queue = '0;
     for (int p = 0; p < PORTS; p++) begin
-      port = port | ({PORT_W{cell_taken[p]}} & PORT_W'(p));
-      wr_slot = wr_slot | ({SLOT_W{cell_taken[p]}} & cell_slot[p]);
-      wr_queue = wr_queue | ({QUEUE_W{cell_taken[p]}} & cell_queue[p]);
+      port = port | ({PORT_W{write_taken[p]}} & PORT_W'(p));
+      wr_slot = wr_slot | ({SLOT_W{write_taken[p]}} & cell_slot[p]);
+      wr_queue = wr_queue | ({QUEUE_W{write_taken[p]}} & cell_queue[p]);
     end
   end
 
-  assign grant = |cell_taken;
-  assign wr_en = |(cell_taken & write_request);
-  assign drop = |(cell_taken & drop_request);
+  assign wr_en = |write_request;
+  assign drop = |drop_request;
   assign wr_port = port;
   assign wr_row = head_row[wr_bank];
   assign pop = bank_pick & {BANKS{wr_en}};
@@ -141,7 +153,7 @@ module qm_write_arb
       next_port_q <= '0;
       bank_turn_q <= '0;
     end else begin
-      if (grant) begin
+      if (wr_en) begin
         next_port_q <= port + 3'd1;
       end
       if (wr_en) begin
