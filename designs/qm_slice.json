@@ -1,0 +1,92 @@
+{
+  "top": "qm_slice",
+  "files": [
+    "rtl/qm_pkg.sv",
+    "rtl/qm_clock_gate.sv",
+    "rtl/qm_march.sv",
+    "rtl/qm_bank_ram.sv",
+    "rtl/qm_slice_bist.sv",
+    "rtl/qm_slice_egress.sv",
+    "rtl/qm_slice_ingress.sv",
+    "rtl/qm_slice_read.sv",
+    "rtl/qm_slice_write.sv",
+    "rtl/qm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qm_tb",
+    "files": [
+      "rtl/qm_sync.sv",
+      "rtl/qm_reset_sync.sv",
+      "rtl/qm_reg_cdc.sv",
+      "rtl/qm_regs.sv",
+      "rtl/qm_rf_128x64.sv",
+      "rtl/qm_rf_64x64.sv",
+      "rtl/qm_pointer_bank.sv",
+      "rtl/qm_free_list.sv",
+      "rtl/qm_queue_table.sv",
+      "rtl/qm_scheduler.sv",
+      "rtl/qm_repair.sv",
+      "rtl/qm_list.sv",
+      "rtl/qm_reserve.sv",
+      "rtl/qm_write_arb.sv",
+      "rtl/qm_ingress_ctrl.sv",
+      "rtl/qm_egress_ctrl.sv",
+      "rtl/qm_core.sv",
+      "rtl/qm_slice_cmd.sv",
+      "rtl/qm_top.sv",
+      "tb/qm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 31,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=linerate",
+      "+test=latency",
+      "+test=mainreset",
+      "+test=regreset",
+      "+test=bist +part=0",
+      "+test=bist +part=1",
+      "+test=repair",
+      "+test=failure",
+      "+test=fullbuffer",
+      "+test=lightload",
+      "+test=collisions"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/qm_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/qm_slice/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

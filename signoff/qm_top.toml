@@ -1,0 +1,26 @@
+include = "signoff/qm_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
+
+[[mutants.keep]]
+module = "qm_bank_ram"
+reason = "the fault-injection models find their macro index through this wrapper"
+
+[[mutants.keep]]
+module = "qm_rf_128x64"
+reason = "the fault-injection models find their macro index through this wrapper"
+
+[[mutants.keep]]
+module = "qm_rf_64x64"
+reason = "the fault-injection models find their macro index through this wrapper"
