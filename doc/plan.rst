@@ -1,0 +1,464 @@
+Kavieng-QM specification
+========================
+
+Kavieng-QM is the shared-buffer queue manager of a switch port group. It serves eight ingress and
+eight egress ports of 50 Gb/s, each moving a 64-byte cell as eight 64-bit beats, and holds up to
+1,024 cells in 32 doubly linked queues (four classes for each output). It writes one cell into the
+buffer and reads one out in every cycle of a 937.5 MHz clock, in ASAP7. Memory BIST covers all 24
+macros and full scan covers both levels. What is seen at the ports and registers is specified in
+the interface note (doc/interface.rst). This note gives the design behind it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - cell rate per port
+     - 97.66 Mcells/s
+     - 50 Gb/s over 512 bits
+   * - cell rate of the block
+     - 781.25 Mcells/s
+     - eight ports
+   * - main clock
+     - 937.5 MHz, 1,066.7 ps
+     - 1.2 times the cell rate, one write and one read per cycle
+   * - port load at line rate
+     - 833 beats in 1,000 cycles
+     - 781.25 / 937.5
+   * - buffer
+     - 1,024 cells, 64 KiB
+     - 4 slices x 4 banks x 256 rows x 128 bits
+   * - pointer memory
+     - 2 x 1,024 entries of 16 bits
+     - four 128x64 macros, four entries a row
+   * - free lists
+     - 4 x 256 rows of 8 bits
+     - four 64x64 macros, eight rows a word, half of each used
+   * - queues
+     - 32
+     - ``q = 4*dest + class``
+   * - staging per slice
+     - 4,096 flip-flops at ``STAGE_DEPTH`` 2
+     - 8 ports x 2 cells x 128 bits x 2 directions
+   * - row reservation
+     - 32 per output, 768 shared
+     - one output without credits cannot take more than 800 rows
+
+Levels and clocks
+-----------------
+
+The slice ``qm_slice`` is hardened once and placed four times (``u_slice0`` to ``u_slice3``).
+The top ``qm_top`` holds the queue manager, its eight macros, the register port and the four
+slices. The main clock ``clk`` serves everything but the register side of the register port,
+which runs on ``reg_clk`` (125 MHz, asynchronous). In the ``scan_shift`` mode both clocks run at
+10 ns. The ``mbist`` mode is the functional clocking with the march engines running.
+
+Data flow
+---------
+
+The buffer is bit-sliced. Slice ``s`` receives bits ``[16s+15:16s]`` of every port's beat, so
+eight beats give it one 128-bit part of each cell. It stores the part in one of its four banks
+(single-port 256x128 macros). A cell address is 10 bits, bank in ``[9:8]`` and row in ``[7:0]``,
+and a cell takes the same bank and row in every slice. The slices act only on commands from the
+top and keep no state of their own apart from BIST.
+
+Commands
+~~~~~~~~
+
+The top's cell control (``qm_core``) drives one set of command fields in each cycle. Each slice
+has its own copy of the top's command registers (``u_cmd0`` to ``u_cmd3``), placed above that
+slice's pins, and the slice registers every command again on entry. A field driven in cycle E is
+taken by the top's copy at edge E+1, by the slice at E+2, and acts at edge E+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - fields
+     - action at E+3
+   * - capture
+     - per port: enable, slot, beat
+     - staging ``[port][slot]`` takes the beat's 16 bits
+   * - write
+     - port, slot, bank, row
+     - the bank samples the staged part
+   * - read
+     - bank, row, egress port, egress slot
+     - the bank samples the address
+   * - load
+     - enable
+     - the egress slot of the read two cycles earlier takes the read data register
+   * - send
+     - per port: enable, slot, beat
+     - ``tx_data`` of the port takes the beat
+
+Write and read commands have the same depth, so a bank sees them in the order of issue, and a
+freed row can be written again in the cycle after its read.
+
+Ingress
+~~~~~~~
+
+Each slice registers ``rx_data`` at its south edge and delays it by two more registers. The top
+samples ``rx_valid``, ``rx_first``, ``rx_dest`` and ``rx_class`` at the same edge (E0) and drives
+the capture field in the cycle after, so staging takes the beat at E0+3, when it leaves the second
+delay register. Framing follows ``rx_first``. ``rx_ready`` is registered and gives a port a
+staging slot before its first beat.
+
+Write
+~~~~~
+
+A round-robin arbiter picks one port with a complete staged cell in each cycle. The cell's queue
+is checked (a failed queue drops it) and its output's reservation (32 rows, then the shared pool).
+The top allocates a row in a bank that the read of the same cycle does not use and that has a
+free row, taking the fullest free list among the allowed banks, ties by rotation. The write
+command and the enqueue into the queue table leave in the same cycle, one cycle after the last
+beat's capture field.
+
+Read
+~~~~
+
+The scheduler picks one queue per cycle. It uses strict priority by class inside an output
+(class 0 first) and round robin across outputs. An output is eligible when it has a credit, a
+free egress slot, a non-empty queue that is not under repair or failed, and was not picked in the
+cycle before. The pick takes the cell from the queue's count and a credit and an egress slot from
+the output, and a squash gives them back, so eligibility always counts the dequeues in flight.
+The read command for the head leaves in the cycle after the pick. The dequeue's check ends two
+cycles after the pick. A confirmed dequeue issues the load and frees the row, and the send fields
+follow from the next cycle, eight beats in eight cycles.
+
+Egress
+~~~~~~
+
+Each output holds a credit count (0 after reset, at most 63) and ``STAGE_DEPTH`` egress slots.
+The top drives ``tx_valid``, ``tx_first`` and ``tx_class`` from registers timed to change at the
+same edge as the slices' ``tx_data`` of the same beat.
+
+Queue table and link repair
+---------------------------
+
+Each queue has ``ra1`` (head), ``ra2`` (second cell), ``tail``, a count of 11 bits and a state
+(normal, repair, failed). The count holds the cells not yet scheduled, so the cells in the list are
+the count plus the dequeues of two or more cells still in flight. Pointer memory holds ``next``
+and ``prev`` for all 1,024 addresses in four 128x64 macros. Address bit 9 picks the macro, bits
+8 to 2 the row and bits 1 to 0 the 16-bit entry, which holds the pointer in bits 9 to 0. A single
+entry is written with the write mask of its ten bits.
+
+Dequeue
+~~~~~~~
+
+The scheduler chooses in cycle P-1 and the pick is registered at edge P, together with the head
+address ``pick_addr`` (taken from the write-back of the queue's previous dequeue when that lands
+at the same edge). Every pick takes one from the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle or edge
+     - action
+   * - cycle P-1
+     - choose among normal queues with a cell whose output is ready, has not been picked in the
+       cycle before, and is not in its first loop cycle; class 0 first, round robin over outputs
+   * - edge P
+     - pick, ``pick_addr`` and the count registered
+   * - cycle P (loop cycle 1)
+     - read command for the head; 32-way select of ``ra2``; ``next[ra2]`` and ``prev[ra2]`` read
+       addresses through the BIST mux to the macros chosen by ``ra2[9]``; a one-cell queue reads
+       nothing and is not checked
+   * - edge P+1
+     - macros sample the read addresses
+   * - cycle P+1 (loop cycle 2)
+     - read data through the BIST tap, overlaid by waiting write-buffer entries of the same row;
+       check ``prev[ra2] == ra1``; the new ``ra2`` is a forwarded enqueue of this cycle, one
+       captured in cycle P, or ``next[ra2]``
+   * - edge P+2
+     - confirmed: ``ra1 <= ra2`` and ``ra2 <=`` the new value; the outcome goes to the cell
+       control
+   * - cycle P+2
+     - outcome to the cell control: load and free on a confirm, credit and slot back on a squash
+   * - edge P+3
+     - a squashed dequeue, and any pick of the same queue that it cancelled, give their cells back
+       to the count from registered flags; a mismatch moves the queue to repair
+
+Only the pointer write-back hangs on the read data in loop cycle 2. The count restore and the
+state change wait one edge on registered flags, and in the cycle between, picks and enqueues see
+the pending give-back and a queue that failed its check is held from picks.
+
+The loop's hazard window is both of its cycles. An enqueue that writes ``next[tail]`` while the
+tail is the ``ra2`` being read, in either cycle, is forwarded into the write-back. An enqueue to a
+queue whose count is 0 while its last cell is leaving is merged, so the new cell becomes ``ra1``.
+A queue dequeues at most every other cycle, which is eight times the rate that one output needs.
+
+Squash
+~~~~~~
+
+A dequeue is squashed on a mismatch, and when the repair walk holds the ``prev`` macro that it
+needs (the retry of review finding R11). A squash of a dequeue of queue q also cancels the pick
+of q registered at the edge at which the squash resolves, so the count that the repair freezes
+holds every cell of the list. A cancelled pick cancels nothing further.
+
+Enqueue and the write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enqueue in cycle E updates the table at edge E+1. At count 0 the new cell becomes ``ra1``. At
+count 1 with no dequeue of two or more cells in flight it becomes ``ra2``. The tail always moves.
+Onto a queue whose count is not 0 it writes ``next[old tail]`` and ``prev[new]``, which reach
+their macros at edge E+2, or wait in the write buffer while their row is read.
+
+Each pointer macro has a write buffer of two slots. A slot holds one row with a mask of its four
+entries, no two slots hold the same row, and a new write to a waiting row merges into its slot.
+Each cycle the macro's write port takes the older slot or the new writes, never the row being
+read, so a macro never reads and writes one row in one cycle. Reads take matching entries from
+the buffer. Enqueue writes alone keep at most one slot in use. A repair's ``prev`` write is issued
+only while a slot is free, which bounds the use at two, so enqueues and dequeues never stall.
+
+Repair walk
+~~~~~~~~~~~
+
+One repair runs at a time. The engine takes the lowest-numbered queue in repair, loads ``wp2``
+with its tail and ``wp1`` with none, and freezes the count n, which by then includes every
+squashed dequeue. It reads ``prev[wp2]`` once a cycle, with the read data giving the next read
+address in the same cycle, as in "Shared buffer ATM switch with doubly linked lists", section
+2.2. The paper tests at every step, which stops too early when a corrupted ``next`` points
+further into the same queue (review finding R9). With one fault the walk reaches the head after
+exactly n-1 reads, so the engine tests only then:
+
+- ``wp2 == ra1``: the fault was in ``next``, and ``ra2 <= wp1``;
+- ``wp1 == ra2``: the fault was in ``prev``, and ``prev[ra2] <= ra1`` is written;
+- otherwise the queue is failed.
+
+Enqueues to the queue append to its live tail meanwhile. The walk reads only the ``prev`` macro
+that its address selects, and a dequeue of another queue that needs that macro is squashed and
+retried. A failed queue sets its error bit, is never scheduled, and its new cells are dropped at
+staging and counted, so it holds no more rows than at the failure until a reinitialization.
+
+Free lists
+----------
+
+Each bank keeps its free rows in a FIFO in a 64x64 macro, eight 8-bit rows to a word. Pushes
+collect in a fill register and are written as a whole word. Pops come from a prefetch register
+holding the oldest word, and straight from the fill register when the macro part is empty, so
+allocation never waits for a macro read and a short list never serves a stale row. After a reset
+or a reinitialization every bank hands out rows from a counter of never-used rows first, so the
+lists need no initial fill.
+
+Model checking
+--------------
+
+The list protocol is checked in two Murphi models of 2 queues and 4 cell addresses, run by
+``make model`` with rumur. Each must finish within five minutes with no error.
+
+The message model treats an enqueue, a dequeue request and its reply, and each walk read as
+separate messages that may interleave. A message that arrives in a state that does not expect it
+is an error. One fault is injected on a ``next`` or ``prev`` write, to any value, including a cell
+further along the same queue. The model checks that every cell has exactly one owner (the free
+list, in flight, or one queue), that cells leave in enqueue order with counts that match, that one
+fault never fails a queue, and that from every state a repair can end and the buffer can drain.
+
+The pipeline model steps one clock per transition. It covers the queue registers, the two-cycle
+pick, check and write-back loop with forwarding in both cycles, the merge of an enqueue with a
+one-cell dequeue, pointer macros by row with a write buffer that forwards by entry, the squash of
+younger dequeues, the retry of a dequeue that needs the walk's ``prev`` macro, the walk with its
+single test after n-1 reads, the free list with its never-used counter, and the draining
+reinitialization. It also checks that no row is read and written in one cycle, that the write
+buffer never overflows, and that an eligible queue is never passed over twice in a row.
+
+The models leave out the faults that the check cannot see (a corrupted ``next`` that lands on a
+cell whose stale ``prev`` already names the corrupted cell), two faults and the failed state
+(covered by the reference model and the testbench), class priority, banks, the fill and prefetch
+registers, reservation, staging, egress, BIST, and timing at 1,024 addresses. Liveness is checked
+by rumur in the message model, and by three invariants in the pipeline model, where rumur's
+liveness search was too slow.
+
+Planted faults that the models catch, each now a testbench case:
+
+- the paper's test at every walk step, with a ``next`` fault into the same queue (R9);
+- a clear that waits for enqueues but not for dequeues, and a clear without any drain;
+- a squash that does not cancel the younger dequeue of the same queue;
+- no forwarding in the first or the second loop cycle (R1);
+- a buffered write drained into a row in the cycle that the row is read (R2).
+
+Reinitialization
+----------------
+
+A reinitialization is accepted only with traffic disabled and no BIST running. It stops new picks
+and allocations, waits until every write, link update, read, check and free in flight has ended,
+and then clears the queue table and the whole allocation state (never-used counters, FIFO
+pointers, prefetch and fill registers, reservation counts) in one cycle. Clearing with a dequeue
+still in flight would push its row into the cleared free list while the never-used counter also
+hands it out, so one row would have two owners. Staged cells hold no row and are kept.
+
+Latency
+-------
+
+With the buffer empty, a cell whose last beat moves in at edge t is counted as follows. The
+figures were read from a waveform of the latency run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - step
+   * - edge t
+     - last beat taken by the slices' input registers and the top's framing, which marks the cell
+       complete at the same edge
+   * - cycle t
+     - write command and enqueue issued
+   * - edge t+1
+     - queue table updated
+   * - cycle t+1
+     - scheduler chooses the queue
+   * - edge t+2
+     - pick and head address registered; read command issued in cycle t+2
+   * - edge t+3
+     - the bank takes the write
+   * - cycle t+4
+     - dequeue confirmed, load issued
+   * - edge t+5
+     - the bank samples the read address
+   * - edge t+6
+     - read data register
+   * - edge t+7
+     - egress slot loaded
+   * - edge t+8
+     - first beat in the ``tx_data`` output register, ``tx_first`` high
+
+A receiver samples ``tx_first`` at edge t+9. The testbench counts 10 from its own record of the
+beat's acceptance. The limit is 14, which leaves four cycles of margin.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The register side registers the port's
+inputs and drives ``reg_ack`` and ``reg_rdata`` from registers. It passes a request on by raising a
+request level, which crosses into ``clk`` through a two-flop synchronizer. Address, write flag and
+write data are loaded into held registers on the register side before the level rises, and the
+main side reads them only once the synchronized level is high, two to three ``clk`` edges later.
+The main side performs exactly one access per request, captures read data in a register without
+reset, and raises its acknowledge level, which crosses back through a second synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - action
+   * - r0
+     - ``reg_clk``
+     - the master raises ``reg_req``
+   * - r1
+     - ``reg_clk``
+     - the port's inputs are registered
+   * - r2
+     - ``reg_clk``
+     - held address and data load, the request level rises
+   * - c1, c2
+     - ``clk``
+     - the level passes the synchronizer
+   * - c3
+     - ``clk``
+     - the access is captured and performed
+   * - c4
+     - ``clk``
+     - the register block writes, or registers its read data
+   * - c5
+     - ``clk``
+     - the read data register loads and the acknowledge level rises
+   * - r3 to r5
+     - ``reg_clk``
+     - the acknowledge passes the synchronizer, ``reg_ack`` rises with ``reg_rdata``
+
+The main side lowers its acknowledge once the synchronized request is low, and ``reg_ack`` falls
+one edge after the registered ``reg_req`` does. A request to acknowledge takes at most 11
+``reg_clk`` cycles in simulation, against the 16 that the interface allows.
+
+Resets of one domain alone are handled on both sides:
+
+- The register side sees a synchronized copy of a main-side ready flag, which falls with the main
+  reset and rises 32 ``clk`` cycles after it ends. While the flag is low the register side
+  withdraws its request level and holds ``reg_ack`` low. A four-cycle main reset lasts only half a
+  ``reg_clk`` period, and without the hold-off the register side could miss it and pass a request
+  on twice.
+- An acknowledged flag on the register side survives a main reset, so a request that the master
+  already saw acknowledged is not performed again.
+- After a ``reg_rst_n`` reset the acknowledge synchronizer starts at 1, so the register side takes
+  a new request only once it has seen the main side's acknowledge low.
+
+Resets
+------
+
+Both resets are synchronized by two flip-flops in their own domain. Every reset in the design is
+synchronous, because ASAP7 has no scan flip-flop with an asynchronous reset.
+
+- ``rst_n`` alone returns the main domain to its reset state: queues empty, credits 0, staging and
+  egress empty, BIST results cleared, registers at their reset values. The buffer's contents are
+  lost, and no reinitialization is needed. The register side sees a synchronized copy of the main
+  domain's reset, keeps ``reg_ack`` low and passes no request on while it lasts, and then passes a
+  still-pending request on once.
+- ``reg_rst_n`` alone returns the register side of the crossing to idle. The main domain and the
+  traffic are not affected. An access already passed to the main domain completes there, and the
+  register side ignores the acknowledge until it has seen it low.
+
+Memory BIST
+-----------
+
+Every macro has a BIST multiplexer in its wrapper and its own march engine (March C- with a solid
+and a checkerboard background, at the full clock rate). The engine compares the read data with
+the expected value itself, so each slice compares its own banks. Results are read per macro
+through the register port (index ``4*s+b`` for slice banks, 16 to 23 at the top). BIST is
+accepted only with traffic disabled and the block idle, and a reinitialization must follow it,
+because March C- leaves a background in every free-list entry.
+
+Scan
+----
+
+All flip-flops are scanned. Flip-flops are swapped to their scan twins after the floorplan and
+stitched by placement after a first global placement, with at most 800 flip-flops a chain, one
+clock domain a chain, and no chain ending on a synchronizer's first stage. Each slice has eight
+chains, brought to pins on its south edge directly above the top's ``scan_in`` and ``scan_out``
+pins, and the top has eight chains of its own. Clock gates are ``ICGx1`` cells behind a wrapper,
+with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Both levels are generated by scripts that find macros,
+ports and register groups by query, so they follow the netlist.
+
+Slice
+~~~~~
+
+The slice core is sized from the synthesized netlist at 54% utilization and a height of 1.5 times
+its width, with flip-flops counted at the size of their scan twins. The four banks stand in one
+row across the north part as two facing pairs. The west bank of each pair is mirrored (``MY``) so
+that both banks' M4 pins face one shared channel, which holds the bank wrappers, the write
+select, the read mux and the BIST comparators. Ingress and egress staging fill the south part.
+``rx_data`` and ``tx_data`` pins of each port stand on the south edge in port order, under that
+port's staging, and the scan pins sit between them. ``cmd_*`` and ``sts_*`` pins stand on the
+north edge above the channels. Signals route on M2 to M6, and the power grid uses M1 rails with
+M5 and M6 straps, which the top reaches through M7.
+
+Top
+~~~
+
+The four slices stand in a row along the south edge, with channels of 8 um between them, so that
+each slice's south pins lie directly over the top's pins for its bits. The queue manager and its
+eight macros fill a strip along the north. The pointer and free-list macros stand in the middle
+of the strip beside the queue table, and each slice's command register copy is held in a band just
+above that slice's north pins. Signals use M1 to M7, and M8 and M9 carry only power.
+
+Clock and power
+---------------
+
+Insertion delay is at most 595 ps to any flip-flop or macro and skew at most 100 ps, measured
+flat. The top's tree from ``clk`` to the slice clock pins takes at most 300 ps and the slice's own
+tree at most 250 ps. The top's own sinks are balanced to the slices' total. Macro clock pins may
+run up to 50 ps early to help hold at the banks.
+
+Static IR drop is at most 3% per rail over both levels together, split as 1.0% in the slice and
+2.0% at the top. Macros count 6, 3 and 2 mW for the 256x128, 128x64 and 64x64. The top is fed at
+the bump sites, one bump of each rail every 100 um in both directions, staggered between VDD and
+VSS.
