@@ -90,8 +90,9 @@ foreach bank $banks orientation {MY R0 MY R0} x $bank_x {
 }
 
 # SOUTH PINS
-# Each port owns an eighth of the south edge: its scan input, the receive
-# bits, the transmit bits and its scan output, under its own staging.
+# Each port owns an eighth of the south edge: its scan inputs, the receive
+# bits, the transmit bits and its scan outputs, under its own staging. Chain
+# c stands with port c modulo 8.
 set ports 8
 set rx_bits [bus_bits rx_data]
 set tx_bits [bus_bits tx_data]
@@ -102,8 +103,14 @@ set port_pitch [expr {$core_width / $ports}]
 for {set port 0} {$port < $ports} {incr port} {
   set first [expr {$port * $bits_per_port}]
   set last [expr {$first + $bits_per_port - 1}]
-  set row [concat [lindex $scan_in_bits $port] [lrange $rx_bits $first $last] \
-    [lrange $tx_bits $first $last] [lindex $scan_out_bits $port]]
+  set port_scan_in {}
+  set port_scan_out {}
+  for {set chain $port} {$chain < [llength $scan_in_bits]} {incr chain $ports} {
+    lappend port_scan_in [lindex $scan_in_bits $chain]
+    lappend port_scan_out [lindex $scan_out_bits $chain]
+  }
+  set row [concat $port_scan_in [lrange $rx_bits $first $last] \
+    [lrange $tx_bits $first $last] $port_scan_out]
   set center [expr {$core_margin + ($port + 0.5) * $port_pitch}]
   place_row $row south $center $pin_layer $pin_pitch
 }

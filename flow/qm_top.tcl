@@ -29,6 +29,6 @@ set place_density 0.60
 
 # SCAN
 set scan_chains 8
-set scan_port_first 32
+set scan_port_first 48
 set scan_max_length 800
 set sync_first_stages {*_sync.meta* *_reset.stage*}

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full design, at the slow corner
 (SS, 0.63 V, 100 C) with ``flow.sdc`` and the scan flops in. Placement
 timing uses ideal clocks and placement parasitics, so hold is only
-indicative. Nothing has been routed yet, so there is no DRC count.
+indicative there, and placed rows have no DRC count. Routed rows give
+setup at the slow corner and hold at the fast one (FF) on extracted wires,
+the overflow of global routing and the router's violations.
 Areas are the placed instance area, macros and slice views included.
 
 .. list-table::
@@ -26,6 +28,14 @@ Areas are the placed instance area, macros and slice views included.
      - 0.099
      - not routed
      - 8,348
+   * - `qm_slice routing <qm_slice_route.rst>`_
+     - final database, GDS and views
+     - 0 (worst +44.6)
+     - 0
+     - +14.0
+     - 1 edge
+     - 0
+     - 9,659
    * - `qm_top placement, first <qm_top_place.rst>`_
      - detailed placement
      - -273.6

@@ -1,4 +1,4 @@
-include = "signoff/qm_slice.limits.toml"
+include = ["signoff/qm_slice.limits.toml", "signoff/qm_slice.layout.toml"]
 design = "designs/qm_slice.json"
 
 [[macro]]

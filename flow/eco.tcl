@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+load_corner_stage $build/11_route.odb extract
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+# Hold is repaired once more on the routed wires. Setup is left alone here,
+# because its repair resizes cells all over the block at this stage.
+report_wns
+report_worst_slack -min
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# REPAIR
+remove_fillers
+set before [cell_places $block]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Nets on new, moved or resized cells lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+# FILL
+set fillers {}
+foreach tag $vt_tags {
+  foreach master $fill_masters {
+    lappend fillers [regsub {_R$} $master _$tag]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage 12_eco

@@ -1,0 +1,69 @@
+[files]
+synth = "build/qm_slice/1_synth.v"
+def = "build/qm_slice/13_final.def"
+gds = "build/qm_slice/13_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_slice/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/qm_slice/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/qm_slice/mbist.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["cmd_*", "rst_n"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "rx_data*"
+input_ns = [0.0, 0.607]
+
+[[timing.port]]
+name = "tx_data*"
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.607]
+output_ns = [0.0, 0.607]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.18]
+output_ns = [0.0, 4.18]
+
+# POWER
+# The top's M7 straps cross every M6 supply pin of the slice at 10.8 um, so
+# the slice is fed along its M6 pins as a whole.
+[power]
+mode = "func"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# MUTANTS
+[[mutants.keep]]
+module = "qm_bank_ram"
+reason = "the fault-injection models find their macro index through this wrapper"
