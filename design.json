@@ -85,7 +85,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "qm_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -124,8 +124,14 @@ module qm_free_list
       fill_count_d = fill_count_d - 4'd1;
     end
 
+    // Place the returned row through constant part-selects. Yosys turns a write at a variable
+    // offset into a read at a negative offset, which Verilator takes as zero.
     if (push) begin
-      fill_d[8*fill_count_d[2:0] +: 8] = push_row;
+      for (int slot = 0; slot < WORD_ROWS; slot++) begin
+        if (fill_count_d[2:0] == 3'(slot)) begin
+          fill_d[8*slot +: 8] = push_row;
+        end
+      end
       fill_count_d = fill_count_d + 4'd1;
     end
 

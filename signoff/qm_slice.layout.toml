@@ -62,8 +62,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
-
-# MUTANTS
-[[mutants.keep]]
-module = "qm_bank_ram"
-reason = "the fault-injection models find their macro index through this wrapper"

@@ -12,7 +12,3 @@ model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
-
-[[mutants.keep]]
-module = "qm_bank_ram"
-reason = "the fault-injection models find their macro index through this wrapper"

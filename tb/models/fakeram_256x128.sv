@@ -9,15 +9,14 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
   int index;
-  bit resolved;
   logic [127:0] word;
+
+  initial begin
+    index = qm_fault_pkg::macro_index($sformatf("%m"));
+  end
 
   // Read data hold their value in write cycles and while ce_in is low.
   always @(posedge clk) begin
-    if (!resolved) begin
-      index = qm_fault_pkg::resolve_index($sformatf("%m"));
-      resolved = 1'b1;
-    end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin

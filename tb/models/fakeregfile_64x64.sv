@@ -12,26 +12,20 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
   int index;
-  bit resolved;
   logic [63:0] word;
   logic [15:0] entry_value;
   int victim_row;
   int victim_entry;
   logic [15:0] victim_value;
 
-  // The index is taken at the first edge, after every wrapper has registered its own.
-  function automatic void resolve(string path);
-    if (!resolved) begin
-      index = qm_fault_pkg::resolve_index(path);
-      resolved = 1'b1;
-    end
-  endfunction
+  initial begin
+    index = qm_fault_pkg::macro_index($sformatf("%m"));
+  end
 
   // READ
   // A read of the row written at the same edge returns X and is counted. Read data hold their
   // value while ren_in is low.
   always @(posedge rclk) begin
-    resolve($sformatf("%m"));
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         qm_fault_pkg::collisions++;
@@ -50,7 +44,6 @@ module fakeregfile_64x64 (
   // A write with every mask bit set comes from BIST (the wrapper forces the mask) and is not
   // counted as an entry write.
   always @(posedge wclk) begin
-    resolve($sformatf("%m"));
     if (qm_fault_pkg::take_overwrite(index, victim_row, victim_entry, victim_value)) begin
       for (int b = 0; b < 16; b++) begin
         memory[victim_row][16 * victim_entry + b] <= victim_value[b];

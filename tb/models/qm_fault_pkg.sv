@@ -26,42 +26,60 @@ package qm_fault_pkg;
   realtime overwrite_time = 0.0;
 
   // MACRO INDEX
-  int wrapper_index[string];               // wrapper path to its INDEX parameter
+  // Synthesis flattens the wrappers into escaped names (\u_core.g_free[0].u_free_list.u_ram.u_macro),
+  // so a model takes its BIST index from the text of its own instance path. Any run of separators
+  // may stand between a scope name and its number.
+  function automatic bit is_digit(byte character);
+    return character >= "0" && character <= "9";
+  endfunction
 
-  function automatic string parent_of(string path);
-    for (int i = path.len() - 1; i > 0; i--) begin
-      if (path[i] == ".") begin
-        return path.substr(0, i - 1);
+  function automatic bit is_separator(byte character);
+    return !is_digit(character) && !(character >= "a" && character <= "z") && !(character >= "A" && character <= "Z");
+  endfunction
+
+  // Number after the last occurrence of key that has one, -1 if none does.
+  function automatic int number_after(string path, string key);
+    int found;
+    int position;
+    int value;
+    found = -1;
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        position = i + key.len();
+        while (position < path.len() && is_separator(path[position])) begin
+          position++;
+        end
+        if (position < path.len() && is_digit(path[position])) begin
+          value = 0;
+          while (position < path.len() && is_digit(path[position])) begin
+            value = 10 * value + int'(path[position]) - int'("0");
+            position++;
+          end
+          found = value;
+        end
       end
     end
-    return "";
+    return found;
   endfunction
 
-  function automatic void register_wrapper(string tag_path, int index);
-    wrapper_index[parent_of(tag_path)] = index;
-  endfunction
-
-  // Bank wrappers carry the bank number only, because a slice is placed four times without
-  // parameter overrides. The slice number comes from the u_slice<s> scope in the path.
-  function automatic int resolve_index(string model_path);
-    string wrapper;
-    int index;
+  // Data banks are 4 * slice + bank, pointer banks 16 to 19 and free lists 20 to 23.
+  function automatic int macro_index(string path);
     int slice;
-    wrapper = parent_of(model_path);
-    if (!wrapper_index.exists(wrapper)) begin
+    int bank;
+    bank = number_after(path, "gen_bank");
+    if (bank >= 0) begin
+      return 16 + bank;
+    end
+    bank = number_after(path, "g_free");
+    if (bank >= 0) begin
+      return 20 + bank;
+    end
+    bank = number_after(path, "u_bank");
+    if (bank < 0) begin
       return -1;
     end
-    index = wrapper_index[wrapper];
-    if (index >= 16) begin
-      return index;
-    end
-    slice = 0;
-    for (int i = 0; i + 7 < model_path.len(); i++) begin
-      if (model_path.substr(i, i + 6) == "u_slice" && model_path[i + 7] >= "0" && model_path[i + 7] <= "3") begin
-        slice = int'(model_path[i + 7]) - int'("0");
-      end
-    end
-    return 4 * slice + index;
+    slice = number_after(path, "u_slice");
+    return 4 * (slice < 0 ? 0 : slice) + bank;
   endfunction
 
   function automatic bit stuck_here(int index, int row);
@@ -121,17 +139,3 @@ package qm_fault_pkg;
   endfunction
 
 endpackage
-
-module qm_fault_tag #(
-  parameter int INDEX = 0
-) ();
-
-  initial begin
-    qm_fault_pkg::register_wrapper($sformatf("%m"), INDEX);
-  end
-
-endmodule
-
-bind qm_bank_ram qm_fault_tag #(.INDEX(INDEX)) u_fault_tag ();
-bind qm_rf_128x64 qm_fault_tag #(.INDEX(INDEX)) u_fault_tag ();
-bind qm_rf_64x64 qm_fault_tag #(.INDEX(INDEX)) u_fault_tag ();
