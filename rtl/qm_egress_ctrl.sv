@@ -235,7 +235,11 @@ module qm_egress_ctrl
       delay2_valid_q <= delay1_valid_q;
       tx_valid <= delay2_valid_q;
       tx_first <= delay2_first_q & delay2_valid_q;
-      tx_class <= delay2_class_q;
+      for (int out = 0; out < PORTS; out++) begin
+        if (delay2_valid_q[out]) begin
+          tx_class[out] <= delay2_class_q[out];
+        end
+      end
     end
   end
 
