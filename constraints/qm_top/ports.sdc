@@ -35,8 +35,25 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # Only the tester uses the scan ports, and only in shift. With the main clock running they
 # keep the share of the cycle that they have in shift (40%), so they stay timed without an
 # exception.
-set scan_inputs [get_ports {scan_en scan_in*}]
+# The register port's flops form the top's last chain, which the flow stitches between the
+# last scan input and output, so that pair is timed on reg_clk with the same share of its cycle.
+set register_scan_bit [expr {[llength [get_ports scan_in*]] - 1}]
+set register_scan_in [get_ports "scan_in\[$register_scan_bit\]"]
+set register_scan_out [get_ports "scan_out\[$register_scan_bit\]"]
+set scan_input_names {scan_en}
+set scan_output_names {}
+for {set bit 0} {$bit < $register_scan_bit} {incr bit} {
+  lappend scan_input_names "scan_in\[$bit\]"
+  lappend scan_output_names "scan_out\[$bit\]"
+}
+set scan_inputs [get_ports $scan_input_names]
+set scan_outputs [get_ports $scan_output_names]
 set_input_delay {*}$main_clock -max $scan_delay $scan_inputs
 set_input_delay {*}$main_clock -min 0 $scan_inputs
-set_output_delay {*}$main_clock -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$main_clock -min 0 [get_ports scan_out*]
+set_output_delay {*}$main_clock -max $scan_delay $scan_outputs
+set_output_delay {*}$main_clock -min 0 $scan_outputs
+set register_scan_delay [expr {0.4 * $register_period}]
+set_input_delay {*}$register_clock -max $register_scan_delay $register_scan_in
+set_input_delay {*}$register_clock -min 0 $register_scan_in
+set_output_delay {*}$register_clock -max $register_scan_delay $register_scan_out
+set_output_delay {*}$register_clock -min 0 $register_scan_out
