@@ -109,12 +109,12 @@ Vectors are packed. ``rx_data[p]`` is the 64-bit beat of port ``p``.
      - scan shift enable, 0 in functional use
    * - ``scan_in``
      - in
-     - 56
-     - scan chain inputs, bit ``12*s+c`` is chain ``c`` of slice ``s``, bits 48 to 55 the top's
-       chains
+     - 58
+     - scan chain inputs, bit ``12*s+c`` is chain ``c`` of slice ``s``, bits 48 to 57 the top's
+       chains, bit 57 the register port's
    * - ``scan_out``
      - out
-     - 56
+     - 58
      - scan chain outputs, numbered as ``scan_in``
 
 Ingress

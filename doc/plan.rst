@@ -417,10 +417,11 @@ Scan
 
 All flip-flops are scanned. Flip-flops are swapped to their scan twins after the floorplan and
 stitched by placement after a first global placement, with at most 800 flip-flops a chain, one
-clock domain a chain, and no chain ending on a synchronizer's first stage. Each slice has eight
+clock domain a chain, and no chain ending on a synchronizer's first stage. Each slice has twelve
 chains, brought to pins on its south edge directly above the top's ``scan_in`` and ``scan_out``
-pins, and the top has eight chains of its own. Clock gates are ``ICGx1`` cells behind a wrapper,
-with their test enable on ``scan_en``.
+pins, and the top has ten chains of its own, the last of them for the register port's ``reg_clk``
+flip-flops. Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable on
+``scan_en``.
 
 Floorplan
 ---------

@@ -31,7 +31,7 @@ package qm_pkg;
 
   // scan
   parameter int SLICE_CHAINS = 12;
-  parameter int TOP_CHAINS = 8;
+  parameter int TOP_CHAINS = 10;
   parameter int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // BIST
