@@ -306,28 +306,29 @@ figures were read from a waveform of the latency run.
      - last beat taken by the slices' input registers and the top's framing, which marks the cell
        complete at the same edge
    * - cycle t
-     - write command and enqueue issued
+     - write command issued, with its bank and row
    * - edge t+1
-     - queue table updated
-   * - cycle t+1
-     - scheduler chooses the queue
+     - enqueue registered, to keep the write decision off the queue table's inputs
    * - edge t+2
-     - pick and head address registered; read command issued in cycle t+2
+     - queue table updated
+   * - cycle t+2
+     - scheduler chooses the queue
    * - edge t+3
-     - the bank takes the write
-   * - cycle t+4
+     - pick and head address registered; the bank takes the write; read command issued in cycle
+       t+3
+   * - cycle t+5
      - dequeue confirmed, load issued
-   * - edge t+5
-     - the bank samples the read address
    * - edge t+6
-     - read data register
+     - the bank samples the read address
    * - edge t+7
-     - egress slot loaded
+     - read data register
    * - edge t+8
+     - egress slot loaded
+   * - edge t+9
      - first beat in the ``tx_data`` output register, ``tx_first`` high
 
-A receiver samples ``tx_first`` at edge t+9. The testbench counts 10 from its own record of the
-beat's acceptance. The limit is 14, which leaves four cycles of margin.
+A receiver samples ``tx_first`` at edge t+10. The testbench counts 11 from its own record of the
+beat's acceptance. The limit is 14, which leaves three cycles of margin.
 
 Register port
 -------------

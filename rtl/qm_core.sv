@@ -65,6 +65,9 @@ module qm_core
   logic [PORTS-1:0][QUEUE_W-1:0]   cell_queue;
   logic [PORTS-1:0]                cell_failed;
   logic [PORTS-1:0]                cell_taken;
+  logic [PORTS-1:0]                cell_allowed;
+  logic [PORTS-1:0]                allowed_next;
+  logic                            reinit_clear;
   logic [PORTS-1:0]                staged;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_ingress
@@ -86,46 +89,50 @@ module qm_core
       .cell_failed    (cell_failed[port]),
       .cell_taken     (cell_taken[port]),
       .queue_failed   (queue_failed),
+      .cell_allowed   (cell_allowed[port]),
+      .allowed_next   (allowed_next),
+      .clear          (reinit_clear),
       .staged         (staged[port])
     );
   end
 
   // WRITE ARBITER
-  logic [BANKS-1:0][8:0]           free_count;
+  logic [BANKS-1:0]                nonempty;
   logic [BANKS-1:0][ROW_W-1:0]     head_row;
   logic [BANKS-1:0]                pop;
-  logic [PORTS-1:0]                allowed;
+  logic [BANKS-1:0]                push;
   logic [QUEUE_W-1:0]              write_queue;
   logic                            drop;
   logic                            pick_valid;
   logic [QUEUE_W-1:0]              pick_queue;
   logic [ADDR_W-1:0]               pick_addr;
-  logic                            reinit_clear;
-  logic                            cleared_q;
+  logic                            write_stop_q;     // no writes or drops in this cycle
 
-  // The failed flags of the staged cells lag the queue table by one cycle, so writes wait
-  // one more cycle after a reinitialization clears the failed states.
+  // Writes stop from the edge that takes reinit_start until one cycle after the clear. The failed
+  // flags of the staged cells lag the queue table by one cycle, hence the extra cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cleared_q <= 1'b0;
+      write_stop_q <= 1'b0;
     end else begin
-      cleared_q <= reinit_clear;
+      write_stop_q <= reinit_start | reinit_busy;
     end
   end
 
   qm_write_arb u_write_arb (
     .clk          (clk),
     .rst_n        (rst_n),
-    .stop         (reinit_busy | cleared_q),
+    .stop         (write_stop_q),
+    .clear        (reinit_clear),
     .cell_valid   (cell_valid),
     .cell_slot    (cell_slot),
     .cell_queue   (cell_queue),
     .cell_failed  (cell_failed),
     .cell_taken   (cell_taken),
-    .allowed      (allowed),
-    .free_count   (free_count),
+    .cell_allowed (cell_allowed),
+    .nonempty     (nonempty),
     .head_row     (head_row),
     .pop          (pop),
+    .push         (push),
     .read_valid   (pick_valid),
     .read_bank    (pick_addr[9:8]),
     .wr_en        (cmd_wr_en),
@@ -136,6 +143,26 @@ module qm_core
     .wr_queue     (write_queue),
     .drop         (drop)
   );
+
+  // ENQUEUE
+  // The list and the reservation counters take each write one cycle after it is issued, so
+  // neither sits behind the write arbiter.
+  logic                            enq_valid_q;
+  logic [QUEUE_W-1:0]              enq_queue_q;
+  logic [ADDR_W-1:0]               enq_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_valid_q <= 1'b0;
+    end else begin
+      enq_valid_q <= cmd_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    enq_queue_q <= write_queue;
+    enq_addr_q <= {cmd_wr_bank, cmd_wr_row};
+  end
 
   // FREED ROWS
   // A confirmed dequeue frees its row one cycle later, off the list's output timing.
@@ -164,6 +191,8 @@ module qm_core
   logic [BANKS-1:0]                list_quiet;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_free
+    assign push[bank] = free_valid_q && free_addr_q[9:8] == BANK_W'(bank);
+
     qm_free_list #(
       .INDEX (BIST_FREE_0 + bank)
     ) u_free_list (
@@ -172,8 +201,8 @@ module qm_core
       .clear      (reinit_clear),
       .pop        (pop[bank]),
       .head_row   (head_row[bank]),
-      .free_count (free_count[bank]),
-      .push       (free_valid_q && free_addr_q[9:8] == BANK_W'(bank)),
+      .nonempty   (nonempty[bank]),
+      .push       (push[bank]),
       .push_row   (free_addr_q[7:0]),
       .quiet      (list_quiet[bank]),
       .bist_start (bist_start[4 + bank]),
@@ -189,11 +218,11 @@ module qm_core
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (reinit_clear),
-    .write_valid  (cmd_wr_en),
-    .write_output (write_queue[4:2]),
+    .write_valid  (enq_valid_q),
+    .write_output (enq_queue_q[4:2]),
     .free_valid   (free_valid_q),
     .free_output  (free_output_q),
-    .allowed      (allowed),
+    .allowed_next (allowed_next),
     .buffer_used  (buffer_used)
   );
 
@@ -240,9 +269,9 @@ module qm_core
     .scan_en      (scan_en),
     .clear        (reinit_clear),
     .pick_enable  (~reinit_busy),
-    .enq_valid    (cmd_wr_en),
-    .enq_queue    (write_queue),
-    .enq_addr     ({cmd_wr_bank, cmd_wr_row}),
+    .enq_valid    (enq_valid_q),
+    .enq_queue    (enq_queue_q),
+    .enq_addr     (enq_addr_q),
     .out_ready    (out_ready),
     .pick_valid   (pick_valid),
     .pick_queue   (pick_queue),
@@ -277,18 +306,15 @@ module qm_core
 
   reinit_state_t                   reinit_state_q;
   logic [1:0]                      settle_q;
-  logic                            write_q;          // enqueue issued in the last cycle
   logic                            drained;
 
-  assign drained = (settle_q == 2'd3) & ~list_busy & picks_empty & ~write_q & ~free_valid_q & (&list_quiet);
+  assign drained = (settle_q == 2'd3) & ~list_busy & picks_empty & ~enq_valid_q & ~free_valid_q & (&list_quiet);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reinit_state_q <= REINIT_IDLE;
       settle_q <= '0;
-      write_q <= 1'b0;
     end else begin
-      write_q <= cmd_wr_en;
       case (reinit_state_q)
         REINIT_IDLE: begin
           settle_q <= '0;
@@ -320,7 +346,7 @@ module qm_core
       idle <= 1'b1;
       drop_pulse <= 1'b0;
     end else begin
-      idle <= (staged == '0) & (buffer_used == '0) & picks_empty & slots_empty & ~write_q & ~free_valid_q
+      idle <= (staged == '0) & (buffer_used == '0) & picks_empty & slots_empty & ~enq_valid_q & ~free_valid_q
               & (&list_quiet) & ~list_busy;
       drop_pulse <= drop;
     end

@@ -12,7 +12,7 @@ module qm_free_list
   // ALLOCATION
   input  logic             pop,
   output logic [ROW_W-1:0] head_row,
-  output logic [8:0]       free_count,     // never-used rows included
+  output logic             nonempty,       // a row to hand out in this cycle
 
   // RETURN
   input  logic             push,
@@ -43,6 +43,7 @@ module qm_free_list
   logic [6:0]  write_ptr_q;
   logic [6:0]  read_ptr_q;
   logic        read_pending_q;             // macro read data valid in this cycle
+  logic        macro_empty_q;              // no word in the macro
 
   logic        from_unused;
   logic        from_prefetch;
@@ -51,15 +52,23 @@ module qm_free_list
   logic        read_now;
   logic [63:0] read_data;
 
-  logic [63:0] prefetch_d;
-  logic [3:0]  prefetch_count_d;
-  logic [63:0] next_word_d;
-  logic        next_valid_d;
-  logic [63:0] fill_d;
-  logic [3:0]  fill_count_d;
-  logic [63:0] flush_word_d;
-  logic        flush_d;
-  logic        direct;
+  logic [1:0][63:0] prefetch_v;            // next state without and with a pop
+  logic [1:0][3:0]  prefetch_count_v;
+  logic [1:0][63:0] next_word_v;
+  logic [1:0]       next_valid_v;
+  logic [1:0][63:0] fill_v;
+  logic [1:0][3:0]  fill_count_v;
+  logic [1:0][63:0] flush_word_v;
+  logic [1:0]       flush_v;
+  logic [63:0]      prefetch_d;
+  logic [3:0]       prefetch_count_d;
+  logic [63:0]      next_word_d;
+  logic             next_valid_d;
+  logic [63:0]      fill_d;
+  logic [3:0]       fill_count_d;
+  logic [63:0]      flush_word_d;
+  logic             flush_d;
+  logic             direct;
 
   // HEAD ROW
   // Once the prefetch register is empty no older row is left outside the fill register, so popping the
@@ -82,80 +91,107 @@ module qm_free_list
     end
   end
 
-  assign free_count = count_q;
 
   // MACRO ACCESS
   assign words = write_ptr_q - read_ptr_q;
   assign read_now = (words != '0) & ~read_pending_q & ~next_valid_q;
 
   // NEXT STATE
+  // Worked out for both values of pop and selected last, because pop comes from the write arbiter.
+  // The conditions of the last step are taken straight from the registers, off the chain of steps.
+  logic [1:0]  drained_prefetch;           // prefetch register empty after the pop
+  logic [1:0]  prefetch_empty;
+  logic [1:0]  next_taken;
+  logic [1:0]  word_full;
+
   always_comb begin
-    prefetch_d = prefetch_q;
-    prefetch_count_d = prefetch_count_q;
-    next_word_d = next_word_q;
-    next_valid_d = next_valid_q;
-    fill_d = fill_q;
-    fill_count_d = fill_count_q;
-    flush_word_d = flush_word_q;
-    flush_d = 1'b0;
-
-    if (pop && from_prefetch) begin
-      prefetch_d = {8'h00, prefetch_q[63:8]};
-      prefetch_count_d = prefetch_count_q - 4'd1;
+    for (int taken = 0; taken < 2; taken++) begin
+      drained_prefetch[taken] = prefetch_count_q == '0 || (taken == 1 && from_prefetch && prefetch_count_q == 4'd1);
+      prefetch_empty[taken] = drained_prefetch[taken] & ~next_valid_q & ~read_pending_q;
+      next_taken[taken] = drained_prefetch[taken] ? next_valid_q & read_pending_q : next_valid_q | read_pending_q;
+      word_full[taken] = push && fill_count_q == 4'(WORD_ROWS - 1) && !(taken == 1 && from_fill);
     end
+  end
 
-    if (prefetch_count_d == '0 && next_valid_d) begin
-      prefetch_d = next_word_d;
-      prefetch_count_d = 4'(WORD_ROWS);
-      next_valid_d = 1'b0;
-    end
+  always_comb begin
+    direct = macro_empty_q & ~flush_q;
+    for (int taken = 0; taken < 2; taken++) begin
+      prefetch_v[taken] = prefetch_q;
+      prefetch_count_v[taken] = prefetch_count_q;
+      next_word_v[taken] = next_word_q;
+      next_valid_v[taken] = next_valid_q;
+      fill_v[taken] = fill_q;
+      fill_count_v[taken] = fill_count_q;
+      flush_word_v[taken] = flush_word_q;
+      flush_v[taken] = 1'b0;
 
-    if (read_pending_q) begin
-      if (prefetch_count_d == '0) begin
-        prefetch_d = read_data;
-        prefetch_count_d = 4'(WORD_ROWS);
-      end else begin
-        next_word_d = read_data;
-        next_valid_d = 1'b1;
+      if (taken == 1 && from_prefetch) begin
+        prefetch_v[taken] = {8'h00, prefetch_q[63:8]};
+        prefetch_count_v[taken] = prefetch_count_q - 4'd1;
       end
-    end
 
-    if (pop && from_fill) begin
-      fill_count_d = fill_count_d - 4'd1;
-    end
+      if (prefetch_count_v[taken] == '0 && next_valid_v[taken]) begin
+        prefetch_v[taken] = next_word_v[taken];
+        prefetch_count_v[taken] = 4'(WORD_ROWS);
+        next_valid_v[taken] = 1'b0;
+      end
 
-    // Place the returned row through constant part-selects. Yosys turns a write at a variable
-    // offset into a read at a negative offset, which Verilator takes as zero.
-    if (push) begin
-      for (int slot = 0; slot < WORD_ROWS; slot++) begin
-        if (fill_count_d[2:0] == 3'(slot)) begin
-          fill_d[8*slot +: 8] = push_row;
+      if (read_pending_q) begin
+        if (prefetch_count_v[taken] == '0) begin
+          prefetch_v[taken] = read_data;
+          prefetch_count_v[taken] = 4'(WORD_ROWS);
+        end else begin
+          next_word_v[taken] = read_data;
+          next_valid_v[taken] = 1'b1;
         end
       end
-      fill_count_d = fill_count_d + 4'd1;
+
+      if (taken == 1 && from_fill) begin
+        fill_count_v[taken] = fill_count_v[taken] - 4'd1;
+      end
+
+      // Place the returned row through constant part-selects. Yosys turns a write at a variable
+      // offset into a read at a negative offset, which Verilator takes as zero.
+      if (push) begin
+        for (int slot = 0; slot < WORD_ROWS; slot++) begin
+          if (fill_count_v[taken][2:0] == 3'(slot)) begin
+            fill_v[taken][8*slot +: 8] = push_row;
+          end
+        end
+        fill_count_v[taken] = fill_count_v[taken] + 4'd1;
+      end
+
+      // A full word skips the macro while nothing older waits there.
+      if (word_full[taken]) begin
+        if (direct && prefetch_empty[taken]) begin
+          prefetch_v[taken] = fill_v[taken];
+          prefetch_count_v[taken] = 4'(WORD_ROWS);
+        end else if (direct && !next_taken[taken]) begin
+          next_word_v[taken] = fill_v[taken];
+          next_valid_v[taken] = 1'b1;
+        end else begin
+          flush_word_v[taken] = fill_v[taken];
+          flush_v[taken] = 1'b1;
+        end
+        fill_count_v[taken] = '0;
+      end
     end
 
-    // A full word skips the macro while nothing older waits there.
-    direct = (words == '0) & ~flush_q & ~read_now;
-    if (fill_count_d == 4'(WORD_ROWS)) begin
-      if (direct && prefetch_count_d == '0) begin
-        prefetch_d = fill_d;
-        prefetch_count_d = 4'(WORD_ROWS);
-      end else if (direct && !next_valid_d) begin
-        next_word_d = fill_d;
-        next_valid_d = 1'b1;
-      end else begin
-        flush_word_d = fill_d;
-        flush_d = 1'b1;
-      end
-      fill_count_d = '0;
-    end
+    prefetch_d = prefetch_v[pop];
+    prefetch_count_d = prefetch_count_v[pop];
+    next_word_d = next_word_v[pop];
+    next_valid_d = next_valid_v[pop];
+    fill_d = fill_v[pop];
+    fill_count_d = fill_count_v[pop];
+    flush_word_d = flush_word_v[pop];
+    flush_d = flush_v[pop];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       unused_q <= '0;
       count_q <= 9'(ROWS);
+      nonempty <= 1'b1;
       prefetch_count_q <= '0;
       next_valid_q <= 1'b0;
       fill_count_q <= '0;
@@ -163,11 +199,13 @@ module qm_free_list
       write_ptr_q <= '0;
       read_ptr_q <= '0;
       read_pending_q <= 1'b0;
+      macro_empty_q <= 1'b1;
     end else begin
       if (pop && from_unused) begin
         unused_q <= unused_q + 9'd1;
       end
-      count_q <= count_q + {8'd0, push} - {8'd0, pop};
+      count_q <= pop ? count_q - {8'd0, ~push} : count_q + {8'd0, push};
+      nonempty <= push || count_q > 9'd1 || (count_q == 9'd1 && !pop);
       prefetch_count_q <= prefetch_count_d;
       next_valid_q <= next_valid_d;
       fill_count_q <= fill_count_d;
@@ -179,6 +217,7 @@ module qm_free_list
         read_ptr_q <= read_ptr_q + 7'd1;
       end
       read_pending_q <= read_now;
+      macro_empty_q <= write_ptr_q + {6'd0, flush_q} == read_ptr_q + {6'd0, read_now};
     end
   end
 
@@ -194,6 +233,7 @@ module qm_free_list
 
   // MACRO AND ITS BIST
   logic              bist_en;
+  logic              bist_select_q;
   logic              bist_ren;
   logic              bist_wen;
   logic [5:0]        bist_raddr;
@@ -211,13 +251,24 @@ module qm_free_list
     .waddr      (write_ptr_q[5:0]),
     .wdata      (flush_word_q),
     .wmask      ({64{1'b1}}),
-    .bist_en    (bist_en),
+    .bist_en    (bist_select_q),
     .bist_ren   (bist_ren),
     .bist_raddr (bist_raddr),
     .bist_wen   (bist_wen),
     .bist_waddr (bist_waddr),
     .bist_wdata (bist_wdata)
   );
+
+  // The macro follows the march engine one cycle late, from a register that drives nothing
+  // but the wrapper's mux. The engine issues no access in its first and last active cycles,
+  // and a test only starts and ends with the list quiet and traffic off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_select_q <= 1'b0;
+    end else begin
+      bist_select_q <= bist_en;
+    end
+  end
 
   qm_march #(
     .ADDR_W   (6),

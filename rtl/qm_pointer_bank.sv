@@ -77,6 +77,7 @@ module qm_pointer_bank #(
 
   // BIST
   logic                             bist_en;
+  logic                             bist_select_q;
   logic                             bist_ren;
   logic                             bist_wen;
   logic [6:0]                       bist_raddr;
@@ -259,7 +260,7 @@ module qm_pointer_bank #(
     .waddr      (store_row),
     .wdata      (macro_wdata),
     .wmask      (macro_wmask),
-    .bist_en    (bist_en),
+    .bist_en    (bist_select_q),
     .bist_ren   (bist_ren),
     .bist_raddr (bist_raddr),
     .bist_wen   (bist_wen),
@@ -268,6 +269,17 @@ module qm_pointer_bank #(
   );
 
   // BIST
+  // The macro follows the march engine one cycle late, from a register that drives nothing
+  // but the wrapper's mux. The engine issues no access in its first and last active cycles,
+  // and a test only starts and ends with the list idle and traffic off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_select_q <= 1'b0;
+    end else begin
+      bist_select_q <= bist_en;
+    end
+  end
+
   qm_march #(
     .ADDR_W   (7),
     .DATA_W   (64),

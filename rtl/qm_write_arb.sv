@@ -5,6 +5,7 @@ module qm_write_arb
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            stop,            // no writes or drops
+  input  logic                            clear,           // free lists back to full
 
   // STAGED CELLS
   input  logic [PORTS-1:0]                cell_valid,
@@ -13,12 +14,13 @@ module qm_write_arb
   input  logic [PORTS-1:0]                cell_failed,
   output logic [PORTS-1:0]                cell_taken,
 
-  input  logic [PORTS-1:0]                allowed,
+  input  logic [PORTS-1:0]                cell_allowed,
 
   // FREE LISTS
-  input  logic [BANKS-1:0][8:0]           free_count,
+  input  logic [BANKS-1:0]                nonempty,
   input  logic [BANKS-1:0][ROW_W-1:0]     head_row,
   output logic [BANKS-1:0]                pop,
+  input  logic [BANKS-1:0]                push,
 
   // READ OF THIS CYCLE
   input  logic                            read_valid,
@@ -37,9 +39,11 @@ module qm_write_arb
   logic [PORT_W-1:0]              next_port_q;     // round-robin start
   logic [BANK_W-1:0]              bank_turn_q;     // first bank on equal counts
 
+  logic [BANKS-1:0][BANKS-1:0]    prefer_q;        // bank a beats bank b, by free rows and then by turn
+
   logic [BANKS-1:0]               bank_open;
-  logic [BANKS-1:0][BANK_W-1:0]   turn;
-  logic [BANKS-1:0][BANKS-1:0]    prefer;
+  logic [BANKS:0][BANKS-1:0][BANKS-1:0] prefer_next; // by the bank popped in this cycle, or none
+  logic [BANKS-1:0][BANKS-1:0]    prefer_d;
   logic [BANKS-1:0]               bank_pick;
   logic                           any_bank;
   logic [PORTS-1:0]               failed;
@@ -55,26 +59,17 @@ module qm_write_arb
   // BANKS OPEN TO A WRITE
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_open[bank] = free_count[bank] != '0 && !(read_valid && read_bank == BANK_W'(bank));
+      bank_open[bank] = nonempty[bank] && !(read_valid && read_bank == BANK_W'(bank));
     end
     any_bank = |bank_open;
   end
 
   // FULLEST OPEN BANK
-  // prefer[a][b] is set when bank a beats bank b, by free rows and then by turn.
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      turn[bank] = BANK_W'(bank) - bank_turn_q;
-    end
-    for (int a = 0; a < BANKS; a++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        prefer[a][b] = free_count[a] > free_count[b] || (free_count[a] == free_count[b] && turn[a] < turn[b]);
-      end
-    end
     for (int a = 0; a < BANKS; a++) begin
       bank_pick[a] = bank_open[a];
       for (int b = 0; b < BANKS; b++) begin
-        if (b != a && bank_open[b] && !prefer[a][b]) begin
+        if (b != a && bank_open[b] && !prefer_q[a][b]) begin
           bank_pick[a] = 1'b0;
         end
       end
@@ -87,12 +82,69 @@ module qm_write_arb
     end
   end
 
+  // BANK ORDER OF THE NEXT CYCLE
+  // The difference of the free counts of each pair of banks is kept in a register, and the
+  // ranking is worked out one cycle ahead for each bank this cycle's write may pop, so the write
+  // only selects a ranking. A pop and a returned row move a difference by at most two.
+  localparam int PAIRS = BANKS * (BANKS - 1) / 2;
+
+  logic [PAIRS-1:0][9:0]          difference_q;   // free rows of a minus those of b, for a < b
+  logic [BANKS:0][PAIRS-1:0][9:0] difference_next;
+  logic [PAIRS-1:0][9:0]          difference_d;
+  logic [4:0][9:0]                moved;          // difference moved by -2 to 2
+  logic [4:0]                     above;          // difference above -2 to 2
+  logic [4:0]                     equal;          // difference equal to -2 to 2
+  logic signed [3:0]              offset;
+  logic signed [3:0]              offset_popped;
+  logic [BANK_W-1:0]              turn_next;
+  logic [BANK_W-1:0]              turn_a;
+  logic [BANK_W-1:0]              turn_b;
+
+  always_comb begin
+    prefer_next = '0;
+    difference_next = '0;
+    for (int a = 0; a < BANKS; a++) begin
+      for (int b = a + 1; b < BANKS; b++) begin
+        int pair;
+        pair = a * (2 * BANKS - a - 1) / 2 + b - a - 1;
+        for (int k = 0; k < 5; k++) begin
+          moved[k] = difference_q[pair] + 10'(k - 2);
+          above[k] = $signed(difference_q[pair]) > $signed(10'(k - 2));
+          equal[k] = difference_q[pair] == 10'(k - 2);
+        end
+        offset = 4'(push[a]) - 4'(push[b]);
+        for (int popped = 0; popped <= BANKS; popped++) begin
+          offset_popped = offset;
+          if (popped == a) begin
+            offset_popped = offset_popped - 4'sd1;
+          end
+          if (popped == b) begin
+            offset_popped = offset_popped + 4'sd1;
+          end
+          turn_next = (popped == BANKS) ? bank_turn_q : BANK_W'(popped + 1);
+          turn_a = BANK_W'(a) - turn_next;
+          turn_b = BANK_W'(b) - turn_next;
+          prefer_next[popped][a][b] = above[2 - offset_popped] || (equal[2 - offset_popped] && turn_a < turn_b);
+          prefer_next[popped][b][a] = !prefer_next[popped][a][b];
+          difference_next[popped][pair] = moved[2 + offset_popped];
+        end
+      end
+    end
+
+    prefer_d = pop == '0 ? prefer_next[BANKS] : '0;
+    difference_d = pop == '0 ? difference_next[BANKS] : '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      prefer_d = prefer_d | (pop[bank] ? prefer_next[bank] : '0);
+      difference_d = difference_d | (pop[bank] ? difference_next[bank] : '0);
+    end
+  end
+
   // REQUESTS
   // A cell of a failed queue needs no row and leaves staging as a drop.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       failed[p] = cell_failed[p];
-      write_request[p] = cell_valid[p] && !stop && !failed[p] && allowed[cell_queue[p][4:2]] && any_bank;
+      write_request[p] = cell_valid[p] && !stop && !failed[p] && cell_allowed[p] && any_bank;
       drop_request[p] = cell_valid[p] && !stop && failed[p];
     end
   end
@@ -147,6 +199,30 @@ module qm_write_arb
   assign wr_port = port;
   assign wr_row = head_row[wr_bank];
   assign pop = bank_pick & {BANKS{wr_en}};
+
+  // BANK ORDER REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      difference_q <= '0;
+    end else begin
+      difference_q <= difference_d;
+    end
+  end
+
+  // A cleared free list is full, so its ranking goes by turn alone.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < BANKS; a++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!rst_n) begin
+          prefer_q[a][b] <= a < b;
+        end else if (clear) begin
+          prefer_q[a][b] <= a != b && BANK_W'(a) - bank_turn_q < BANK_W'(b) - bank_turn_q;
+        end else begin
+          prefer_q[a][b] <= prefer_d[a][b];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
