@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 31,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -132,13 +132,19 @@ module qm_tb;
     end
   endfunction
 
+  // Before the first main reset has acted the macro ports hold their power-up state, so
+  // collisions are cleared without being judged until that reset has been released.
+  logic collisions_judged = 1'b0;
+
   always @(posedge clk) begin
     if (cycle > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
       $display("BENCH FAIL");
       $finish;
     end
-    if (qm_fault_pkg::collisions != 0) begin
+    if (!collisions_judged) begin
+      qm_fault_pkg::collisions = 0;
+    end else if (qm_fault_pkg::collisions != 0) begin
       fail($sformatf("pointer macro read of a row in the cycle of its write (%0d)", qm_fault_pkg::collisions));
       qm_fault_pkg::collisions = 0;
     end
@@ -660,6 +666,16 @@ module qm_tb;
     /* verilator unroll_disable */
     for (int j = 0; j < expected[q].size(); j++) begin
       expected[q][j].optional = 1'b1;
+    end
+  endfunction
+
+  function automatic void mark_required(input int unsigned id);
+    /* verilator unroll_disable */
+    for (int q = 0; q < QUEUES; q++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < expected[q].size(); j++) begin
+        if (expected[q][j].id == id) expected[q][j].optional = 1'b0;
+      end
     end
   endfunction
 
@@ -1276,6 +1292,7 @@ module qm_tb;
     end
     reg_read(REG_BIST_BASE + 16'(4 * last), data);
     if (!data[0]) fail($sformatf("BIST of macro %0d not busy after its start", last));
+    if (data[1]) fail($sformatf("BIST of macro %0d shows DONE while its test runs (%h)", last, data));
     reg_read(REG_STATUS, data);
     if (!data[ST_BIST_BUSY]) fail("STATUS.BIST_BUSY low while BIST runs");
     if (!data[ST_REINIT_REQUIRED]) fail("STATUS.REINIT_REQUIRED low after a BIST start");
@@ -1290,7 +1307,11 @@ module qm_tb;
     for (int i = 0; i < MACROS; i++) begin
       if (i >= first && i <= last) begin
         while (cycle < deadline[i] - bist_limit(i) / 6) @(posedge clk);
-        do reg_read(REG_BIST_BASE + 16'(4 * i), data); while (data[0] && cycle < deadline[i]);
+        forever begin
+          reg_read(REG_BIST_BASE + 16'(4 * i), data);
+          if (data[0] && data[1]) fail($sformatf("BIST %0d shows BUSY and DONE together (%h)", i, data));
+          if (!data[0] || cycle >= deadline[i]) break;
+        end
       end else if (read_all) begin
         reg_read(REG_BIST_BASE + 16'(4 * i), data);
       end else begin
@@ -1343,13 +1364,21 @@ module qm_tb;
       qm_fault_pkg::stuck_value = 1'(i % 2);
       reg_write32(REG_BIST_BASE + 16'(4 * i), 32'd1);
       started[i] = cycle;
+      reg_read(REG_BIST_BASE + 16'(4 * i), data);
+      if (data[1:0] != 2'b01) begin
+        fail($sformatf("BIST %0d reads %h just after its start, expected BUSY without DONE", i, data));
+      end
       while (cycle < started[i] + bist_limit(i) / 3) @(posedge clk);
     end
     qm_fault_pkg::stuck_macro = -1;
     /* verilator unroll_disable */
     for (int i = 0; i < MACROS; i++) begin
       while (cycle < started[i] + bist_limit(i) - bist_limit(i) / 6) @(posedge clk);
-      do reg_read(REG_BIST_BASE + 16'(4 * i), data); while (data[0] && cycle < started[i] + bist_limit(i));
+      forever begin
+        reg_read(REG_BIST_BASE + 16'(4 * i), data);
+        if (data[0] && data[1]) fail($sformatf("BIST %0d shows BUSY and DONE together (%h)", i, data));
+        if (!data[0] || cycle >= started[i] + bist_limit(i)) break;
+      end
       if (data[0] || !data[1]) begin
         fail($sformatf("BIST %0d not done in time (%h)", i, data));
       end else if (!data[2] || int'(data[15:8]) != rows[i]) begin
@@ -1419,6 +1448,7 @@ module qm_tb;
       wait_drain(400, "cells held for output 3");
       wait_status(ST_IDLE, 1'b1, 4000, "idle before BIST");
       reg_write32(REG_BIST_BASE + 16'd80, 32'd1);
+      reg_expect(REG_BIST_BASE + 16'd80, 32'h0000_0001, 32'h0000_FF07, "BIST of macro 20 just after its start");
       status_expect(ST_BIST_REFUSED, 1'b0, "an accepted BIST start clears BIST_REFUSED");
       reg_write32(REG_COMMAND, 32'd1);
       status_expect(ST_REINIT_REFUSED, 1'b1, "reinitialization while BIST runs");
@@ -1496,10 +1526,11 @@ module qm_tb;
     end
     reg_expect(REG_QUEUE_BASE + 16'(4 * q), 32'(total), 32'h0003_07FF, "queue built for a link fault");
 
-    // dequeue with other outputs busy
+    // Dequeue with other outputs busy. Short walks take background from every port, so that
+    // enqueues meet the repair write.
     if (background) begin
       /* verilator unroll_disable */
-      for (int p = 4; p < PORTS; p++) begin
+      for (int p = (behind > 20) ? 4 : 0; p < PORTS; p++) begin
         queue_random(p, (behind > 20) ? 90 : 20, 8'hF0, 0);
       end
       wait_cycles(60);
@@ -1604,6 +1635,10 @@ module qm_tb;
     end
     repair_case(0, 3, 1, 2, 3, 1'b0);
     repair_case(2, 3, 2, 1, 3, 1'b0);
+
+    // short queues with a second dequeue in flight
+    repair_case(1, 1, 3, 3, 2, 1'b0);
+    repair_case(0, 1, 4, 0, 3, 1'b0);
   endtask
 
   // TEST: QUEUE FAILURE
@@ -1678,7 +1713,11 @@ module qm_tb;
       fail($sformatf("%0d cells waiting, too few to test a reinitialization with dequeues in flight", mandatory_left()));
     end
     mark_all_optional();
+
+    // The second write lands while the first may still be busy, and is accepted either way.
     reg_write32(REG_COMMAND, 32'd1);
+    reg_write32(REG_COMMAND, 32'd1);
+    status_expect(ST_REINIT_REFUSED, 1'b0, "a reinitialization written after another");
     wait_status(ST_REINIT_BUSY, 1'b0, 4000, "reinitialization");
     wait_cycles(30);
     clear_expected();
@@ -1710,6 +1749,10 @@ module qm_tb;
   // TEST: FULL BUFFER
   task automatic test_full_buffer();
     localparam int HELD = 5;
+    localparam int FILLED = 4;
+    localparam int FILL_CELLS = (RESERVED_ROWS + SHARED_ROWS) / 4 + STAGE_DEPTH;
+    int unsigned id;
+    int unsigned staged_ids [$];
     logic [31:0] data;
     longint idle_since;
     longint last_accepted;
@@ -1784,13 +1827,58 @@ module qm_tb;
     rcv_occupied[HELD] = 0;
     wait_drain(9000, "full buffer");
     check_idle_counters("after the full buffer");
+
+    // Staged cells over a reinitialization. Another output and the other four inputs are filled
+    // this time, so that their reservation counts and staging are exercised too.
+    take_back_credits(8'(1 << FILLED));
+    last_accepted = accepted_by_dest[FILLED];
+    /* verilator unroll_disable */
+    for (int p = 4; p < PORTS; p++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < FILL_CELLS; i++) begin
+        id = queue_cell(p, FILLED, rnd_range(p, 0, 3));
+        if (i >= FILL_CELLS - STAGE_DEPTH) staged_ids.push_back(id);
+      end
+    end
+    wait_senders(4000);
+    wait_cycles(100);
+    if (senders_busy() || accepted_by_dest[FILLED] - last_accepted != 4 * FILL_CELLS) begin
+      fail($sformatf("%0d of %0d cells accepted for the filled output before the reinitialization",
+                     accepted_by_dest[FILLED] - last_accepted, 4 * FILL_CELLS));
+    end
+    reg_expect(REG_BUFFER_USED, 32'(RESERVED_ROWS + SHARED_ROWS), 32'hFFFF_FFFF, "BUFFER_USED with staged cells waiting");
+    disable_traffic();
+    mark_all_optional();
+    foreach (staged_ids[k]) mark_required(staged_ids[k]);
+
+    reg_write32(REG_COMMAND, 32'd1);
+    wait_status(ST_REINIT_BUSY, 1'b0, 2000, "reinitialization with staged cells");
+    wait_cycles(40);
+    reg_expect(REG_BUFFER_USED, 32'(4 * STAGE_DEPTH), 32'hFFFF_FFFF, "staged cells written after a reinitialization");
+    rows = 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < CLASSES; c++) begin
+      reg_read(REG_QUEUE_BASE + 16'(4 * (4 * FILLED + c)), data);
+      rows += int'(data[10:0]);
+    end
+    if (rows != 4 * STAGE_DEPTH) begin
+      fail($sformatf("filled output holds %0d cells after a reinitialization, expected its %0d staged cells", rows, 4 * STAGE_DEPTH));
+    end
+    /* verilator unroll_disable */
+    for (int o = 0; o < PORTS; o++) begin
+      reg_expect(REG_CREDIT_BASE + 16'(4 * o), 32'(credit_arrivals[o].size()), 32'hFFFF_FFFF,
+                 $sformatf("credits of output %0d kept over a reinitialization", o));
+    end
+    enable_traffic();
+    set_receiver(FILLED, RCV_AT_ONCE, 16);
+    give_credits(FILLED, 16);
+    wait_drain(2000, "staged cells after a reinitialization");
+    check_idle_counters("after staged cells");
   endtask
 
   // TEST: LIGHT LOAD
-  task automatic test_light_load();
+  task automatic light_load_pass();
     int choice;
-    set_receivers(RCV_AT_ONCE, 32);
-    announce_credits();
     /* verilator unroll_disable */
     for (int p = 0; p < PORTS; p++) begin
       /* verilator unroll_disable */
@@ -1807,6 +1895,18 @@ module qm_tb;
     end
     wait_drain(20000, "light load");
     check_idle_counters("after light load");
+  endtask
+
+  // The second pass draws from reseeded port streams, so the run covers two seeds.
+  task automatic test_light_load();
+    set_receivers(RCV_AT_ONCE, 32);
+    announce_credits();
+    light_load_pass();
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      rng[p] = mix64(rng[p] ^ 64'(test_seed + 1000));
+    end
+    light_load_pass();
   endtask
 
   // TEST: REQUESTS THAT MEET
@@ -1842,7 +1942,29 @@ module qm_tb;
     reg_expect(16'h0280, 32'd0, 32'hFFFF_FFFF, "unmapped 0x0280");
     reg_expect(16'h0320, 32'd0, 32'hFFFF_FFFF, "unmapped 0x0320");
     reg_expect(16'hFFFC, 32'd0, 32'hFFFF_FFFF, "unmapped 0xFFFC");
+    reg_write32(REG_QUEUE_BASE + 16'd8, 32'hFFFF_FFFF);
+    reg_write32(REG_CREDIT_BASE + 16'd4, 32'hFFFF_FFFF);
+    reg_write32(REG_BUFFER_USED, 32'hFFFF_FFFF);
+    reg_expect(REG_QUEUE_BASE + 16'd8, 32'd0, 32'hFFFF_FFFF, "QUEUE[2] after a write");
+    reg_expect(REG_CREDIT_BASE + 16'd4, 32'd0, 32'hFFFF_FFFF, "CREDIT[1] after a write");
+    reg_expect(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "BUFFER_USED after a write");
     reg_expect(REG_STATUS, 32'd2, 32'hFFFF_FFFF, "STATUS after writes to read-only addresses");
+
+    // Only multiples of 4 are in the map, so the bytes between registers are unmapped. The writes
+    // below would stop traffic, refuse a reinitialization and refuse a BIST start if they landed.
+    reg_write32(REG_CONTROL + 16'd1, 32'd0);
+    reg_write32(REG_CONTROL + 16'd2, 32'd0);
+    reg_write32(REG_COMMAND + 16'd3, 32'd1);
+    reg_write32(REG_BIST_BASE + 16'd2, 32'd1);
+    reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF, "CONTROL after unaligned writes");
+    reg_expect(REG_STATUS, 32'd2, 32'hFFFF_FFFF, "STATUS after unaligned writes");
+    reg_expect(REG_BIST_BASE, 32'd0, 32'hFFFF_FFFF, "BIST[0] after an unaligned write");
+    reg_expect(REG_ID + 16'd1, 32'd0, 32'hFFFF_FFFF, "unaligned 0x0001");
+    reg_expect(REG_CONTROL + 16'd2, 32'd0, 32'hFFFF_FFFF, "unaligned 0x0006");
+    reg_expect(REG_STATUS + 16'd3, 32'd0, 32'hFFFF_FFFF, "unaligned 0x000F");
+    reg_expect(REG_BIST_BASE + 16'd1, 32'd0, 32'hFFFF_FFFF, "unaligned 0x0101");
+    reg_expect(REG_QUEUE_BASE + 16'd2, 32'd0, 32'hFFFF_FFFF, "unaligned 0x0202");
+    reg_expect(REG_CREDIT_BASE + 16'd3, 32'd0, 32'hFFFF_FFFF, "unaligned 0x0303");
 
     // credit count saturates at 63
     set_receivers(RCV_AT_ONCE, 8);
@@ -1988,6 +2110,7 @@ module qm_tb;
     main_left_reg_edges = 0;
     holdoff_reg_edges = 0;
     main_left_time = $realtime;
+    collisions_judged = 1'b1;
     wait_cycles(10);
 
     case (test_name)
