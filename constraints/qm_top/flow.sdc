@@ -13,3 +13,10 @@ source $constraints_dir/derate.sdc
 
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
+
+# SCAN ENABLE BOUND
+# scan_en is held at 0 in func and mbist and changes only in scan_shift, whose 10 ns cycle the
+# scan_shift mode times at sign-off. Here its paths are bounded at that mode's 4 ns port budget
+# instead of the main clock's cycle, so that repair builds its buffer tree without spending the
+# functional paths' area on it. Hold is still checked.
+set_max_delay 4000 -from [get_ports scan_en]
