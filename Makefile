@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract top ci-flow check-floorplan pictures tool-versions clean-slice clean-top FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -80,6 +80,50 @@ $(S)/abstract_sdc/flow.sdc: $(SDC_FILES_qm_slice)
 	@mkdir -p $(@D)
 	@for file in $^; do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
 
+# BACK END
+$(eval $(call pnr_stage,qm_slice,9_cts,flow/clock_tree.tcl,$(S)/7_place.odb,flow/corners.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,qm_slice,10_grt,flow/global_route.tcl,$(S)/9_cts.odb,flow/corners.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,qm_slice,11_route,flow/detail_route.tcl,$(S)/10_grt.odb,flow/corners.tcl))
+$(eval $(call pnr_stage,qm_slice,12_eco,flow/eco.tcl,$(S)/11_route.odb,flow/corners.tcl))
+$(eval $(call pnr_stage,qm_slice,13_final,flow/final.tcl,$(S)/12_eco.odb,flow/corners.tcl flow/report_timing.tcl))
+
+# The GDS is merged from the final DEF and the cells' own layouts. The banks
+# have no layout of their own and stay as empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef)
+SLICE_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+$(S)/13_final.gds: $(S)/13_final.odb flow/merge_gds.py
+	@echo "[qm_slice] gds"
+	@$(PYTHON) flow/merge_gds.py --def $(S)/13_final.def --lef $(SLICE_LEFS) --gds $(SLICE_GDS) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(S)/klayout --allow-empty 'fakeram_*' --out $@ \
+	  > $(S)/13_final.gds.log 2>&1 || (tail -20 $(S)/13_final.gds.log; exit 1)
+
+# VIEWS FOR THE TOP
+# slice_view CORNER SUFFIX
+define slice_view
+$(S)/views_$(2).stamp: flow/views.tcl $(S)/13_final.odb $(FLOW_COMMON) flow/qm_slice.tcl flow/corners.tcl $(S)/abstract_sdc/flow.sdc FORCE
+	$$(content_stamp)
+
+$(S)/views/qm_slice_$(2).lib: $(S)/views_$(2).stamp
+	@echo "[qm_slice] view $(2)"
+	@LEVEL=qm_slice BUILD=$(S) CORNER=$(1) SDC=$(S)/abstract_sdc/views.sdc \
+	  $$(call run_pnr,flow/views.tcl,$(S)/views_$(2).log) || (tail -30 $(S)/views_$(2).log; exit 1)
+	@$$(call check_log,$(S)/views_$(2).log)
+endef
+
+$(eval $(call slice_view,SS,ss))
+$(eval $(call slice_view,TT,tt))
+$(eval $(call slice_view,FF,ff))
+$(S)/views/qm_slice.lef: $(S)/views/qm_slice_ss.lib ;
+
+SLICE_VIEWS := $(addprefix $(S)/views/,qm_slice.lef qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib)
+
+slice-route: $(S)/13_final.gds runs/qm_slice_route.png
+slice-views: $(SLICE_VIEWS)
+
 slice: $(S)/7_place.odb
 slice-abstract: $(S)/8_abstract.odb
 qm_slice-%: $(S)/%.odb ;
@@ -105,14 +149,31 @@ endef
 
 $(eval $(call picture,qm_slice,7_place,$(S)/7_place.png,0.1))
 $(eval $(call picture,qm_slice,7_place,runs/qm_slice_place.png,0.25))
+$(eval $(call picture,qm_slice,13_final,runs/qm_slice_route.png,0.4))
 
 # TOP
-# The slices enter the top through the abstract views of the placed slice.
+# The slices enter the top through the views of the routed slice. Stages
+# that time more than one corner take the slice's view of each.
 T := $(BUILD)/qm_top
-VIEWS_qm_top := BLOCK_LEFS=$(CURDIR)/$(S)/qm_slice.lef BLOCK_LIBS=$(CURDIR)/$(S)/qm_slice_ss.lib
-$(eval $(call synth_stage,qm_top,$(S)/8_abstract.odb))
+VIEWS_qm_top := BLOCK_LEFS=$(CURDIR)/$(T)/qm_slice.lef BLOCK_LIBS=$(CURDIR)/$(S)/views/qm_slice_ss.lib
+$(eval $(call synth_stage,qm_top,$(SLICE_VIEWS)))
 
-$(eval $(call pnr_stage,qm_top,2_floorplan,flow/floorplan_top.tcl,$(T)/1_synth.v,flow/pins.tcl $(S)/8_abstract.odb))
+# The slice's abstract closes M5 over its pins, where the router finds no
+# way in. The top's copy opens a window in front of each pin.
+$(T)/qm_slice.lef: $(S)/views/qm_slice.lef flow/open_block_pins.py
+	@mkdir -p $(@D)
+	@python3 flow/open_block_pins.py --lef $< --out $@ > /dev/null
+
+# The register files' supply pins on M4 run to within 0.024 um of the signal
+# pins on their edge, closer than the spacing that wide metal needs, so the
+# top's copies stop them where the obstruction stops.
+REGISTER_FILE_LEFS := $(T)/fakeregfile_128x64.lef $(T)/fakeregfile_64x64.lef
+
+$(T)/fakeregfile_%.lef: $(PLATFORM_DIR)/lef/fakeregfile_%.lef flow/trim_power_pins.py
+	@mkdir -p $(@D)
+	@python3 flow/trim_power_pins.py --lef $< --out $@
+
+$(eval $(call pnr_stage,qm_top,2_floorplan,flow/floorplan_top.tcl,$(T)/1_synth.v,flow/pins.tcl $(SLICE_VIEWS) $(T)/qm_slice.lef $(REGISTER_FILE_LEFS)))
 $(eval $(call pnr_stage,qm_top,3_scan,flow/scan_swap.tcl,$(T)/2_floorplan.odb,))
 $(eval $(call pnr_stage,qm_top,4_power,flow/power_top.tcl,$(T)/3_scan.odb,))
 $(eval $(call pnr_stage,qm_top,5_gpl,flow/global_place.tcl,$(T)/4_power.odb,))
@@ -121,10 +182,95 @@ $(eval $(call pnr_stage,qm_top,7_place,flow/detail_place.tcl,$(T)/6_stitch.odb,f
 $(eval $(call picture,qm_top,7_place,$(T)/7_place.png,0.2))
 $(eval $(call picture,qm_top,7_place,runs/qm_top_place.png,0.6))
 
+# TOP BACK END
+$(eval $(call pnr_stage,qm_top,9_cts,flow/clock_tree_top.tcl,$(T)/7_place.odb,flow/corners.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,qm_top,10_grt,flow/global_route_top.tcl,$(T)/9_cts.odb,flow/corners.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,qm_top,11_route,flow/detail_route.tcl,$(T)/10_grt.odb,flow/corners.tcl))
+$(eval $(call pnr_stage,qm_top,12_eco,flow/eco.tcl,$(T)/11_route.odb,flow/corners.tcl))
+$(eval $(call pnr_stage,qm_top,13_final,flow/final.tcl,$(T)/12_eco.odb,flow/corners.tcl flow/report_timing.tcl))
+
+# The slices come in with their own GDS. The register files and the slices'
+# banks have no layout and stay as empty cells.
+TOP_LEFS := $(SLICE_LEFS) $(REGISTER_FILE_LEFS) $(T)/qm_slice.lef
+
+# The DEF is read from a folder of its own, because the reader also takes
+# every LEF that lies beside it, and the top's copies lie in $(T).
+$(T)/13_final.gds: $(T)/13_final.odb $(S)/13_final.gds flow/merge_gds.py
+	@echo "[qm_top] gds"
+	@mkdir -p $(T)/klayout && cp $(T)/13_final.def $(T)/klayout/13_final.def
+	@$(PYTHON) flow/merge_gds.py --def $(T)/klayout/13_final.def --lef $(TOP_LEFS) --gds $(SLICE_GDS) $(S)/13_final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(T)/klayout --allow-empty 'fake*' --out $@ \
+	  > $(T)/13_final.gds.log 2>&1 || (tail -20 $(T)/13_final.gds.log; exit 1)
+
+$(eval $(call picture,qm_top,13_final,runs/qm_top_route.png,0.8))
+
 top: $(T)/7_place.odb
+top-route: $(T)/13_final.gds runs/qm_top_route.png
 
 pictures: $(S)/7_place.png runs/qm_slice_place.png $(T)/7_place.png runs/qm_top_place.png
 qm_top-%: $(T)/%.odb ;
+
+# EQUIVALENCE
+# The placed netlist, with its stitched chains and the repair buffers of
+# detailed placement, is proved against the slice's RTL in functional mode.
+ci-equiv: $(S)/7_place.odb
+	@TOP=qm_slice RTL_FILES="$(RTL_qm_slice)" CLOCKS=clk SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
+	  $(call run_equiv,$(S)/7_place.v,$(BUILD)/ci/equiv)
+
+# EARLY SIGN-OFF
+# The slice is judged on the stitched and legalized placement of ci-flow,
+# the top on its synthesized netlist with the slices through their view.
+ci-early-slice: $(S)/ci_check.odb
+	@mkdir -p $(BUILD)/ci
+	signoff run -j 4 signoff/qm_slice.toml --early $(S)/ci_check.def --out $(BUILD)/ci/early_slice > $(BUILD)/ci/early_slice.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/ci/early_slice.log; [ $$status -eq 0 ] && tail -1 $(BUILD)/ci/early_slice.log | grep -q "SIGNOFF PARTIAL"
+
+ci-early-top: $(T)/1_synth.v
+	@mkdir -p $(BUILD)/ci
+	signoff run -j 4 signoff/qm_top.toml --early $(T)/1_synth.v --out $(BUILD)/ci/early_top > $(BUILD)/ci/early_top.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/ci/early_top.log; [ $$status -eq 0 ] && tail -1 $(BUILD)/ci/early_top.log | grep -q "SIGNOFF PARTIAL"
+
+# FLOORPLAN CHECK ON BAD INPUT
+# The check must reject unmirrored banks and an overlong chain, each by its
+# own message.
+ci-floorplan-cases:
+	@mkdir -p $(BUILD)/ci
+	! python3 flow/check_floorplan.py --settings flow/qm_slice.tcl --def tests/cases/floorplan_unmirrored_banks.def \
+	  --chains tests/cases/floorplan_long_chain.rpt > $(BUILD)/ci/floorplan_cases.txt
+	grep "FAIL bank orientations" $(BUILD)/ci/floorplan_cases.txt
+	grep "FAIL chain 0 holds 812 flops" $(BUILD)/ci/floorplan_cases.txt
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and writes its own log
+# under build/ci/logs. The last line counts the steps.
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+# ci_step NAME COMMAND
+define ci_step
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/ci/logs/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	echo "$(1) $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/steps.txt
+endef
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci/logs
+	$(call ci_step,function,signoff run -j 4 signoff/qm_top.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function)
+	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory ci-equiv)
+	$(call ci_step,early_slice,$(MAKE) --no-print-directory ci-early-slice)
+	$(call ci_step,early_top,$(MAKE) --no-print-directory ci-early-top)
+	$(call ci_step,floorplan_cases,$(MAKE) --no-print-directory ci-floorplan-cases)
+	$(call ci_step,model,python3 -m pytest -q model/test_qm_model.py)
+	@passed=$$(grep -c " passed " $(BUILD)/ci/steps.txt); failed=$$(grep -c " failed " $(BUILD)/ci/steps.txt); \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# MODELS AND SIGN-OFF
+model:
+	model/run_murphi.sh
+
+# Only the slice reaches GDS so far, so only the slice is judged.
+signoff: $(S)/13_final.gds
+	signoff run -j 4 signoff/qm_slice.toml
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -136,3 +282,173 @@ clean-top:
 	rm -rf $(T)
 
 FORCE:
+
+# OWN CHECKS
+# Each check writes its verdict and figure to build/checks/NAME.txt. The
+# databases default to the sign-off runs of each level.
+CHECKS := $(BUILD)/checks
+SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top
+# CORNER in a SPEF path stands for SS or FF.
+SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
+SLICE_DEF ?= $(SLICE_SIGNOFF)/layout/final.def
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
+TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+SLICE_CHAINS ?= $(S)/scan_chains.rpt
+TOP_CHAINS ?= $(T)/scan_chains.rpt
+SLICE_LEF ?= $(T)/qm_slice.lef
+SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+TIMING_MODES := func scan_shift mbist
+CHECK_TIMEOUT := 1800
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known
+
+.PHONY: own-checks own-check-cases check-sessions check-cells $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+
+# FLAT TIMING SESSIONS
+# One session for each mode and corner. An empty TOP_SPEF times the top
+# without wires, which every check that reads the sessions then fails.
+check-sessions:
+	@mkdir -p $(CHECKS)/flat_timing
+	@rm -f $(CHECKS)/flat_timing/*
+	@for mode in $(TIMING_MODES); do for corner in SS FF; do \
+	  echo "[checks] flat timing $$mode $$corner"; \
+	  CORNER=$$corner OUT=$(CHECKS)/flat_timing/$${mode}_$$corner.txt SLICES="$(SLICES)" \
+	  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(subst CORNER,$$corner,$(SLICE_SPEF)) \
+	  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(subst CORNER,$$corner,$(TOP_SPEF)) \
+	  SDC=constraints/qm_top/$$mode.sdc timeout $(CHECK_TIMEOUT) \
+	  $(call run_timing_check,signoff/checks/flat_timing.tcl,$(CHECKS)/flat_timing/$${mode}_$$corner.log) \
+	  || echo "[checks] session $$mode $$corner stopped, see its log"; \
+	done; done
+
+check-flat-timing: check-sessions
+	@python3 signoff/checks/timing_figures.py flat_timing --sessions $(CHECKS)/flat_timing \
+	  --log-patterns $(TIMING_LOG_PATTERNS) --out $(CHECKS)/flat_timing.txt
+
+# The clock tree and macro checks read the sessions of check-flat-timing.
+check-clock-tree:
+	@python3 signoff/checks/timing_figures.py clock_tree --sessions $(CHECKS)/flat_timing \
+	  --log-patterns $(TIMING_LOG_PATTERNS) --out $(CHECKS)/clock_tree.txt
+
+check-macro-paths:
+	@python3 signoff/checks/timing_figures.py macro_paths --sessions $(CHECKS)/flat_timing \
+	  --log-patterns $(TIMING_LOG_PATTERNS) --out $(CHECKS)/macro_paths.txt
+
+# SLVT SHARE
+CHECK_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 qm_slice
+
+check-slvt-share:
+	@python3 signoff/checks/slvt_share.py --level qm_slice $(SLICE_NETLIST) --level qm_top $(TOP_NETLIST) \
+	  --macros $(CHECK_MACROS) --out $(CHECKS)/slvt_share.txt
+
+# OUTLINE AND CHANNELS
+# The height-to-width ratio may move by 0.05 and the utilization by 3 points.
+# The outline is snapped to whole rows and to the bank pairs, which moves the
+# ratio by about 1%, and the tree, hold buffers and repair grow the cells by
+# 2 to 3 points of the core after the floorplan has sized it.
+CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+check-outline:
+	@python3 signoff/checks/outline.py --slice-def $(SLICE_DEF) --lef $(CELL_LEFS) --top-def $(TOP_DEF) \
+	  --slice-lef $(SLICE_LEF) --ratio 1.5 --ratio-tolerance 0.05 --utilization 54 --utilization-tolerance 3 \
+	  --channel 12 --out $(CHECKS)/outline.txt
+
+# SCAN SHIFT
+# A pattern is shifted through every chain of the slice alone and of the top
+# with its four slices, and must come out after exactly the chain's length.
+TOP_SCAN_PORT_FIRST ?= $(shell awk '$$2 == "scan_port_first" {print $$3}' flow/qm_top.tcl)
+SCAN := $(CHECKS)/scan_shift
+CHECK_CELLS := $(CHECKS)/cells
+MACRO_MODELS := tb/models/qm_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv \
+  tb/models/fakeregfile_64x64.sv
+
+check-cells:
+	@rm -rf $(CHECK_CELLS)
+	@python3 signoff/checks/scan_shift.py models --level cells --work $(CHECKS) \
+	  --models $(PLATFORM_DIR)/verilog/stdcell --cells $(CHECK_CELLS)
+
+# scan_run LEVEL BENCH_OPTIONS
+define scan_run
+	@rm -rf $(SCAN)/$(1)
+	@python3 signoff/checks/scan_shift.py bench --level $(1) --work $(SCAN)/$(1) --cells $(CHECK_CELLS) \
+	  --macro-models $(MACRO_MODELS) $(2) || true
+	@test -f $(SCAN)/$(1)/files.f && timeout $(CHECK_TIMEOUT) \
+	  $(call run_gate_sim_check,$(SCAN)/$(1)/files.f,scan_tb,$(SCAN)/$(1)/sim.log) || true
+	@python3 signoff/checks/scan_shift.py judge --level $(1) --work $(SCAN)/$(1) --log $(SCAN)/$(1)/sim.log \
+	  --out $(SCAN)/$(1).txt > /dev/null || true
+endef
+
+check-scan-shift: check-cells
+	$(call scan_run,qm_slice,--top qm_slice --netlist $(SLICE_NETLIST) --netlists $(SLICE_NETLIST) \
+	  --chains $(SLICE_CHAINS))
+	$(call scan_run,qm_top,--top qm_top --netlist $(TOP_NETLIST) --netlists $(SLICE_NETLIST) $(TOP_NETLIST) \
+	  --chains $(TOP_CHAINS) --port-first $(TOP_SCAN_PORT_FIRST) --slice-chains $(SLICE_CHAINS) --slices $(SLICES))
+	@python3 signoff/checks/scan_shift.py summary --level both --work $(SCAN) --out $(CHECKS)/scan_shift.txt
+
+# CONTROL OUTPUTS AFTER RESET
+# The RTL and the synthesized netlists run from an unknown start, with every
+# input held low, through reset and 400 cycles after it.
+RESET := $(CHECKS)/reset_known
+RESET_RTL ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top)))
+TOP_SYNTH_NETLIST ?= $(T)/1_synth.v
+SLICE_SYNTH_NETLIST ?= $(S)/1_synth.v
+
+# reset_run NAME SOURCES GATE_LEVEL
+define reset_run
+	@mkdir -p $(RESET)
+	@rm -f $(RESET)/$(1).log
+	@ls $(CHECK_CELLS)/*.v > $(RESET)/$(1).f
+	@for file in $(MACRO_MODELS) $(2) signoff/checks/reset_known_tb.sv; do echo $$file; done >> $(RESET)/$(1).f
+	@timeout $(CHECK_TIMEOUT) $(call $(if $(3),run_gate_sim_check,run_sim_check),$(RESET)/$(1).f,reset_known_tb,$(RESET)/$(1).log) || true
+endef
+
+check-reset-known: check-cells
+	$(call reset_run,rtl,$(RESET_RTL),)
+	$(call reset_run,netlist,$(SLICE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST),gate)
+	@python3 signoff/checks/reset_known.py --run rtl $(RESET)/rtl.log --run netlist $(RESET)/netlist.log \
+	  --out $(CHECKS)/reset_known.txt
+
+# ALL OWN CHECKS
+own-checks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(addprefix $(CHECKS)/,$(addsuffix .txt,$(OWN_CHECKS)))
+	@for check in $(subst _,-,$(OWN_CHECKS)); do $(MAKE) --no-print-directory check-$$check > /dev/null 2>&1; done; \
+	status=0; for name in $(OWN_CHECKS); do \
+	  if [ -f $(CHECKS)/$$name.txt ]; then head -1 $(CHECKS)/$$name.txt; else echo "FAIL $$name: no result"; fi; \
+	  head -1 $(CHECKS)/$$name.txt 2>/dev/null | grep -q '^PASS' || status=1; \
+	done; exit $$status
+
+# BAD INPUTS
+# Each own check is run on an input from tests/cases that it must fail. The
+# target fails if any of them passes.
+CASES := $(CHECKS)/cases
+own-check-cases: check-cells
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@status=0; expect_fail() { if head -1 $(CASES)/$$1.txt 2>/dev/null | grep -q '^FAIL'; then \
+	  echo "case $$1 failed as it must: $$(head -1 $(CASES)/$$1.txt)"; \
+	  else echo "case $$1 was not caught"; status=1; fi; }; \
+	for check in flat_timing clock_tree macro_paths; do \
+	  python3 signoff/checks/timing_figures.py $$check --sessions tests/cases/flat_sessions_bad \
+	    --log-patterns $(TIMING_LOG_PATTERNS) --out $(CASES)/$$check.txt > /dev/null; expect_fail $$check; \
+	done; \
+	python3 signoff/checks/slvt_share.py --level qm_slice tests/cases/slvt_heavy.v --macros $(CHECK_MACROS) \
+	  --out $(CASES)/slvt_share.txt > /dev/null; expect_fail slvt_share; \
+	python3 signoff/checks/outline.py --slice-def tests/cases/outline_square_slice.def --lef $(CELL_LEFS) \
+	  --top-def tests/cases/outline_wide_channels.def --slice-lef tests/cases/outline_slice.lef \
+	  --out $(CASES)/outline.txt > /dev/null; expect_fail outline; \
+	mkdir -p $(CASES)/broken && sed -f tests/cases/scan_broken_chain.sed $(SLICE_NETLIST) > $(CASES)/broken/final.v; \
+	python3 signoff/checks/scan_shift.py bench --level qm_slice --work $(CASES)/scan --cells $(CHECK_CELLS) \
+	  --macro-models $(MACRO_MODELS) --top qm_slice --netlist $(CASES)/broken/final.v \
+	  --netlists $(CASES)/broken/final.v --chains $(SLICE_CHAINS); \
+	timeout $(CHECK_TIMEOUT) $(call run_gate_sim_check,$(CASES)/scan/files.f,scan_tb,$(CASES)/scan/sim.log); \
+	python3 signoff/checks/scan_shift.py judge --level qm_slice --work $(CASES)/scan --log $(CASES)/scan/sim.log \
+	  --out $(CASES)/scan_shift.txt > /dev/null; expect_fail scan_shift; \
+	sed -f tests/cases/reset_known_class_qualified.sed -f tests/cases/reset_known_valid_unreset.sed \
+	  rtl/qm_egress_ctrl.sv > $(CASES)/qm_egress_ctrl.sv; \
+	(ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(subst rtl/qm_egress_ctrl.sv,$(CASES)/qm_egress_ctrl.sv,$(RESET_RTL)) \
+	  signoff/checks/reset_known_tb.sv; do echo $$file; done) > $(CASES)/reset.f; \
+	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
+	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
+	expect_fail reset_known; exit $$status

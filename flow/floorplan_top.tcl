@@ -51,8 +51,13 @@ if {[llength $slices] != 4} {
 set slice_master [$db findMaster $block_master]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set slice_pitch [expr {$site_width * ceil(($slice_width + $slice_channel) / $site_width)}]
-set core_width [expr {$site_width * ceil((3 * $slice_pitch + $slice_width) / $site_width)}]
+# Each slice origin lies on the M5 track pitch (0.048 um) as well as on the
+# site width, so that the slice's pins fall on the top's tracks. Off them the
+# router finds no access point to any pin of the slice.
+set slice_grid 0.432
+set slice_pitch [expr {$slice_grid * ceil(($slice_width + $slice_channel) / $slice_grid)}]
+set slice_x [expr {$slice_grid * ceil($core_margin / $slice_grid)}]
+set core_width [expr {$site_width * ceil(($slice_x - $core_margin + 3 * $slice_pitch + $slice_width) / $site_width)}]
 set macro_height 0.0
 foreach name $macros {
   set master [[$block findInst $name] getMaster]
@@ -60,7 +65,7 @@ foreach name $macros {
 }
 set strip_height [expr {max($macro_height + $command_region_height + 2 * $macro_halo, \
   ($cell_area / $strip_utilization + $macro_area) / $core_width)}]
-set slice_rows [expr {ceil(($slice_height + $block_halo) / $row_height)}]
+set slice_rows [expr {$port_band_rows + ceil(($slice_height + $block_halo) / $row_height)}]
 set core_height [expr {$row_height * ($slice_rows + ceil($strip_height / $row_height))}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -72,11 +77,13 @@ puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 # SLICES
+# The slices stand on a band of rows that holds the buffers between their
+# south pins and the top's ports, straight below each pin.
 set track_pitch 0.048
-set slice_y [expr {$track_pitch * ceil($core_margin / $track_pitch)}]
+set slice_y [expr {$track_pitch * ceil(($core_margin + $port_band_rows * $row_height) / $track_pitch)}]
 set index 0
 foreach slice $slices {
-  set x [expr {$core_margin + $index * $slice_pitch}]
+  set x [expr {$slice_x + $index * $slice_pitch}]
   place_macro -macro_name $slice -location [list $x $slice_y] -orientation R0 -exact
   [$block findInst $slice] setPlacementStatus FIRM
   incr index
@@ -92,7 +99,7 @@ set row_width 0.0
 foreach name $macros {
   set row_width [expr {$row_width + [[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
 }
-set row_width [expr {$row_width + [llength $macros] / 2 * $macro_channel}]
+set row_width [expr {$row_width + [llength $macros] / 2 * ($macro_channel + $macro_pair_gap)}]
 set x [expr {$core_margin + ($core_width - $row_width) / 2.0}]
 set top [expr {$core_margin + $core_height}]
 set orientation MY
@@ -108,7 +115,7 @@ foreach name $macros {
     set x [expr {$x + $width + $macro_channel}]
     set orientation R0
   } else {
-    set x [expr {$x + $width}]
+    set x [expr {$x + $width + $macro_pair_gap}]
     set orientation MY
   }
 }

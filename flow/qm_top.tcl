@@ -1,3 +1,25 @@
+# SLICE VIEWS
+# Every stage reads the slice's view for each corner it times, beside the
+# cells of that corner. BLOCK_LIBS names the slow view, which would otherwise
+# be read a second time.
+if {[info exists ::env(BLOCK_LIBS)]} {
+  set slice_views [file dirname $::env(BLOCK_LIBS)]
+  unset ::env(BLOCK_LIBS)
+}
+catch {rename cell_corner_libs {}}
+rename corner_libs cell_corner_libs
+proc corner_libs {corner} {
+  global slice_views
+  concat [cell_corner_libs $corner] [list $slice_views/qm_slice_[string tolower $corner].lib]
+}
+
+# REGISTER FILE VIEWS
+# The register files are read from the top's copies of their abstracts,
+# whose supply pins keep their spacing to the signal pins.
+set macro_lefs [lmap lef $macro_lefs {
+  expr {[string match *fakeregfile_* $lef] ? "$::env(BUILD)/[file tail $lef]" : $lef}
+}]
+
 # FLOORPLAN
 set core_margin 1.08
 set block_master qm_slice
@@ -5,8 +27,13 @@ set slice_channel 8.0
 set strip_utilization 0.50
 set macro_masters_top {fakeregfile_128x64 fakeregfile_64x64}
 set macro_halo 1.5
+# Back-to-back register files keep two sites apart. Their obstructions
+# stood 0.01 um apart, under the spacing of M1 to M3.
+set macro_pair_gap 0.108
 set block_halo 1.0
 set command_region_height 12.0
+# Six rows for the port buffers below the slices, and the taps' halo above them
+set port_band_rows 12
 
 # PINS
 set pin_layer M5
@@ -28,7 +55,27 @@ set strap_layers {M5 M6 M7 M8 M9}
 set place_density 0.60
 
 # SCAN
-set scan_chains 8
+set scan_chains 10
 set scan_port_first 48
 set scan_max_length 800
 set sync_first_stages {*_sync.meta* *_reset.stage*}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set port_buffer BUFx2_ASAP7_75t_R
+set register_file_masters {fakeregfile_128x64 fakeregfile_64x64}
+set register_file_clock_pins {wclk rclk}
+set register_file_clock_buffer BUFx6f_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE
+set setup_margin 10
+set hold_margin 15
+
+# REPAIR ON EXTRACTED WIRES
+set eco_hold_margin 6
+
+# GLOBAL ROUTE
+set route_adjustment 0.15

@@ -8,6 +8,8 @@ indicative there, and placed rows have no DRC count. Routed rows give
 setup at the slow corner and hold at the fast one (FF) on extracted wires,
 the overflow of global routing and the router's violations.
 Areas are the placed instance area, macros and slice views included.
+Routed top rows add in brackets the functional WNS, read with ``scan_en``
+held at 0 as in sign-off, because the flow leaves it free.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +62,30 @@ Areas are the placed instance area, macros and slice views included.
      - 0.099
      - not routed
      - 70,280
+   * - `qm_top routing, first <qm_top_route.rst>`_
+     - final database and GDS
+     - -148.5 (functional -7.4)
+     - -11.17
+     - +13.5
+     - 38 edges
+     - 0
+     - 77,473
+   * - `qm_top routing, channels blocked <qm_top_route.rst>`_
+     - final database and GDS
+     - -206.0 (functional -10.0)
+     - -15.06
+     - +10.5
+     - 374 edges
+     - 0
+     - 77,567
+   * - `qm_top routing, sign-off <qm_top_route.rst>`_
+     - final database, GDS, whole sign-off (unfinished)
+     - -170.7 (functional -93.6)
+     - -15.50
+     - +4.9
+     - 50 edges
+     - 0
+     - 77,501
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a

@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+load_corner_stage $build/9_cts.odb
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+file mkdir $build/reports
+
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+# Timing alone is repaired here. A repair of slew and load on these routes
+# took every net that runs into or over a slice for one that needs sharper
+# edges, put in about 8,000 buffers and left 1,758 gcell edges over their
+# capacity at the register files.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ANTENNAS
+# The technology has no antenna rules and the library no diode, so this
+# check is expected to come out empty.
+check_antennas
+
+global_connect
+check_placement -verbose
+save_stage 10_grt
+
+# REPORTS
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_timing.tcl
+report_clock_skew
