@@ -433,8 +433,9 @@ ports and register groups by query, so they follow the netlist.
 Slice
 ~~~~~
 
-The slice core is sized from the synthesized netlist at 54% utilization and a height of 1.5 times
-its width, with flip-flops counted at the size of their scan twins. The four banks stand in one
+The slice core is sized from the synthesized netlist, with flip-flops counted at the size of their
+scan twins, at 51% utilization and a height of 1.5 times its width. Scan, the clock tree and
+timing repair add about three points, so the routed slice lands near the 54% target. The four banks stand in one
 row across the north part as two facing pairs. The west bank of each pair is mirrored (``MY``) so
 that both banks' M4 pins face one shared channel, which holds the bank wrappers, the write
 select, the read mux and the BIST comparators. Ingress and egress staging fill the south part.

@@ -68,6 +68,25 @@ foreach bterm [$block getBTerms] {
   incr port_count
 }
 puts "clock tree: $port_count output ports buffered"
+
+# Timing repair after the tree removed some port buffers again (rst_n and
+# several rx_first inputs went straight to logic), so every buffer on a
+# port's net is held from here on.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "clock tree: $held port buffers held"
 detailed_placement
 
 # REGISTER FILE CLOCK PINS

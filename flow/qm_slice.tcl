@@ -1,5 +1,7 @@
 # FLOORPLAN
-set utilization 0.54
+# The routed slice came to 57.3% from a floorplan sized at 54%, because scan,
+# the clock tree and repair add about 3 points; sizing at 51% lands it on 54%.
+set utilization 0.51
 set aspect_ratio 1.5
 set core_margin 1.08
 set macro_master fakeram_256x128

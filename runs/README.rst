@@ -86,6 +86,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 50 edges
      - 0
      - 77,501
+   * - `qm_top placement, fourth <qm_top_route.rst>`_
+     - detailed placement, RTL of d516805
+     - +62.2
+     - 0
+     - +16.6
+     - n/a
+     - not routed
+     - 77,260
+   * - `qm_top routing, second <qm_top_route.rst>`_
+     - final database and GDS, RTL of d516805
+     - +23.4
+     - 0
+     - +14.0
+     - 189 edges
+     - 0
+     - 77,556
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a

@@ -363,3 +363,48 @@ the shift budget. None of these is in this layout or its sign-off, and the
 top needs ``make top-route`` and a whole sign-off again on them. The check
 ``levels`` compares the top's RTL with the slice's own run, which was made
 before the free-list change.
+
+Second routing, on the restructured write decision
+--------------------------------------------------
+
+The top and the slice were rebuilt from commit d516805 (write decision off
+the reservation, list and free-list paths, ten top scan chains, ``scan_en``
+bounded at the shift budget in the flow constraints) with ``make top-route``,
+in 6 minutes from RTL to both GDS. The floorplan and grid are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routing, sign-off run
+     - Second routing
+   * - Synthesized cells of the top
+     - 30,695
+     - 32,741 (5,870 registers)
+   * - Placement WNS (flow constraints)
+     - -135.6 ps
+     - +62.2 ps
+   * - Routed WNS at SS, extracted
+     - -170.7 ps (functional -93.6)
+     - +23.4 ps
+   * - Routed hold at FF
+     - +4.9 ps
+     - +14.0 ps
+   * - Register-file inputs and outputs
+     - -0.7 ps and +40.3 ps
+     - +37.2 ps and +95.6 ps
+   * - Global-route overflow
+     - 50 edges
+     - 189 edges, detailed route clean
+   * - Router violations
+     - 0
+     - 0
+   * - Scan chains
+     - 7 on ``clk`` and 1 on ``reg_clk``
+     - 9 on ``clk`` (643 or 644 flops) and 1 on ``reg_clk`` (79)
+
+The worst path now starts at ``rx_valid[1]`` and ends on the ingress unit's
+``cell_allowed`` flag, through the same-edge bypass of its queue registers.
+The paths into the register files stay 2.8 ps short of the 40 ps target at
+the flow's view; sign-off's timing of this layout is in the run record of
+the sign-off rows below.
