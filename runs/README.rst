@@ -102,6 +102,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 189 edges
      - 0
      - 77,556
+   * - `qm_slice routing, sized for 54% <qm_slice_route.rst>`_
+     - final database, GDS, views, whole sign-off PASS (f890496)
+     - +62.5 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 3 edges
+     - 0
+     - 9,687
+   * - `qm_top routing, third <qm_top_route.rst>`_
+     - final database and GDS, sign-off slack and electrical (f890496, layout of record)
+     - +14.7 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 243 edges
+     - 0
+     - 81,740
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a

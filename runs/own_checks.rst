@@ -291,3 +291,42 @@ Not checked
   the testbench.
 - The banks and pointer macros have a typical view only, so every macro
   figure is an estimate under the constraints' doubled derate.
+
+Layout of record
+----------------
+
+The checks were run again on both levels rebuilt from RTL at commit f890496
+(slice sized for 54% routed, its sign-off extraction; the top's flow
+extraction, which serves both corners).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - flat timing, every mode, SS and FF
+     - PASS
+     - setup +7.4 ps, hold +13.2 ps
+   * - clock arrivals, flat
+     - PASS
+     - insertion 366.8 ps, skew 74.2 ps, top tree 150.7 ps, slice tree 210.5 ps
+   * - functional macro paths
+     - FAIL
+     - into the register files 32.9 ps (target 40), out of them 89.2 ps
+   * - SLVT share
+     - PASS
+     - 0.0% at both levels
+   * - outline
+     - PASS
+     - slice 1.490, 54.3% routed, channels 8.424 um
+   * - scan shift
+     - PASS
+     - 12 of 12 slice chains, 58 of 58 top chains
+   * - reset, four states
+     - PASS
+     - control outputs known in all 400 cycles, RTL and synthesized netlist
+
+The macro-path miss starts at the repair walk's read counter and ends on a
+``prev`` macro's read address, through the walk's address select and the
+BIST mux. It stands in the pending list.

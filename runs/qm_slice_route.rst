@@ -213,3 +213,47 @@ is SLVT, and 8.5% are LVT. The banks' timing views are typical only. The IR
 drop assumes the slice is fed along its whole M6 pins, while at the top it
 is fed where the M7 straps cross them every 10.8 um. Flat timing with the
 top has not been run, and the top still reads the placed slice's views.
+
+Sized for 54% routed, whole sign-off
+------------------------------------
+
+The first routing came to 57.3% utilization from a floorplan sized at 54%,
+since scan, the clock tree and repair add about three points. The
+floorplan now sizes the core at 51%, and the routed slice lands on 54.3%
+(die 111.24 x 165.78 um, core 109.08 x 163.62 um, height over width 1.50).
+The whole flow reran from RTL at commit f890496, and the whole sign-off run
+of the slice passed (excerpt in ``excerpts/qm_slice_signoff.txt``):
+
+::
+
+   SIGNOFF PASS qm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routing (57.3%)
+     - Sized for 54%
+   * - Setup at SS, every mode
+     - +83.5 ps
+     - +62.5 ps
+   * - Hold at FF, every mode
+     - +13.5 ps
+     - +13.8 ps
+   * - Clock insertion at SS, skew
+     - 227 ps, 23.6 ps
+     - 216 ps, 25.8 ps
+   * - Static IR drop
+     - 0.60%
+     - 0.55% (3.9 mV)
+   * - Power at the workload
+     - 44.1 mW
+     - 44.0 mW
+   * - Router violations, DRC beyond the stock classes
+     - 0, 0
+     - 0, 0
+   * - Mutants caught (all, control)
+     - 
+     - 96.7%, 90%
+
+The figures are recorded in ``signoff.csv``.

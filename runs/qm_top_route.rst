@@ -408,3 +408,40 @@ The worst path now starts at ``rx_valid[1]`` and ends on the ingress unit's
 The paths into the register files stay 2.8 ps short of the 40 ps target at
 the flow's view; sign-off's timing of this layout is in the run record of
 the sign-off rows below.
+
+Third routing, layout of record
+-------------------------------
+
+After the slice was sized for 54% routed (die 111.24 x 165.78 um), the top
+was rebuilt from RTL at commit f890496 with its committed grid (M5 0.120 um
+and M6 0.288 um at 5.4 um, M7 0.544 um at 10.8 um, M8 and M9 2.0 um at
+6.0 um) and with every port buffer held after the tree. A build in between
+took an experimental grid from a working tree and is not counted; the grid
+experiments are recorded in ``qm_top_power.rst``.
+
+Sign-off's slack and electrical checks pass in every mode and corner
+(excerpt in ``excerpts/qm_top_slack.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 472.608 x 220.860 um
+   * - Setup at SS, sign-off
+     - +14.7 ps, the repair walk's read counter (``u_repair.reads_left``)
+   * - Hold at FF, sign-off
+     - +11.3 ps
+   * - Flow figures at SS and FF on extracted wires
+     - setup +7.4 ps, hold +14.8 ps
+   * - Register-file inputs and outputs (flow)
+     - +32.9 ps and +89.2 ps
+   * - Global-route overflow, router violations
+     - 243 edges over the reserve, 0
+   * - Electrical (slew, capacitance, fanout, port buffers)
+     - pass, 19 of 19
+
+The own checks on this layout are in ``own_checks.rst``. A whole sign-off
+run of the top on it has not been made: the grid, LVS and DRC items stand
+in the pending list from the earlier layout.
