@@ -45,6 +45,7 @@ module qm_repair
   logic [ADDR_W-1:0]      wp1;
   logic [ADDR_W-1:0]      wp2;
   logic [COUNT_W-1:0]     reads_left;
+  logic                   reads_pending;           // reads_left is not zero
   logic                   data_due;                // a walk read was issued in the last cycle
   logic                   data_bank;
   logic                   trivial;                 // n below 2, nothing to walk
@@ -82,7 +83,9 @@ module qm_repair
     end
   end
 
-  assign walk_read = state == WALK && reads_left != '0;
+  // The count's zero test is registered, because walk_read selects the pointer macros' read
+  // address and reaches their write masks through the retry of the head-pointer loop.
+  assign walk_read = state == WALK && reads_pending;
   assign walk_addr = wp2_now;
 
   // TEST
@@ -143,7 +146,7 @@ module qm_repair
           state <= WALK;
         end
         WALK: begin
-          if (reads_left == '0) begin
+          if (!reads_pending) begin
             state <= TEST;
           end
         end
@@ -181,10 +184,12 @@ module qm_repair
       wp1 <= queue_tail[queue];
       trivial <= frozen_count < COUNT_W'(2);
       reads_left <= frozen_count < COUNT_W'(2) ? '0 : frozen_count - COUNT_W'(1);
+      reads_pending <= frozen_count >= COUNT_W'(2);
     end else if (state == WALK) begin
       wp2 <= wp2_now;
       wp1 <= wp1_now;
       reads_left <= reads_left - COUNT_W'(walk_read);
+      reads_pending <= reads_left != COUNT_W'(walk_read);
       if (walk_read) begin
         data_bank <= wp2_now[ADDR_W-1];
       end
