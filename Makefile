@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -149,7 +149,6 @@ endef
 
 $(eval $(call picture,qm_slice,7_place,$(S)/7_place.png,0.1))
 $(eval $(call picture,qm_slice,7_place,runs/qm_slice_place.png,0.25))
-$(eval $(call picture,qm_slice,13_final,runs/qm_slice_route.png,0.4))
 
 # TOP
 # The slices enter the top through the views of the routed slice. Stages
@@ -199,10 +198,25 @@ $(T)/13_final.gds: $(T)/13_final.odb $(S)/13_final.gds flow/merge_gds.py
 	@echo "[qm_top] gds"
 	@mkdir -p $(T)/klayout && cp $(T)/13_final.def $(T)/klayout/13_final.def
 	@$(PYTHON) flow/merge_gds.py --def $(T)/klayout/13_final.def --lef $(TOP_LEFS) --gds $(SLICE_GDS) $(S)/13_final.gds \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(T)/klayout --allow-empty 'fake*' --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $(T)/klayout --allow-empty 'fake*' --prefix-vias --out $@ \
 	  > $(T)/13_final.gds.log 2>&1 || (tail -20 $(T)/13_final.gds.log; exit 1)
 
-$(eval $(call picture,qm_top,13_final,runs/qm_top_route.png,0.8))
+# ROUTED PICTURES
+# The routed levels are drawn from their GDS without M8 and M9, whose straps
+# cover the whole top in the router's batch pictures.
+LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+SLICE_BANK_LABELS := $(foreach bank,0 1 2 3,u_bank$(bank).u_macro=BANK$(bank))
+PICTURE_MACRO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+runs/qm_slice_route.png: $(S)/13_final.gds flow/picture.py
+	@$(PYTHON) flow/picture.py --gds $< --lyp $(LAYER_PROPERTIES) --layers M1 M2 M3 M4 M5 M6 \
+	  --macro-lef $(PICTURE_MACRO_LEFS) --label $(SLICE_BANK_LABELS) --width 400 --out $@ \
+	  > $(S)/13_final.picture.log 2>&1 || (tail -20 $(S)/13_final.picture.log; exit 1)
+
+runs/qm_top_route.png: $(T)/13_final.gds flow/picture.py
+	@$(PYTHON) flow/picture.py --gds $< --lyp $(LAYER_PROPERTIES) --layers M1 M2 M3 M4 M5 M6 M7 \
+	  --macro-lef $(PICTURE_MACRO_LEFS) --label 'u_slice*' 'u_core.*.u_macro=register files' --width 1200 --out $@ \
+	  > $(T)/13_final.picture.log 2>&1 || (tail -20 $(T)/13_final.picture.log; exit 1)
 
 top: $(T)/7_place.odb
 top-route: $(T)/13_final.gds runs/qm_top_route.png
@@ -243,7 +257,7 @@ ci-floorplan-cases:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and writes its own log
 # under build/ci/logs. The last line counts the steps.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # ci_step NAME COMMAND
 define ci_step
@@ -268,9 +282,22 @@ ci:
 model:
 	model/run_murphi.sh
 
-# Only the slice reaches GDS so far, so only the slice is judged.
-signoff: $(S)/13_final.gds
-	signoff run -j 4 signoff/qm_slice.toml
+# SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command on each and the own
+# checks on the databases of those runs. The slice is judged first, because
+# the top's run reads its report. Every step runs, and the target fails if
+# any of them fails. The configurations name build/ directly.
+signoff: slice-route slice-views top-route
+	@status=0; \
+	signoff run -j 4 signoff/qm_slice.toml || status=1; \
+	signoff run -j 4 signoff/qm_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The bump sources of the top's sign-off stand on its M9 straps, so they
+# are written again from the routed DEF whenever the die or the grid moves.
+bump-sources: $(T)/13_final.odb
+	python3 flow/bump_sources.py --def $(T)/13_final.def --config signoff/qm_top.layout.toml
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -302,7 +329,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known drc_windows
 
 .PHONY: own-checks own-check-cases check-sessions check-cells $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -410,6 +437,15 @@ check-reset-known: check-cells
 	@python3 signoff/checks/reset_known.py --run rtl $(RESET)/rtl.log --run netlist $(RESET)/netlist.log \
 	  --out $(CHECKS)/reset_known.txt
 
+# DRC ON GROWN WINDOWS
+# Each sign-off window that holds a judged marker is cut again from the top's
+# GDS, 2 um wider on each side, and the flow's deck is run on it.
+TOP_GDS ?= $(T)/13_final.gds
+
+check-drc-windows:
+	@python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) \
+	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(CHECKS)/drc_windows --out $(CHECKS)/drc_windows.txt
+
 # ALL OWN CHECKS
 own-checks:
 	@mkdir -p $(CHECKS)
@@ -451,4 +487,7 @@ own-check-cases: check-cells
 	  signoff/checks/reset_known_tb.sv; do echo $$file; done) > $(CASES)/reset.f; \
 	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
-	expect_fail reset_known; exit $$status
+	expect_fail reset_known; \
+	python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+	  --inject tests/cases/drc_windows_inject.txt --work $(CASES)/drc_windows --out $(CASES)/drc_windows.txt > /dev/null; \
+	expect_fail drc_windows; exit $$status

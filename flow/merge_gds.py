@@ -13,6 +13,7 @@ parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--tech", required=True, help="the platform's .lyt")
 parser.add_argument("--work", required=True, help="folder for the run-time copy of the layer files")
 parser.add_argument("--allow-empty", default="", help="glob of cells that may stay without layout")
+parser.add_argument("--prefix-vias", action="store_true", help="prefix the DEF's via cells with the top's name")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -45,6 +46,15 @@ options.lefdef_config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
+
+# The grid's via cells are named by their size, and a block's GDS can hold a
+# via of the same name with other enclosures, which would take its place on
+# reading. At the top, the cells drawn from the DEF take its name as a prefix.
+if args.prefix_vias:
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() != top.cell_index() and not cell.is_empty() and not cell.is_ghost_cell():
+            cell.name = f"{top.name}_{cell.name}"
+
 for path in args.gds:
     layout.read(path)
 
@@ -63,5 +73,8 @@ for index in top.called_cells():
 if missing:
     sys.exit(f"cells without layout: {' '.join(sorted(missing))}")
 
-top.write(args.out)
+# Without time stamps the same inputs give the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+top.write(args.out, save_options)
 print(f"wrote {args.out}: top {top.name}, {len(top.called_cells())} cells below it")

@@ -4,7 +4,6 @@ import re
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True, help="abstract with each occupied layer closed over the block")
 parser.add_argument("--margin", type=float, default=0.072, help="space kept open on each side of a pin, um")
-parser.add_argument("--layers", nargs="+", default=["M4", "M5", "M6"], help="layers opened in front of the pins")
 parser.add_argument("--depth", type=float, default=0.2, help="depth of the band along each edge that holds the pins, um")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -28,8 +27,7 @@ for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.S | re.
                 edge = "north"
             else:
                 raise SystemExit(f"pin {match.group(1)} is on neither the north nor the south edge")
-            for opened_layer in args.layers:
-                windows.setdefault(opened_layer, {"south": [], "north": []})[edge].append((x0 - args.margin, x1 + args.margin))
+            windows.setdefault(layer, {"south": [], "north": []})[edge].append((x0 - args.margin, x1 + args.margin))
 
 
 def merged(spans):
@@ -60,11 +58,12 @@ def rect(x0, y0, x1, y1):
 
 
 # OBSTRUCTION WITH PIN WINDOWS
-# The pin layer and the layers next to it stay closed but for a window of
-# the pin's width and margin, as deep as the band, in front of each pin.
-# The margin is the spacing that the kit asks of wide metal on M5 (0.072
-# um), and the band holds a via onto the pin. With the obstruction right up
-# to the pin, every wire into it broke the spacing rule.
+# The pin's own layer stays closed but for a window of the pin's width and
+# margin, as deep as the band, in front of each pin. The margin is the
+# spacing that the kit asks of wide metal on M5 (0.072 um). With the
+# obstruction right up to the pin, every wire into it broke the spacing rule.
+# The layers above and below stay closed, because the slice has wires of its
+# own on them within the band, and the router shorted to them there.
 def opened(match):
     layer = match.group(1)
     if layer not in windows:

@@ -14,14 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.800 -offset 1.000
-# The bumps of each rail stand 100 um apart, so the current spreads from
-# them through M8 and M9 alone. Both carry straps at the widest the kit
-# allows, as close as its spacing for wide metal permits.
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
+
+# The register files and the queue manager around them draw about 60 mW
+# near the middle of the north edge. M5 straps are widened to 0.216 um, M6
+# and M7 are as wide as the kit's width table allows, and M7 straps stand
+# at the pitch of M5 and M6, because beside M9 they carry that current from
+# the bumps. At half that pitch the router was left with about 150 shorts
+# and spacing markers on M3, M5 and M7.
+add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing 0.072 -pitch $strap_pitch(M5) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitch $strap_pitch(M6) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.192 -pitch $strap_pitch(M7) -offset 1.000
+
+# M8 and M9 carry straps at the widest the kit allows, as close as its
+# spacing for wide metal permits.
+add_pdn_stripe -grid core -layer M8 -width $strap_width(M8) -spacing 1.000 -pitch $strap_pitch(M8) -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width $strap_width(M9) -spacing 1.000 -pitch $strap_pitch(M9) -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,8 +43,14 @@ define_pdn_grid -name slices -macro -cells $block_master -halo [list $block_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # REGISTER FILE GRID
+# Each register file draws its current through the M4 rails of its own
+# grid, and the core's M5 straps cross only one or two of each rail's over
+# its 8.4 um width. Its own M5 straps stand at half the core's pitch and
+# join the core's M6 straps above.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid register_files -layer M5 -width $strap_width(M5) -spacing 0.072 -pitch [expr {$strap_pitch(M5) / 2}] -offset 0.300
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

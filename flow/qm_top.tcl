@@ -50,6 +50,8 @@ set clock_min_layer M4
 # POWER
 set rail_width 0.018
 set strap_layers {M5 M6 M7 M8 M9}
+array set strap_width {M5 0.216 M6 0.544 M7 0.544 M8 2.000 M9 2.000}
+array set strap_pitch {M5 5.400 M6 5.400 M7 5.400 M8 6.000 M9 6.000}
 
 # PLACEMENT
 set place_density 0.60

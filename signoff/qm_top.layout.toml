@@ -55,52 +55,67 @@ output_ns = [0.0, 3.2]
 # The slices are timed through the views of the routed slice.
 [vars]
 slice_views = "build/qm_slice/views"
+top_layout = "build/qm_top"
 
 [[macro]]
 name = "qm_slice"
 # The top was laid out with its own copy of the abstract, which opens a
 # window in front of each pin.
-lef = "build/qm_top/qm_slice.lef"
+lef = "$top_layout/qm_slice.lef"
 gds = "build/qm_slice/13_final.gds"
 lib = { slow = "$slice_views/qm_slice_ss.lib", typical = "$slice_views/qm_slice_tt.lib", fast = "$slice_views/qm_slice_ff.lib" }
-report = "build/backend/signoff/report.json"
+report = "build/signoff/qm_slice/report.json"
 
 # LAYOUT
 [files]
-synth = "build/qm_top/1_synth.v"
-def = "build/qm_top/13_final.def"
-gds = "build/qm_top/13_final.gds"
+synth = "$top_layout/1_synth.v"
+def = "$top_layout/13_final.def"
+gds = "$top_layout/13_final.gds"
 
 # POWER
 # The top is fed at its bump sites alone. Each rail has a bump every 100 um
-# in both directions, and the two rails are staggered by 50 um in both. A
-# bump is taken as a 16 um pad centred on its site, which covers three M9
-# straps of its rail, and the pad is given as 2 um squares along each of
-# those straps over the pad's length (8 on each strap, 24 a bump). One
-# point a bump would read the spreading into the strap under a 2 um square
-# as drop, which the pad does not have.
+# in both directions, and the two rails are staggered by 50 um in both. The
+# lattice is taken with a VSS site 10 um inside the south-west corner of the
+# die, which puts every row and column that fits on the die, and chip
+# integration must keep that phase. A bump is taken as a 16 um pad centred
+# on its site, which covers three M9 straps of its rail, and the pad is
+# given as points 2 um apart along each of those straps. One point a bump
+# would read the spreading into the strap under a 2 um square as drop,
+# which the pad does not have.
 [power]
 mode = "func"
+# BEGIN BUMP SOURCES
+# Written by flow/bump_sources.py (make bump-sources): 10 VDD and 15 VSS bumps at a 100 um pitch, first VSS site at (10, 10) um, 16 um pads.
 sources.VDD = [
-  ["M9", 102.080, 76.135], ["M9", 102.080, 78.135], ["M9", 102.080, 80.135], ["M9", 102.080, 82.135], ["M9", 102.080, 84.135], ["M9", 102.080, 86.135], ["M9", 102.080, 88.135], ["M9", 102.080, 90.135], ["M9", 108.080, 76.135], ["M9", 108.080, 78.135], ["M9", 108.080, 80.135], ["M9", 108.080, 82.135], ["M9", 108.080, 84.135], ["M9", 108.080, 86.135], ["M9", 108.080, 88.135], ["M9", 108.080, 90.135], ["M9", 114.080, 76.135], ["M9", 114.080, 78.135], ["M9", 114.080, 80.135], ["M9", 114.080, 82.135], ["M9", 114.080, 84.135], ["M9", 114.080, 86.135], ["M9", 114.080, 88.135], ["M9", 114.080, 90.135],
-  ["M9", 102.080, 176.135], ["M9", 102.080, 178.135], ["M9", 102.080, 180.135], ["M9", 102.080, 182.135], ["M9", 102.080, 184.135], ["M9", 102.080, 186.135], ["M9", 102.080, 188.135], ["M9", 102.080, 190.135], ["M9", 108.080, 176.135], ["M9", 108.080, 178.135], ["M9", 108.080, 180.135], ["M9", 108.080, 182.135], ["M9", 108.080, 184.135], ["M9", 108.080, 186.135], ["M9", 108.080, 188.135], ["M9", 108.080, 190.135], ["M9", 114.080, 176.135], ["M9", 114.080, 178.135], ["M9", 114.080, 180.135], ["M9", 114.080, 182.135], ["M9", 114.080, 184.135], ["M9", 114.080, 186.135], ["M9", 114.080, 188.135], ["M9", 114.080, 190.135],
-  ["M9", 198.080, 76.135], ["M9", 198.080, 78.135], ["M9", 198.080, 80.135], ["M9", 198.080, 82.135], ["M9", 198.080, 84.135], ["M9", 198.080, 86.135], ["M9", 198.080, 88.135], ["M9", 198.080, 90.135], ["M9", 204.080, 76.135], ["M9", 204.080, 78.135], ["M9", 204.080, 80.135], ["M9", 204.080, 82.135], ["M9", 204.080, 84.135], ["M9", 204.080, 86.135], ["M9", 204.080, 88.135], ["M9", 204.080, 90.135], ["M9", 210.080, 76.135], ["M9", 210.080, 78.135], ["M9", 210.080, 80.135], ["M9", 210.080, 82.135], ["M9", 210.080, 84.135], ["M9", 210.080, 86.135], ["M9", 210.080, 88.135], ["M9", 210.080, 90.135],
-  ["M9", 198.080, 176.135], ["M9", 198.080, 178.135], ["M9", 198.080, 180.135], ["M9", 198.080, 182.135], ["M9", 198.080, 184.135], ["M9", 198.080, 186.135], ["M9", 198.080, 188.135], ["M9", 198.080, 190.135], ["M9", 204.080, 176.135], ["M9", 204.080, 178.135], ["M9", 204.080, 180.135], ["M9", 204.080, 182.135], ["M9", 204.080, 184.135], ["M9", 204.080, 186.135], ["M9", 204.080, 188.135], ["M9", 204.080, 190.135], ["M9", 210.080, 176.135], ["M9", 210.080, 178.135], ["M9", 210.080, 180.135], ["M9", 210.080, 182.135], ["M9", 210.080, 184.135], ["M9", 210.080, 186.135], ["M9", 210.080, 188.135], ["M9", 210.080, 190.135],
-  ["M9", 300.080, 76.135], ["M9", 300.080, 78.135], ["M9", 300.080, 80.135], ["M9", 300.080, 82.135], ["M9", 300.080, 84.135], ["M9", 300.080, 86.135], ["M9", 300.080, 88.135], ["M9", 300.080, 90.135], ["M9", 306.080, 76.135], ["M9", 306.080, 78.135], ["M9", 306.080, 80.135], ["M9", 306.080, 82.135], ["M9", 306.080, 84.135], ["M9", 306.080, 86.135], ["M9", 306.080, 88.135], ["M9", 306.080, 90.135], ["M9", 312.080, 76.135], ["M9", 312.080, 78.135], ["M9", 312.080, 80.135], ["M9", 312.080, 82.135], ["M9", 312.080, 84.135], ["M9", 312.080, 86.135], ["M9", 312.080, 88.135], ["M9", 312.080, 90.135],
-  ["M9", 300.080, 176.135], ["M9", 300.080, 178.135], ["M9", 300.080, 180.135], ["M9", 300.080, 182.135], ["M9", 300.080, 184.135], ["M9", 300.080, 186.135], ["M9", 300.080, 188.135], ["M9", 300.080, 190.135], ["M9", 306.080, 176.135], ["M9", 306.080, 178.135], ["M9", 306.080, 180.135], ["M9", 306.080, 182.135], ["M9", 306.080, 184.135], ["M9", 306.080, 186.135], ["M9", 306.080, 188.135], ["M9", 306.080, 190.135], ["M9", 312.080, 176.135], ["M9", 312.080, 178.135], ["M9", 312.080, 180.135], ["M9", 312.080, 182.135], ["M9", 312.080, 184.135], ["M9", 312.080, 186.135], ["M9", 312.080, 188.135], ["M9", 312.080, 190.135],
-  ["M9", 402.080, 76.135], ["M9", 402.080, 78.135], ["M9", 402.080, 80.135], ["M9", 402.080, 82.135], ["M9", 402.080, 84.135], ["M9", 402.080, 86.135], ["M9", 402.080, 88.135], ["M9", 402.080, 90.135], ["M9", 408.080, 76.135], ["M9", 408.080, 78.135], ["M9", 408.080, 80.135], ["M9", 408.080, 82.135], ["M9", 408.080, 84.135], ["M9", 408.080, 86.135], ["M9", 408.080, 88.135], ["M9", 408.080, 90.135], ["M9", 414.080, 76.135], ["M9", 414.080, 78.135], ["M9", 414.080, 80.135], ["M9", 414.080, 82.135], ["M9", 414.080, 84.135], ["M9", 414.080, 86.135], ["M9", 414.080, 88.135], ["M9", 414.080, 90.135],
-  ["M9", 402.080, 176.135], ["M9", 402.080, 178.135], ["M9", 402.080, 180.135], ["M9", 402.080, 182.135], ["M9", 402.080, 184.135], ["M9", 402.080, 186.135], ["M9", 402.080, 188.135], ["M9", 402.080, 190.135], ["M9", 408.080, 176.135], ["M9", 408.080, 178.135], ["M9", 408.080, 180.135], ["M9", 408.080, 182.135], ["M9", 408.080, 184.135], ["M9", 408.080, 186.135], ["M9", 408.080, 188.135], ["M9", 408.080, 190.135], ["M9", 414.080, 176.135], ["M9", 414.080, 178.135], ["M9", 414.080, 180.135], ["M9", 414.080, 182.135], ["M9", 414.080, 184.135], ["M9", 414.080, 186.135], ["M9", 414.080, 188.135], ["M9", 414.080, 190.135],
+  ["M9", 54.080, 53.000], ["M9", 54.080, 55.000], ["M9", 54.080, 57.000], ["M9", 54.080, 59.000], ["M9", 54.080, 61.000], ["M9", 54.080, 63.000], ["M9", 54.080, 65.000], ["M9", 54.080, 67.000], ["M9", 60.080, 53.000], ["M9", 60.080, 55.000], ["M9", 60.080, 57.000], ["M9", 60.080, 59.000], ["M9", 60.080, 61.000], ["M9", 60.080, 63.000], ["M9", 60.080, 65.000], ["M9", 60.080, 67.000], ["M9", 66.080, 53.000], ["M9", 66.080, 55.000], ["M9", 66.080, 57.000], ["M9", 66.080, 59.000], ["M9", 66.080, 61.000], ["M9", 66.080, 63.000], ["M9", 66.080, 65.000], ["M9", 66.080, 67.000],
+  ["M9", 54.080, 153.000], ["M9", 54.080, 155.000], ["M9", 54.080, 157.000], ["M9", 54.080, 159.000], ["M9", 54.080, 161.000], ["M9", 54.080, 163.000], ["M9", 54.080, 165.000], ["M9", 54.080, 167.000], ["M9", 60.080, 153.000], ["M9", 60.080, 155.000], ["M9", 60.080, 157.000], ["M9", 60.080, 159.000], ["M9", 60.080, 161.000], ["M9", 60.080, 163.000], ["M9", 60.080, 165.000], ["M9", 60.080, 167.000], ["M9", 66.080, 153.000], ["M9", 66.080, 155.000], ["M9", 66.080, 157.000], ["M9", 66.080, 159.000], ["M9", 66.080, 161.000], ["M9", 66.080, 163.000], ["M9", 66.080, 165.000], ["M9", 66.080, 167.000],
+  ["M9", 156.080, 53.000], ["M9", 156.080, 55.000], ["M9", 156.080, 57.000], ["M9", 156.080, 59.000], ["M9", 156.080, 61.000], ["M9", 156.080, 63.000], ["M9", 156.080, 65.000], ["M9", 156.080, 67.000], ["M9", 162.080, 53.000], ["M9", 162.080, 55.000], ["M9", 162.080, 57.000], ["M9", 162.080, 59.000], ["M9", 162.080, 61.000], ["M9", 162.080, 63.000], ["M9", 162.080, 65.000], ["M9", 162.080, 67.000],
+  ["M9", 156.080, 153.000], ["M9", 156.080, 155.000], ["M9", 156.080, 157.000], ["M9", 156.080, 159.000], ["M9", 156.080, 161.000], ["M9", 156.080, 163.000], ["M9", 156.080, 165.000], ["M9", 156.080, 167.000], ["M9", 162.080, 153.000], ["M9", 162.080, 155.000], ["M9", 162.080, 157.000], ["M9", 162.080, 159.000], ["M9", 162.080, 161.000], ["M9", 162.080, 163.000], ["M9", 162.080, 165.000], ["M9", 162.080, 167.000],
+  ["M9", 252.080, 53.000], ["M9", 252.080, 55.000], ["M9", 252.080, 57.000], ["M9", 252.080, 59.000], ["M9", 252.080, 61.000], ["M9", 252.080, 63.000], ["M9", 252.080, 65.000], ["M9", 252.080, 67.000], ["M9", 258.080, 53.000], ["M9", 258.080, 55.000], ["M9", 258.080, 57.000], ["M9", 258.080, 59.000], ["M9", 258.080, 61.000], ["M9", 258.080, 63.000], ["M9", 258.080, 65.000], ["M9", 258.080, 67.000], ["M9", 264.080, 53.000], ["M9", 264.080, 55.000], ["M9", 264.080, 57.000], ["M9", 264.080, 59.000], ["M9", 264.080, 61.000], ["M9", 264.080, 63.000], ["M9", 264.080, 65.000], ["M9", 264.080, 67.000],
+  ["M9", 252.080, 153.000], ["M9", 252.080, 155.000], ["M9", 252.080, 157.000], ["M9", 252.080, 159.000], ["M9", 252.080, 161.000], ["M9", 252.080, 163.000], ["M9", 252.080, 165.000], ["M9", 252.080, 167.000], ["M9", 258.080, 153.000], ["M9", 258.080, 155.000], ["M9", 258.080, 157.000], ["M9", 258.080, 159.000], ["M9", 258.080, 161.000], ["M9", 258.080, 163.000], ["M9", 258.080, 165.000], ["M9", 258.080, 167.000], ["M9", 264.080, 153.000], ["M9", 264.080, 155.000], ["M9", 264.080, 157.000], ["M9", 264.080, 159.000], ["M9", 264.080, 161.000], ["M9", 264.080, 163.000], ["M9", 264.080, 165.000], ["M9", 264.080, 167.000],
+  ["M9", 354.080, 53.000], ["M9", 354.080, 55.000], ["M9", 354.080, 57.000], ["M9", 354.080, 59.000], ["M9", 354.080, 61.000], ["M9", 354.080, 63.000], ["M9", 354.080, 65.000], ["M9", 354.080, 67.000], ["M9", 360.080, 53.000], ["M9", 360.080, 55.000], ["M9", 360.080, 57.000], ["M9", 360.080, 59.000], ["M9", 360.080, 61.000], ["M9", 360.080, 63.000], ["M9", 360.080, 65.000], ["M9", 360.080, 67.000], ["M9", 366.080, 53.000], ["M9", 366.080, 55.000], ["M9", 366.080, 57.000], ["M9", 366.080, 59.000], ["M9", 366.080, 61.000], ["M9", 366.080, 63.000], ["M9", 366.080, 65.000], ["M9", 366.080, 67.000],
+  ["M9", 354.080, 153.000], ["M9", 354.080, 155.000], ["M9", 354.080, 157.000], ["M9", 354.080, 159.000], ["M9", 354.080, 161.000], ["M9", 354.080, 163.000], ["M9", 354.080, 165.000], ["M9", 354.080, 167.000], ["M9", 360.080, 153.000], ["M9", 360.080, 155.000], ["M9", 360.080, 157.000], ["M9", 360.080, 159.000], ["M9", 360.080, 161.000], ["M9", 360.080, 163.000], ["M9", 360.080, 165.000], ["M9", 360.080, 167.000], ["M9", 366.080, 153.000], ["M9", 366.080, 155.000], ["M9", 366.080, 157.000], ["M9", 366.080, 159.000], ["M9", 366.080, 161.000], ["M9", 366.080, 163.000], ["M9", 366.080, 165.000], ["M9", 366.080, 167.000],
+  ["M9", 456.080, 53.000], ["M9", 456.080, 55.000], ["M9", 456.080, 57.000], ["M9", 456.080, 59.000], ["M9", 456.080, 61.000], ["M9", 456.080, 63.000], ["M9", 456.080, 65.000], ["M9", 456.080, 67.000], ["M9", 462.080, 53.000], ["M9", 462.080, 55.000], ["M9", 462.080, 57.000], ["M9", 462.080, 59.000], ["M9", 462.080, 61.000], ["M9", 462.080, 63.000], ["M9", 462.080, 65.000], ["M9", 462.080, 67.000],
+  ["M9", 456.080, 153.000], ["M9", 456.080, 155.000], ["M9", 456.080, 157.000], ["M9", 456.080, 159.000], ["M9", 456.080, 161.000], ["M9", 456.080, 163.000], ["M9", 456.080, 165.000], ["M9", 456.080, 167.000], ["M9", 462.080, 153.000], ["M9", 462.080, 155.000], ["M9", 462.080, 157.000], ["M9", 462.080, 159.000], ["M9", 462.080, 161.000], ["M9", 462.080, 163.000], ["M9", 462.080, 165.000], ["M9", 462.080, 167.000],
 ]
 sources.VSS = [
-  ["M9", 51.080, 26.135], ["M9", 51.080, 28.135], ["M9", 51.080, 30.135], ["M9", 51.080, 32.135], ["M9", 51.080, 34.135], ["M9", 51.080, 36.135], ["M9", 51.080, 38.135], ["M9", 51.080, 40.135], ["M9", 57.080, 26.135], ["M9", 57.080, 28.135], ["M9", 57.080, 30.135], ["M9", 57.080, 32.135], ["M9", 57.080, 34.135], ["M9", 57.080, 36.135], ["M9", 57.080, 38.135], ["M9", 57.080, 40.135], ["M9", 63.080, 26.135], ["M9", 63.080, 28.135], ["M9", 63.080, 30.135], ["M9", 63.080, 32.135], ["M9", 63.080, 34.135], ["M9", 63.080, 36.135], ["M9", 63.080, 38.135], ["M9", 63.080, 40.135],
-  ["M9", 51.080, 126.135], ["M9", 51.080, 128.135], ["M9", 51.080, 130.135], ["M9", 51.080, 132.135], ["M9", 51.080, 134.135], ["M9", 51.080, 136.135], ["M9", 51.080, 138.135], ["M9", 51.080, 140.135], ["M9", 57.080, 126.135], ["M9", 57.080, 128.135], ["M9", 57.080, 130.135], ["M9", 57.080, 132.135], ["M9", 57.080, 134.135], ["M9", 57.080, 136.135], ["M9", 57.080, 138.135], ["M9", 57.080, 140.135], ["M9", 63.080, 126.135], ["M9", 63.080, 128.135], ["M9", 63.080, 130.135], ["M9", 63.080, 132.135], ["M9", 63.080, 134.135], ["M9", 63.080, 136.135], ["M9", 63.080, 138.135], ["M9", 63.080, 140.135],
-  ["M9", 147.080, 26.135], ["M9", 147.080, 28.135], ["M9", 147.080, 30.135], ["M9", 147.080, 32.135], ["M9", 147.080, 34.135], ["M9", 147.080, 36.135], ["M9", 147.080, 38.135], ["M9", 147.080, 40.135], ["M9", 153.080, 26.135], ["M9", 153.080, 28.135], ["M9", 153.080, 30.135], ["M9", 153.080, 32.135], ["M9", 153.080, 34.135], ["M9", 153.080, 36.135], ["M9", 153.080, 38.135], ["M9", 153.080, 40.135], ["M9", 159.080, 26.135], ["M9", 159.080, 28.135], ["M9", 159.080, 30.135], ["M9", 159.080, 32.135], ["M9", 159.080, 34.135], ["M9", 159.080, 36.135], ["M9", 159.080, 38.135], ["M9", 159.080, 40.135],
-  ["M9", 147.080, 126.135], ["M9", 147.080, 128.135], ["M9", 147.080, 130.135], ["M9", 147.080, 132.135], ["M9", 147.080, 134.135], ["M9", 147.080, 136.135], ["M9", 147.080, 138.135], ["M9", 147.080, 140.135], ["M9", 153.080, 126.135], ["M9", 153.080, 128.135], ["M9", 153.080, 130.135], ["M9", 153.080, 132.135], ["M9", 153.080, 134.135], ["M9", 153.080, 136.135], ["M9", 153.080, 138.135], ["M9", 153.080, 140.135], ["M9", 159.080, 126.135], ["M9", 159.080, 128.135], ["M9", 159.080, 130.135], ["M9", 159.080, 132.135], ["M9", 159.080, 134.135], ["M9", 159.080, 136.135], ["M9", 159.080, 138.135], ["M9", 159.080, 140.135],
-  ["M9", 249.080, 26.135], ["M9", 249.080, 28.135], ["M9", 249.080, 30.135], ["M9", 249.080, 32.135], ["M9", 249.080, 34.135], ["M9", 249.080, 36.135], ["M9", 249.080, 38.135], ["M9", 249.080, 40.135], ["M9", 255.080, 26.135], ["M9", 255.080, 28.135], ["M9", 255.080, 30.135], ["M9", 255.080, 32.135], ["M9", 255.080, 34.135], ["M9", 255.080, 36.135], ["M9", 255.080, 38.135], ["M9", 255.080, 40.135], ["M9", 261.080, 26.135], ["M9", 261.080, 28.135], ["M9", 261.080, 30.135], ["M9", 261.080, 32.135], ["M9", 261.080, 34.135], ["M9", 261.080, 36.135], ["M9", 261.080, 38.135], ["M9", 261.080, 40.135],
-  ["M9", 249.080, 126.135], ["M9", 249.080, 128.135], ["M9", 249.080, 130.135], ["M9", 249.080, 132.135], ["M9", 249.080, 134.135], ["M9", 249.080, 136.135], ["M9", 249.080, 138.135], ["M9", 249.080, 140.135], ["M9", 255.080, 126.135], ["M9", 255.080, 128.135], ["M9", 255.080, 130.135], ["M9", 255.080, 132.135], ["M9", 255.080, 134.135], ["M9", 255.080, 136.135], ["M9", 255.080, 138.135], ["M9", 255.080, 140.135], ["M9", 261.080, 126.135], ["M9", 261.080, 128.135], ["M9", 261.080, 130.135], ["M9", 261.080, 132.135], ["M9", 261.080, 134.135], ["M9", 261.080, 136.135], ["M9", 261.080, 138.135], ["M9", 261.080, 140.135],
-  ["M9", 351.080, 26.135], ["M9", 351.080, 28.135], ["M9", 351.080, 30.135], ["M9", 351.080, 32.135], ["M9", 351.080, 34.135], ["M9", 351.080, 36.135], ["M9", 351.080, 38.135], ["M9", 351.080, 40.135], ["M9", 357.080, 26.135], ["M9", 357.080, 28.135], ["M9", 357.080, 30.135], ["M9", 357.080, 32.135], ["M9", 357.080, 34.135], ["M9", 357.080, 36.135], ["M9", 357.080, 38.135], ["M9", 357.080, 40.135], ["M9", 363.080, 26.135], ["M9", 363.080, 28.135], ["M9", 363.080, 30.135], ["M9", 363.080, 32.135], ["M9", 363.080, 34.135], ["M9", 363.080, 36.135], ["M9", 363.080, 38.135], ["M9", 363.080, 40.135],
-  ["M9", 351.080, 126.135], ["M9", 351.080, 128.135], ["M9", 351.080, 130.135], ["M9", 351.080, 132.135], ["M9", 351.080, 134.135], ["M9", 351.080, 136.135], ["M9", 351.080, 138.135], ["M9", 351.080, 140.135], ["M9", 357.080, 126.135], ["M9", 357.080, 128.135], ["M9", 357.080, 130.135], ["M9", 357.080, 132.135], ["M9", 357.080, 134.135], ["M9", 357.080, 136.135], ["M9", 357.080, 138.135], ["M9", 357.080, 140.135], ["M9", 363.080, 126.135], ["M9", 363.080, 128.135], ["M9", 363.080, 130.135], ["M9", 363.080, 132.135], ["M9", 363.080, 134.135], ["M9", 363.080, 136.135], ["M9", 363.080, 138.135], ["M9", 363.080, 140.135],
+  ["M9", 3.080, 3.000], ["M9", 3.080, 5.000], ["M9", 3.080, 7.000], ["M9", 3.080, 9.000], ["M9", 3.080, 11.000], ["M9", 3.080, 13.000], ["M9", 3.080, 15.000], ["M9", 3.080, 17.000], ["M9", 9.080, 3.000], ["M9", 9.080, 5.000], ["M9", 9.080, 7.000], ["M9", 9.080, 9.000], ["M9", 9.080, 11.000], ["M9", 9.080, 13.000], ["M9", 9.080, 15.000], ["M9", 9.080, 17.000], ["M9", 15.080, 3.000], ["M9", 15.080, 5.000], ["M9", 15.080, 7.000], ["M9", 15.080, 9.000], ["M9", 15.080, 11.000], ["M9", 15.080, 13.000], ["M9", 15.080, 15.000], ["M9", 15.080, 17.000],
+  ["M9", 3.080, 103.000], ["M9", 3.080, 105.000], ["M9", 3.080, 107.000], ["M9", 3.080, 109.000], ["M9", 3.080, 111.000], ["M9", 3.080, 113.000], ["M9", 3.080, 115.000], ["M9", 3.080, 117.000], ["M9", 9.080, 103.000], ["M9", 9.080, 105.000], ["M9", 9.080, 107.000], ["M9", 9.080, 109.000], ["M9", 9.080, 111.000], ["M9", 9.080, 113.000], ["M9", 9.080, 115.000], ["M9", 9.080, 117.000], ["M9", 15.080, 103.000], ["M9", 15.080, 105.000], ["M9", 15.080, 107.000], ["M9", 15.080, 109.000], ["M9", 15.080, 111.000], ["M9", 15.080, 113.000], ["M9", 15.080, 115.000], ["M9", 15.080, 117.000],
+  ["M9", 3.080, 203.000], ["M9", 3.080, 205.000], ["M9", 3.080, 207.000], ["M9", 3.080, 209.000], ["M9", 3.080, 211.000], ["M9", 3.080, 213.000], ["M9", 3.080, 215.000], ["M9", 3.080, 217.000], ["M9", 9.080, 203.000], ["M9", 9.080, 205.000], ["M9", 9.080, 207.000], ["M9", 9.080, 209.000], ["M9", 9.080, 211.000], ["M9", 9.080, 213.000], ["M9", 9.080, 215.000], ["M9", 9.080, 217.000], ["M9", 15.080, 203.000], ["M9", 15.080, 205.000], ["M9", 15.080, 207.000], ["M9", 15.080, 209.000], ["M9", 15.080, 211.000], ["M9", 15.080, 213.000], ["M9", 15.080, 215.000], ["M9", 15.080, 217.000],
+  ["M9", 105.080, 3.000], ["M9", 105.080, 5.000], ["M9", 105.080, 7.000], ["M9", 105.080, 9.000], ["M9", 105.080, 11.000], ["M9", 105.080, 13.000], ["M9", 105.080, 15.000], ["M9", 105.080, 17.000], ["M9", 111.080, 3.000], ["M9", 111.080, 5.000], ["M9", 111.080, 7.000], ["M9", 111.080, 9.000], ["M9", 111.080, 11.000], ["M9", 111.080, 13.000], ["M9", 111.080, 15.000], ["M9", 111.080, 17.000], ["M9", 117.080, 3.000], ["M9", 117.080, 5.000], ["M9", 117.080, 7.000], ["M9", 117.080, 9.000], ["M9", 117.080, 11.000], ["M9", 117.080, 13.000], ["M9", 117.080, 15.000], ["M9", 117.080, 17.000],
+  ["M9", 105.080, 103.000], ["M9", 105.080, 105.000], ["M9", 105.080, 107.000], ["M9", 105.080, 109.000], ["M9", 105.080, 111.000], ["M9", 105.080, 113.000], ["M9", 105.080, 115.000], ["M9", 105.080, 117.000], ["M9", 111.080, 103.000], ["M9", 111.080, 105.000], ["M9", 111.080, 107.000], ["M9", 111.080, 109.000], ["M9", 111.080, 111.000], ["M9", 111.080, 113.000], ["M9", 111.080, 115.000], ["M9", 111.080, 117.000], ["M9", 117.080, 103.000], ["M9", 117.080, 105.000], ["M9", 117.080, 107.000], ["M9", 117.080, 109.000], ["M9", 117.080, 111.000], ["M9", 117.080, 113.000], ["M9", 117.080, 115.000], ["M9", 117.080, 117.000],
+  ["M9", 105.080, 203.000], ["M9", 105.080, 205.000], ["M9", 105.080, 207.000], ["M9", 105.080, 209.000], ["M9", 105.080, 211.000], ["M9", 105.080, 213.000], ["M9", 105.080, 215.000], ["M9", 105.080, 217.000], ["M9", 111.080, 203.000], ["M9", 111.080, 205.000], ["M9", 111.080, 207.000], ["M9", 111.080, 209.000], ["M9", 111.080, 211.000], ["M9", 111.080, 213.000], ["M9", 111.080, 215.000], ["M9", 111.080, 217.000], ["M9", 117.080, 203.000], ["M9", 117.080, 205.000], ["M9", 117.080, 207.000], ["M9", 117.080, 209.000], ["M9", 117.080, 211.000], ["M9", 117.080, 213.000], ["M9", 117.080, 215.000], ["M9", 117.080, 217.000],
+  ["M9", 207.080, 3.000], ["M9", 207.080, 5.000], ["M9", 207.080, 7.000], ["M9", 207.080, 9.000], ["M9", 207.080, 11.000], ["M9", 207.080, 13.000], ["M9", 207.080, 15.000], ["M9", 207.080, 17.000], ["M9", 213.080, 3.000], ["M9", 213.080, 5.000], ["M9", 213.080, 7.000], ["M9", 213.080, 9.000], ["M9", 213.080, 11.000], ["M9", 213.080, 13.000], ["M9", 213.080, 15.000], ["M9", 213.080, 17.000],
+  ["M9", 207.080, 103.000], ["M9", 207.080, 105.000], ["M9", 207.080, 107.000], ["M9", 207.080, 109.000], ["M9", 207.080, 111.000], ["M9", 207.080, 113.000], ["M9", 207.080, 115.000], ["M9", 207.080, 117.000], ["M9", 213.080, 103.000], ["M9", 213.080, 105.000], ["M9", 213.080, 107.000], ["M9", 213.080, 109.000], ["M9", 213.080, 111.000], ["M9", 213.080, 113.000], ["M9", 213.080, 115.000], ["M9", 213.080, 117.000],
+  ["M9", 207.080, 203.000], ["M9", 207.080, 205.000], ["M9", 207.080, 207.000], ["M9", 207.080, 209.000], ["M9", 207.080, 211.000], ["M9", 207.080, 213.000], ["M9", 207.080, 215.000], ["M9", 207.080, 217.000], ["M9", 213.080, 203.000], ["M9", 213.080, 205.000], ["M9", 213.080, 207.000], ["M9", 213.080, 209.000], ["M9", 213.080, 211.000], ["M9", 213.080, 213.000], ["M9", 213.080, 215.000], ["M9", 213.080, 217.000],
+  ["M9", 303.080, 3.000], ["M9", 303.080, 5.000], ["M9", 303.080, 7.000], ["M9", 303.080, 9.000], ["M9", 303.080, 11.000], ["M9", 303.080, 13.000], ["M9", 303.080, 15.000], ["M9", 303.080, 17.000], ["M9", 309.080, 3.000], ["M9", 309.080, 5.000], ["M9", 309.080, 7.000], ["M9", 309.080, 9.000], ["M9", 309.080, 11.000], ["M9", 309.080, 13.000], ["M9", 309.080, 15.000], ["M9", 309.080, 17.000], ["M9", 315.080, 3.000], ["M9", 315.080, 5.000], ["M9", 315.080, 7.000], ["M9", 315.080, 9.000], ["M9", 315.080, 11.000], ["M9", 315.080, 13.000], ["M9", 315.080, 15.000], ["M9", 315.080, 17.000],
+  ["M9", 303.080, 103.000], ["M9", 303.080, 105.000], ["M9", 303.080, 107.000], ["M9", 303.080, 109.000], ["M9", 303.080, 111.000], ["M9", 303.080, 113.000], ["M9", 303.080, 115.000], ["M9", 303.080, 117.000], ["M9", 309.080, 103.000], ["M9", 309.080, 105.000], ["M9", 309.080, 107.000], ["M9", 309.080, 109.000], ["M9", 309.080, 111.000], ["M9", 309.080, 113.000], ["M9", 309.080, 115.000], ["M9", 309.080, 117.000], ["M9", 315.080, 103.000], ["M9", 315.080, 105.000], ["M9", 315.080, 107.000], ["M9", 315.080, 109.000], ["M9", 315.080, 111.000], ["M9", 315.080, 113.000], ["M9", 315.080, 115.000], ["M9", 315.080, 117.000],
+  ["M9", 303.080, 203.000], ["M9", 303.080, 205.000], ["M9", 303.080, 207.000], ["M9", 303.080, 209.000], ["M9", 303.080, 211.000], ["M9", 303.080, 213.000], ["M9", 303.080, 215.000], ["M9", 303.080, 217.000], ["M9", 309.080, 203.000], ["M9", 309.080, 205.000], ["M9", 309.080, 207.000], ["M9", 309.080, 209.000], ["M9", 309.080, 211.000], ["M9", 309.080, 213.000], ["M9", 309.080, 215.000], ["M9", 309.080, 217.000], ["M9", 315.080, 203.000], ["M9", 315.080, 205.000], ["M9", 315.080, 207.000], ["M9", 315.080, 209.000], ["M9", 315.080, 211.000], ["M9", 315.080, 213.000], ["M9", 315.080, 215.000], ["M9", 315.080, 217.000],
+  ["M9", 405.080, 3.000], ["M9", 405.080, 5.000], ["M9", 405.080, 7.000], ["M9", 405.080, 9.000], ["M9", 405.080, 11.000], ["M9", 405.080, 13.000], ["M9", 405.080, 15.000], ["M9", 405.080, 17.000], ["M9", 411.080, 3.000], ["M9", 411.080, 5.000], ["M9", 411.080, 7.000], ["M9", 411.080, 9.000], ["M9", 411.080, 11.000], ["M9", 411.080, 13.000], ["M9", 411.080, 15.000], ["M9", 411.080, 17.000], ["M9", 417.080, 3.000], ["M9", 417.080, 5.000], ["M9", 417.080, 7.000], ["M9", 417.080, 9.000], ["M9", 417.080, 11.000], ["M9", 417.080, 13.000], ["M9", 417.080, 15.000], ["M9", 417.080, 17.000],
+  ["M9", 405.080, 103.000], ["M9", 405.080, 105.000], ["M9", 405.080, 107.000], ["M9", 405.080, 109.000], ["M9", 405.080, 111.000], ["M9", 405.080, 113.000], ["M9", 405.080, 115.000], ["M9", 405.080, 117.000], ["M9", 411.080, 103.000], ["M9", 411.080, 105.000], ["M9", 411.080, 107.000], ["M9", 411.080, 109.000], ["M9", 411.080, 111.000], ["M9", 411.080, 113.000], ["M9", 411.080, 115.000], ["M9", 411.080, 117.000], ["M9", 417.080, 103.000], ["M9", 417.080, 105.000], ["M9", 417.080, 107.000], ["M9", 417.080, 109.000], ["M9", 417.080, 111.000], ["M9", 417.080, 113.000], ["M9", 417.080, 115.000], ["M9", 417.080, 117.000],
+  ["M9", 405.080, 203.000], ["M9", 405.080, 205.000], ["M9", 405.080, 207.000], ["M9", 405.080, 209.000], ["M9", 405.080, 211.000], ["M9", 405.080, 213.000], ["M9", 405.080, 215.000], ["M9", 405.080, 217.000], ["M9", 411.080, 203.000], ["M9", 411.080, 205.000], ["M9", 411.080, 207.000], ["M9", 411.080, 209.000], ["M9", 411.080, 211.000], ["M9", 411.080, 213.000], ["M9", 411.080, 215.000], ["M9", 411.080, 217.000], ["M9", 417.080, 203.000], ["M9", 417.080, 205.000], ["M9", 417.080, 207.000], ["M9", 417.080, 209.000], ["M9", 417.080, 211.000], ["M9", 417.080, 213.000], ["M9", 417.080, 215.000], ["M9", 417.080, 217.000],
 ]
+# END BUMP SOURCES
 
 # SCAN
 [[inserted]]

@@ -8,12 +8,12 @@ model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
-lef = "build/qm_top/fakeregfile_128x64.lef"
+lef = "$top_layout/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
-lef = "build/qm_top/fakeregfile_64x64.lef"
+lef = "$top_layout/fakeregfile_64x64.lef"
 
 [[coverage.exclude]]
 module = "qm_repair"

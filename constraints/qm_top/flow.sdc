@@ -20,3 +20,9 @@ source $constraints_dir/crossings.sdc
 # instead of the main clock's cycle, so that repair builds its buffer tree without spending the
 # functional paths' area on it. Hold is still checked.
 set_max_delay 4000 -from [get_ports scan_en]
+
+# REGISTER FILE MARGIN
+# Functional paths into the register files must keep 40 ps of setup slack after uncertainty
+# at sign-off, so the flow times their clock pins with that much more setup uncertainty.
+set register_files [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+set_clock_uncertainty -setup 70 [get_pins -of_objects $register_files -filter "is_clock"]
