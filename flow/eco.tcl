@@ -24,6 +24,17 @@ proc cell_places {block} {
 remove_fillers
 set before [cell_places $block]
 global_route -start_incremental
+
+# USEFUL SKEW
+# A clock pin that the level names gets a buffer of its own ahead of the
+# hold repair, which then sees the later clock.
+if {[info exists eco_clock_delays]} {
+  set index 0
+  foreach {pin master} $eco_clock_delays {
+    insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name eco_clock_delay$index -net_name eco_clock_delay$index
+    incr index
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

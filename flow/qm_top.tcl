@@ -77,7 +77,15 @@ set setup_margin 10
 set hold_margin 15
 
 # REPAIR ON EXTRACTED WIRES
+# Flat timing through the slices' netlists counts the port delays from the
+# mean clock arrival over every register, slices included, which lies 6 ps
+# later than the flow's, whose slices are views. It read the path from
+# rx_valid[7] to the ingress unit's cell_allowed flag 0.3 ps short, and
+# neither sizing nor the repair mended it. That flag's clock is 60 ps early
+# against the mean, and its own paths keep over 290 ps of setup, so a
+# buffer delays its clock pin.
 set eco_hold_margin 6
+set eco_clock_delays {{u_core.g_ingress[7].u_ingress.cell_allowed$_SDFF_PP1_/CLK} BUFx2_ASAP7_75t_L}
 
 # GLOBAL ROUTE
 set route_adjustment 0.15
