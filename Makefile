@@ -441,10 +441,11 @@ check-reset-known: check-cells
 # Each sign-off window that holds a judged marker is cut again from the top's
 # GDS, 2 um wider on each side, and the flow's deck is run on it.
 TOP_GDS ?= $(T)/13_final.gds
+DRC_PROCESSES ?= 4
 
 check-drc-windows:
 	@python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) \
-	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(CHECKS)/drc_windows --out $(CHECKS)/drc_windows.txt
+	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --processes $(DRC_PROCESSES) --work $(CHECKS)/drc_windows --out $(CHECKS)/drc_windows.txt
 
 # ALL OWN CHECKS
 own-checks:

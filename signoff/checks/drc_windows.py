@@ -22,7 +22,6 @@ WINDOW_UM = 10
 MARGIN_UM = 0.6
 PIN_DATATYPE = 251
 METAL_LAYERS = {19, 20, 21, 96} | {10 * level for level in range(3, 10)} | {10 * level + 5 for level in range(2, 10)}
-PROCESSES = 4
 DECK_TIMEOUT_S = 1800
 WINDOW_FILE = re.compile(r"^window(\d+)\.gds$")
 SAMPLE_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
@@ -275,7 +274,7 @@ def check(args):
     xs, ys = die_grid(full_top.dbbox())
 
     # Sign-off's markers and window boxes
-    with concurrent.futures.ProcessPoolExecutor(PROCESSES) as pool:
+    with concurrent.futures.ProcessPoolExecutor(args.processes) as pool:
         jobs = [pool.submit(survey, folder, number, top, set(rules), xs, ys) for number in numbers]
         surveyed = sorted((job.result() for job in jobs), key=lambda survey: survey[0])
     judged = [(number, window, markers) for number, window, markers in surveyed if markers]
@@ -288,9 +287,9 @@ def check(args):
         placed = inject(args.inject, layout, full_top, judged[0][1], set(rules), args.work)
         lines += [f"injected into window{judged[0][0]}: {shape}" for shape in placed]
 
-    # Grown clips, four decks at a time
+    # Grown clips, one deck a process
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(PROCESSES) as pool:
+    with concurrent.futures.ThreadPoolExecutor(args.processes) as pool:
         for number, window, markers in judged:
             clip = args.work / f"window{number}.gds"
             cut(layout, full_top, window.enlarged(args.grow, args.grow), clip)
@@ -338,6 +337,7 @@ def main():
     parser.add_argument("--margin", type=float, default=MARGIN_UM)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--inject", type=Path)
+    parser.add_argument("--processes", type=int, default=4, help="decks run side by side, one thread each")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.parent.mkdir(parents=True, exist_ok=True)
