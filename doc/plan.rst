@@ -464,4 +464,5 @@ run up to 50 ps early to help hold at the banks.
 Static IR drop is at most 3% per rail over both levels together, split as 1.0% in the slice and
 2.0% at the top. Macros count 6, 3 and 2 mW for the 256x128, 128x64 and 64x64. The top is fed at
 the bump sites, one bump of each rail every 100 um in both directions, staggered between VDD and
-VSS.
+VSS. We take the lattice with a VSS site 10 um inside the die's south-west corner, which puts 15
+VSS and 10 VDD bumps on the die, and a bump as a 16 um pad. Chip integration must keep that phase.

@@ -2,29 +2,87 @@ qm_top power grid and slice pins
 ================================
 
 The top is fed from bumps on its M9 straps. Each rail has a bump every
-100 um in both directions, and the two rails are staggered by 50 um, so
-VSS has bump rows at y = 33 and 133 um and VDD at y = 83 and 183 um on a
-die 216 um tall. The four slices take 176 mW of the 252 mW at the
-workload, through their M6 pins under the top's M7 straps. The register
-files and the queue manager around them draw about 60 mW of the rest in a
-band 120 um wide at the middle of the north edge. The limit for static
-drop at the top is 2.0% (14 mV at 0.7 V).
+100 um in both directions, and the two rails are staggered by 50 um. The
+four slices take 176 mW of the 252 mW at the workload, through their M6
+pins under the top's M7 straps. The register files and the queue manager
+around them draw about 60 mW of the rest in a band 120 um wide at the
+middle of the north edge. The limit for static drop at the top is 2.0%
+(14 mV at 0.7 V).
 
-We also changed the top's copy of the slice abstract, which gave three
-shorts at the slice pins.
+Grid and bumps of record
+------------------------
 
-These changes were built and judged in a private build folder. Only the
-sign-off sources of a 16 um pad per bump are in the committed configuration.
-The grid and the pin windows below are not in the flow at this commit,
-because the layout of record (the second routing in the top's routing
-record) was built and judged before them, and neither change had a clean
-sign-off of its own yet (see Results).
+The grid of record (commit ``ee76d07``) has M1 and M2 rails, M5 straps of
+0.216 um, M6 and M7 straps of 0.544 um, all at a 5.4 um pitch, M5 straps
+over each register file at half that pitch, and M8 and M9 straps of 2.0 um
+at a 6.0 um pitch. The bump lattice is taken with a VSS site 10 um inside
+the south-west corner of the die, which puts 10 VDD and 15 VSS bumps on the
+die: VSS rows at y = 10, 110 and 210 um (five columns from x = 10 um),
+VDD rows at y = 60 and 160 um (five columns from x = 60 um). Each bump is
+a 16 um pad, given to sign-off as points 2 um apart along the three M9
+straps of its rail under the pad. ``flow/bump_sources.py`` writes these
+points into the configuration from the routed DEF.
+
+Sign-off's ir check on the steps that led there, each a routed top of the
+frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+   * - layout of record at f890496 (M5 0.120 um, M6 0.288 um, M7 at 10.8 um), old bump phase (VSS rows at 33 and 133 um), our solver
+     - 4.75%
+     - 7.57%
+   * - the same layout, lattice of record (sign-off)
+     - 6.22% (43.5 mV)
+     - 4.54% (31.8 mV)
+   * - M5 0.216 um, M6 and M7 0.544 um, M7 at 5.4 um (sign-off)
+     - 4.59% (32.2 mV)
+     - 2.87% (20.1 mV)
+   * - the same with M5 straps over the register files at 2.7 um (sign-off, of record)
+     - 4.61% (32.2 mV)
+     - 2.78% (19.4 mV)
+
+M7 at 2.7 um was routed once more on this floorplan and left the router at
+about 150 violations (shorts and spacing on M3, M5 and M7) after twelve
+passes, so it was stopped.
+
+Where the drop lies
+~~~~~~~~~~~~~~~~~~~
+
+Both rails are worst in the middle of the north strip (x = 175 to 300 um,
+y = 200 to 221 um), at the free-list and pointer register files. On VDD the
+best-connected cells of those 25 um tiles already drop 23 to 24 mV, and the
+worst 30 to 32 mV, so the loss is in the spread through M7 to M9 from
+bumps 45 to 70 um away (VDD rows at y = 160 um, columns at x = 160 and
+260 um), not in the register files' own connection: the extra M5 straps
+over them moved the worst cell by 0.1 point. Sign-off takes 0.40 ohm a
+square on M7, M8 and M9 alike. Per rail, M9 and M8 give a third of each
+layer and M7 a tenth, so the north-south sheet of one rail is about
+0.85 ohm a square.
+
+The phase of the lattice decides which rail has a row along the strip.
+With VSS at y = 210 um, VSS reads 2.8%; the earlier phase gave VDD a row at
+y = 183 um and VDD read 2.8% on a similar grid (below), while the other
+rail read 4.3 to 4.6% either way. No phase of a 100 um lattice with rows
+every 50 um puts both rails within 30 um of the strip, so with this bump
+pitch neither rail can be held to 2% at the strip without about twice the
+metal in M7 to M9, which the router does not leave room for.
+
+Earlier experiments
+-------------------
+
+The sections below record the grid experiments on the earlier layouts,
+with the old bump phase (VSS rows at y = 33 and 133 um, VDD at 83 and
+183 um, on a die then 216 um tall).
 
 IR drop
--------
+~~~~~~~
 
 Cause
-~~~~~
+^^^^^
 
 The previous sign-off fed each bump as a single 2 um square on one M9
 strap. The current of a whole bump (45 mA) then spreads from that square,
@@ -43,7 +101,7 @@ all ideal 0.76%. The lower grid, from the rails to M7 and its vias, is
 therefore worth about 5 mV, and the rest is lateral flow in M7 to M9.
 
 Changes tried
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 - The sources in ``signoff/qm_top.layout.toml`` stand for a 16 um pad on
   each bump site, 24 points a bump, still at the 100 um pitch.
@@ -59,7 +117,7 @@ cuts (26 x 7) and one of M8 and M9 holds 306 V8 cuts (17 x 18), so the
 cuts between the top layers are not what limits the drop.
 
 Gains
-~~~~~
+^^^^^
 
 The steps below were read with the solver and the resistances of
 sign-off, on the previous routed top with its grid rebuilt.
@@ -113,7 +171,7 @@ The pad size is an assumption of ours. With 32 um pads the grid with M5 at
 0.216 um read 4.12% on VSS against 4.89%.
 
 Results
-~~~~~~~
+^^^^^^^
 
 The whole flow was run from RTL with ``make top-route`` in a private build
 folder, and sign-off was run on grid, ir and lvs alone. The build with M5
@@ -158,7 +216,7 @@ previous layout, which read 3.20% and 4.89% for the grid with M5 at
 0.216 um where sign-off on its own layout read 2.84% and 4.33%.
 
 Slice pins
-----------
+~~~~~~~~~~
 
 The top's copy of the slice abstract opened windows on M4, M5 and M6 in
 front of every slice pin. The slice has wires of its own on M4 and M6
@@ -176,7 +234,7 @@ included. LVS on the GDS of that build did not trace connections, because
 of the via named above.
 
 DRC in the strip
-----------------
+~~~~~~~~~~~~~~~~
 
 Sign-off checks the layout in windows of 9.80 x 9.83 um, each cut with a
 margin of 0.6 um. Every marker that the previous run listed beyond the
@@ -194,14 +252,10 @@ the layout. Why the stock blocks show none was not established.
 Open points
 -----------
 
-- Neither rail meets 2.0%. The ground bumps nearest the register files
-  lie 70 to 100 um away, and with M8 and M9 at their widest no routable
-  grid we tried came below 4.3% on VSS. A bump row of each rail within
-  about 30 um of the north edge, or the hot logic moved towards the bumps,
-  is needed for the limit.
-- The grid of record (M5 at 0.120 um) has not been through sign-off. Its
-  route, LVS and IR are still to be run.
-- The merge of the GDS takes the top's via cells over the slice's where
-  the names agree. Renaming the top's vias in the merge would allow M5 at
-  0.216 um, which is worth about 0.6 point on each rail.
-- The 16 um pad is our assumption for the bump footprint.
+- Neither rail meets 2.0% with a bump of each rail every 100 um: VDD
+  reads 4.61% and VSS 2.78% on the layout of record. Together with the
+  slice's own 0.55% the VDD drop is also over the 3% that the requirements
+  allow for both levels. Meeting it needs bumps at a finer pitch over the
+  north strip, or a grid of about twice the metal in M7 to M9.
+- The 16 um pad is our assumption for the bump footprint, and the lattice
+  phase is our choice; chip integration must confirm both.

@@ -445,3 +445,70 @@ Sign-off's slack and electrical checks pass in every mode and corner
 The own checks on this layout are in ``own_checks.rst``. A whole sign-off
 run of the top on it has not been made: the grid, LVS and DRC items stand
 in the pending list from the earlier layout.
+
+Fourth routing, sign-off layout
+-------------------------------
+
+The top was rebuilt from the frozen RTL (commit ``19fd034``, the repair walk's
+zero test registered) with the grid and bump lattice of ``qm_top_power.rst``,
+slice pin windows on M5 alone, and 40 ps more setup uncertainty at the
+register files' clock pins in the flow constraints. The slice is the one of
+its whole sign-off run, unchanged (its DEF is byte for byte the same after a
+rebuild). Each build below went from RTL to GDS with ``make top-route`` at 8
+threads in 6 to 15 minutes. The last four builds share their grid and
+gave the same database, byte for byte, up to detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Router violations
+     - Flow WNS / hold (ps)
+     - Flat setup (ps)
+   * - M7 at 2.7 um
+     - grid as first tried
+     - about 150 after twelve passes, stopped
+     - n/a
+     - n/a
+   * - M7 at 5.4 um
+     - half the M7 straps
+     - 0
+     - -1.9 / +11.5
+     - not run
+   * - register-file M5 straps
+     - M5 at 2.7 um over the register files
+     - 0
+     - 0 / +13.1
+     - -0.3 (``rx_valid[7]`` to ``cell_allowed``)
+   * - two cells sized up
+     - ``AO331x2``, ``AO332x2`` on that path
+     - 0
+     - -5.3 / +13.1
+     - -12.6
+   * - setup repair on routed wires
+     - ``repair_timing -setup``, margin 10 ps
+     - 0
+     - 0 / +13.1
+     - -0.3 (no change made)
+   * - clock delayed (of record)
+     - a buffer ahead of ``cell_allowed``'s clock pin
+     - 0
+     - 0 / +13.1
+     - +12.6
+
+Flat timing counts the port delays from the mean clock arrival over every
+register, slices included (382.7 ps), and the flow from its own view of the
+slices (376.9 ps), so the flow saw +5.5 ps on that path where the flat check
+saw -0.3 ps. Larger cells were slower on that path at its light loads, and
+the repair found no sizing worth its area. The flag's clock arrives 60 ps
+before the mean and the paths that it launches keep over 290 ps, so the ECO
+stage puts a ``BUFx2`` ahead of its clock pin.
+
+On the build of record the own checks all pass: flat setup +12.6 ps and hold
++13.1 ps in every mode, insertion 378.9 ps and skew 50.6 ps flat, top tree
+168.3 ps and slice tree 210.6 ps, macro paths +71.5 ps (was +32.9), SLVT 0%,
+scan shift through all 58 top and 12 slice chains, and no control output
+unknown after reset. Synthesis gave 33,021 cells (5,871 registers), the
+routed design area is 81,687 um2 with the slices, and global routing ended
+123 edges over the reserve with free tracks on every one.
