@@ -118,6 +118,14 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 243 edges
      - 0
      - 81,740
+   * - `qm_top routing, fourth <qm_top_route.rst>`_
+     - final database, GDS, whole sign-off (frozen RTL, 7de5f4e, layout of record)
+     - +23.1 ps (sign-off)
+     - 0
+     - +12.7 ps (sign-off)
+     - 123 edges
+     - 0
+     - 81,687
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a
@@ -126,3 +134,8 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
      - n/a
+
+The RTL freeze and the routed outlines are recorded in `rtl_freeze.rst
+<rtl_freeze.rst>`_, the top's grid and bumps in `qm_top_power.rst
+<qm_top_power.rst>`_, and the own checks in `own_checks.rst
+<own_checks.rst>`_.
