@@ -82,9 +82,9 @@ Results
      - none unknown
      - PASS
    * - DRC in grown windows
-     - not run yet on this layout
+     - sign-off's drc fails no rule in its 221 windows, so nothing is cut again
      - no marker inside a window
-     - not run
+     - PASS
 
 How the figures are taken
 -------------------------

@@ -512,3 +512,40 @@ scan shift through all 58 top and 12 slice chains, and no control output
 unknown after reset. Synthesis gave 33,021 cells (5,871 registers), the
 routed design area is 81,687 um2 with the slices, and global routing ended
 123 edges over the reserve with free tracks on every one.
+
+Sign-off of the layout of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the whole sign-off on this layout with ``signoff run -j 4
+signoff/qm_top.toml --record`` (120 minutes), after the slice's whole run
+had passed on its own layout. The excerpt is in
+``excerpts/qm_top_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, func, mbist and scan_shift
+     - +23.1 ps, +23.1 ps, +29.7 ps
+   * - Hold at FF, every mode
+     - +12.7 ps
+   * - IR drop, VDD and VSS (limit 2.0%)
+     - 4.61% (32.2 mV), 2.78% (19.4 mV), open
+   * - Power at the workload (TT)
+     - 252.1 mW, the slices at 44.03 mW each
+   * - DRC
+     - no rule beyond the stock classes in 221 of the die's 1,104 windows
+   * - LVS, routing, equivalence, RTL, bench and gate-level runs, coverage,
+       mutants, clocks, crossings, macros, levels
+     - passed
+   * - Verdict
+     - SIGNOFF FAIL: 27 passed, IR drop open, and the DRC row of the pending
+       list had nothing under it
+
+The row for DRC had listed 469 markers that an earlier top showed at the
+edges of sign-off's windows. This layout has none, so the row is removed.
+The rows for LVS shorts and gate-level runs were removed after the previous
+whole run, which was stopped when this layout was ready, had passed both.
+The own DRC-window check (``signoff/checks/drc_windows.py``) judges nothing
+on this run, because sign-off fails no rule.
