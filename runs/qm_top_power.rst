@@ -71,6 +71,17 @@ every 50 um puts both rails within 30 um of the strip, so with this bump
 pitch neither rail can be held to 2% at the strip without about twice the
 metal in M7 to M9, which the router does not leave room for.
 
+Finer bump pitch
+~~~~~~~~~~~~~~~~
+
+To size what the limit asks of the bumps, sign-off's ir check was run once
+more on the layout of record with the same points written for a bump of
+each rail every 50 um (36 VDD and 50 VSS bumps, first VSS site again at
+10 um), from a scratch copy of the configuration that is not committed.
+VDD read 2.01% (14.1 mV) and VSS 1.35% (9.45 mV), both at the free-list
+register files. The grid of record therefore meets the 2% share only with
+about four times the plan's bump density.
+
 Earlier experiments
 -------------------
 
@@ -255,7 +266,8 @@ Open points
 - Neither rail meets 2.0% with a bump of each rail every 100 um: VDD
   reads 4.61% and VSS 2.78% on the layout of record. Together with the
   slice's own 0.55% the VDD drop is also over the 3% that the requirements
-  allow for both levels. Meeting it needs bumps at a finer pitch over the
-  north strip, or a grid of about twice the metal in M7 to M9.
+  allow for both levels. At a 50 um bump pitch the same grid reads 2.01%
+  and 1.35%, so the limit needs bumps at a finer pitch over the north
+  strip, or a grid of much more metal in M7 to M9.
 - The 16 um pad is our assumption for the bump footprint, and the lattice
   phase is our choice; chip integration must confirm both.
