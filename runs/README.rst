@@ -119,7 +119,7 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 0
      - 81,740
    * - `qm_top routing, fourth <qm_top_route.rst>`_
-     - final database, GDS, whole sign-off (frozen RTL, 7de5f4e, layout of record)
+     - final database, GDS, whole sign-off OPEN, IR drop alone (frozen RTL, 7de5f4e, layout of record)
      - +23.1 ps (sign-off)
      - 0
      - +12.7 ps (sign-off)

@@ -549,3 +549,10 @@ The rows for LVS shorts and gate-level runs were removed after the previous
 whole run, which was stopped when this layout was ready, had passed both.
 The own DRC-window check (``signoff/checks/drc_windows.py``) judges nothing
 on this run, because sign-off fails no rule.
+
+The whole run was then repeated with the row removed (``signoff run -j 4
+signoff/qm_top.toml``, 100 minutes). It ended SIGNOFF OPEN: 29 checks
+passed, DRC among them, and IR drop stayed open at 4.61% and 2.78%. Its
+figures equal those of the first run, and the record check found them
+within 2% of ``signoff.csv``. The excerpt in ``excerpts/qm_top_signoff.txt``
+is from this run.
