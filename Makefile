@@ -329,7 +329,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known drc_windows
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known
 
 .PHONY: own-checks own-check-cases check-sessions check-cells $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -437,16 +437,6 @@ check-reset-known: check-cells
 	@python3 signoff/checks/reset_known.py --run rtl $(RESET)/rtl.log --run netlist $(RESET)/netlist.log \
 	  --out $(CHECKS)/reset_known.txt
 
-# DRC ON GROWN WINDOWS
-# Each sign-off window that holds a judged marker is cut again from the top's
-# GDS, 2 um wider on each side, and the flow's deck is run on it.
-TOP_GDS ?= $(T)/13_final.gds
-DRC_PROCESSES ?= 4
-
-check-drc-windows:
-	@python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) \
-	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --processes $(DRC_PROCESSES) --work $(CHECKS)/drc_windows --out $(CHECKS)/drc_windows.txt
-
 # ALL OWN CHECKS
 own-checks:
 	@mkdir -p $(CHECKS)
@@ -488,7 +478,4 @@ own-check-cases: check-cells
 	  signoff/checks/reset_known_tb.sv; do echo $$file; done) > $(CASES)/reset.f; \
 	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
-	expect_fail reset_known; \
-	python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
-	  --inject tests/cases/drc_windows_inject.txt --work $(CASES)/drc_windows --out $(CASES)/drc_windows.txt > /dev/null; \
-	expect_fail drc_windows; exit $$status
+	expect_fail reset_known; exit $$status

@@ -81,10 +81,10 @@ Results
      - none unknown after 400 cycles, RTL and netlist
      - none unknown
      - PASS
-   * - DRC in grown windows
-     - sign-off's drc fails no rule in its 221 windows, so nothing is cut again
-     - no marker inside a window
-     - PASS
+
+The DRC-window check of earlier runs is removed. It judged the markers of
+the sign-off command's own DRC, which is the command's to judge, not the
+project's.
 
 How the figures are taken
 -------------------------

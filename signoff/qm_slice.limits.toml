@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 28000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
@@ -23,3 +23,7 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 18450

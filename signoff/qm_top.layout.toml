@@ -15,12 +15,6 @@ name = "mbist"
 sdc = ["constraints/qm_top/mbist.sdc"]
 
 # PORT BUDGETS
-[[timing.port]]
-name = ["rx_first*", "tx_first*"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
-
 # The scan ports keep the 40% of the cycle that they have in shift.
 [[timing.port]]
 name = "scan_*"

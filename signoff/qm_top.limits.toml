@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 66000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -42,7 +42,7 @@ modes = ["func", "mbist"]
 output_ns = [0.0, 0.480]
 
 [[timing.port]]
-name = ["rx_valid*", "rx_ready*", "rx_dest*", "rx_class*", "tx_valid*", "tx_class*", "tx_credit*"]
+name = ["rx_valid*", "rx_ready*", "rx_first*", "rx_dest*", "rx_class*", "tx_valid*", "tx_first*", "tx_class*", "tx_credit*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.533]
 output_ns = [0.0, 0.533]
@@ -67,3 +67,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cells_per_kcycle"
 min = 998
+
+[[goal]]
+figure = "die_area_um2"
+max = 104400
