@@ -11,6 +11,12 @@ LOG_PATTERNS := tools/log_errors.txt
 # run_synth LOG
 run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 
+# run_synth_modules LOG: the same synthesis with every module kept as a group
+# of cells, for the counts by module
+SYNTH_MODULES_SCRIPT := tools/synth_modules.tcl
+MODULE_CELLS := tools/module_cells.py
+run_synth_modules = $(SYNTH) $(SYNTH_MODULES_SCRIPT) > $(1) 2>&1
+
 # synth_summary LOG: cells, registers, area and the estimated slack
 synth_summary = grep -E "FLOW-040|^cells|^registers|^area" $(1)
 
