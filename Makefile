@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -223,6 +223,25 @@ top-route: $(T)/13_final.gds runs/qm_top_route.png
 
 pictures: $(S)/7_place.png runs/qm_slice_place.png $(T)/7_place.png runs/qm_top_place.png
 qm_top-%: $(T)/%.odb ;
+
+# CELLS BY MODULE
+# Each level is synthesized again with its modules kept, and the sum over the
+# modules is compared with the flat netlist of the flow.
+# module_cells LEVEL EXTRA_INPUTS
+define module_cells
+$(BUILD)/sizing/$(1)/module_cells.txt: $(BUILD)/$(1)/1_synth.v $(SYNTH_MODULES_SCRIPT) $(MODULE_CELLS) $(2)
+	@mkdir -p $$(@D)
+	@echo "[$(1)] synthesis by module"
+	@TOP=$(1) OUT_DIR=$$(@D) THREADS=$(THREADS) SDC=$(SDC_$(1)) RTL_FILES="$(RTL_$(1))" $(VIEWS_$(1)) \
+	  $$(call run_synth_modules,$$(@D)/1_synth.log) || (tail -20 $$(@D)/1_synth.log; exit 1)
+	@python3 $(MODULE_CELLS) --modules $$(@D)/module_cells.rpt --flat $(BUILD)/$(1)/synth_cells.rpt --out $$@
+endef
+
+$(eval $(call module_cells,qm_slice,))
+$(eval $(call module_cells,qm_top,$(SLICE_VIEWS)))
+
+module-cells: $(BUILD)/sizing/qm_slice/module_cells.txt $(BUILD)/sizing/qm_top/module_cells.txt
+	@cat $^
 
 # EQUIVALENCE
 # The placed netlist, with its stitched chains and the repair buffers of

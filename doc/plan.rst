@@ -42,11 +42,73 @@ Sizes
      - 32
      - ``q = 4*dest + class``
    * - staging per slice
-     - 4,096 flip-flops at ``STAGE_DEPTH`` 2
-     - 8 ports x 2 cells x 128 bits x 2 directions
+     - 6,144 flip-flops at ``STAGE_DEPTH`` 3
+     - 8 ports x 3 cells x 128 bits x 2 directions
    * - row reservation
      - 32 per output, 768 shared
      - one output without credits cannot take more than 800 rows
+
+Cell counts
+~~~~~~~~~~~
+
+We plan about 14,200 cells for a slice and 33,000 for the top, or about 90,000 for the block with
+its four slices. These are the first synthesized counts at ``STAGE_DEPTH`` 3, 14,176 and 33,009
+standard cells with the macros counted apart. The requirements estimated 24,000, 16,000 and
+112,000. The cell settings locked for sign-off are ceilings at twice the planned sizes, 28,000 for
+the slice and 66,000 for the top.
+
+The slice is mostly staging. The top is mostly the state of the linked lists and free lists, which
+is held in flip-flops and updated in every cycle. Block counts below are rounded and come from a
+synthesis with the modules kept, which lands 0.5% above the flat count (``runs/sizing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - block
+     - cells
+     - derivation
+   * - slice
+     - ingress and egress staging
+     - 9,300
+     - 6,144 staging flip-flops, the input, delay and output registers of 128 bits
+   * - slice
+     - BIST and bank wrappers
+     - 2,400
+     - four March C- engines of 128 bits, the BIST mux of each bank
+   * - slice
+     - write select, read path, clock gates
+     - 2,500
+     - one of 24 staged parts to the banks, 217 clock gates
+   * - top
+     - queue table
+     - 6,500
+     - 32 queues x 43 bits in flip-flops, with each queue's count and pointer updates
+   * - top
+     - head-pointer loop, pointer write buffers, repair
+     - 6,900
+     - 32-way selects of the table, two buffered rows for each pointer macro
+   * - top
+     - free lists
+     - 6,100
+     - four 64-bit words in flip-flops for each bank, next state for both values of the pop
+   * - top
+     - BIST
+     - 3,300
+     - eight March C- engines of 64 bits, the BIST mux of each register file
+   * - top
+     - cell control
+     - 6,300
+     - staging control of eight inputs, credits and slots of eight outputs, write arbiter,
+       reservation
+   * - top
+     - register map, register port, command copies
+     - 2,600
+     - 178 flip-flops in each of four command copies
+   * - top
+     - between modules
+     - 1,600
+     - mostly inverters behind flip-flops, which have only an inverted output
 
 Levels and clocks
 -----------------
