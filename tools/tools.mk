@@ -36,3 +36,18 @@ run_timing_check = $(PNR) -threads $(CHECK_THREADS) -no_splash -no_init -exit $(
 # netlists run without their specify blocks
 run_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
 run_gate_sim_check = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
+
+# HAND-OFF
+SDC_READ_PATTERNS := tools/sdc_read_errors.txt
+SDC_READ_ALLOWED := tools/sdc_read_allowed.txt
+
+# check_sdc_read LOG: fails on any error or timer warning in the part of a
+# session's log after the SDC began to be read, but for the warnings that the
+# level's own constraints give as well
+check_sdc_read = grep -v -E -f $(SDC_READ_ALLOWED) $(1) > $(1:.log=.judged.log); \
+  tools/check_log.sh $(SDC_READ_PATTERNS) $(1:.log=.judged.log)
+
+# run_equiv_netlists FOLDER CANDIDATE GOLDEN_FILES: a netlist against another
+# written from the same layout, in FOLDER, which is emptied first; TOP, CLOCKS
+# and LIBRARIES (a file listing the Liberty files) come from the caller
+run_equiv_netlists = THREADS=$(THREADS) BUDGET_SECONDS=1800 tools/equiv_netlists.sh $(1) $(2) $(3)
