@@ -23,7 +23,9 @@ SDC_qm_slice := $(firstword $(wildcard constraints/qm_slice/flow.sdc) $(BUILD)/f
 SDC_qm_top := $(firstword $(wildcard constraints/qm_top/flow.sdc) $(BUILD)/flow/qm_top.sdc)
 
 SDC_FILES_qm_slice := $(wildcard $(dir $(SDC_qm_slice))*.sdc)
-SDC_FILES_qm_top := $(wildcard $(dir $(SDC_qm_top))*.sdc)
+# The top's views constraints serve only the hand-off views, so the layout
+# stages do not depend on them.
+SDC_FILES_qm_top := $(filter-out %/views.sdc,$(wildcard $(dir $(SDC_qm_top))*.sdc))
 
 FLOW_COMMON := flow/platform.tcl flow/load.tcl
 
@@ -492,3 +494,226 @@ own-check-cases: check-cells
 	python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
 	  --inject tests/cases/drc_windows_inject.txt --work $(CASES)/drc_windows --out $(CASES)/drc_windows.txt > /dev/null; \
 	expect_fail drc_windows; exit $$status
+
+# HAND-OFF
+# Views of both levels for integration, written from the final databases
+# into build/handoff. The databases and the sign-off runs default to this
+# checkout's build. SLICE_FINAL, TOP_FINAL, SLICE_SIGNOFF and TOP_SIGNOFF
+# point handoff-files at those of another build, which it only reads.
+HANDOFF ?= $(BUILD)/handoff
+SLICE_FINAL ?= $(S)
+TOP_FINAL ?= $(T)
+HANDOFF_WORK := $(HANDOFF)/work
+FINAL_qm_slice = $(SLICE_FINAL)
+FINAL_qm_top = $(TOP_FINAL)
+HANDOFF_MODES := func scan_shift mbist
+
+# The sessions of the top take the folder of the slice's views from
+# BLOCK_LIBS and read the view of each corner that they time. The read-back
+# check reads the hand-off's own slice views.
+HANDOFF_ENV_qm_top = BLOCK_LIBS=$(SLICE_FINAL)/views/qm_slice_ss.lib
+READ_BACK_ENV_qm_top = BLOCK_LEFS=$(HANDOFF)/qm_slice.lef BLOCK_LIBS=$(HANDOFF)/qm_slice_ss.lib
+
+.PHONY: handoff handoff-files handoff-sdc-check handoff-equiv handoff-cases bist-registers
+
+# LAYOUT AND SLICE VIEWS
+# The GDS is the flow's merged file. The slice's abstract and timing views are
+# the ones that the top was built with.
+$(HANDOFF)/qm_slice.gds: $(SLICE_FINAL)/13_final.gds
+$(HANDOFF)/qm_top.gds: $(TOP_FINAL)/13_final.gds
+$(HANDOFF)/qm_slice.lef: $(SLICE_FINAL)/views/qm_slice.lef
+$(foreach corner,ss tt ff,$(eval $(HANDOFF)/qm_slice_$(corner).lib: $(SLICE_FINAL)/views/qm_slice_$(corner).lib))
+
+$(addprefix $(HANDOFF)/,qm_slice.gds qm_top.gds qm_slice.lef qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# TOP VIEWS
+# The top's views are written from its own views constraints, without any
+# driving cell, as the slice's are.
+$(HANDOFF_WORK)/views_sdc/views.sdc: $(SDC_FILES_qm_top) constraints/qm_top/views.sdc
+	@mkdir -p $(@D)
+	@for file in $^; do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
+
+# top_view CORNER SUFFIX
+define top_view
+$(HANDOFF)/qm_top_$(2).lib: flow/handoff_views.tcl $(TOP_FINAL)/13_final.odb $(SLICE_FINAL)/views/qm_slice_$(2).lib \
+  $(HANDOFF_WORK)/views_sdc/views.sdc $(FLOW_COMMON) flow/qm_top.tcl flow/corners.tcl
+	@echo "[handoff] qm_top view $(2)"
+	@mkdir -p $(HANDOFF_WORK)/qm_top_view_$(2)
+	@LEVEL=qm_top BUILD=$(HANDOFF_WORK)/qm_top_view_$(2) DB=$(TOP_FINAL)/13_final.odb CORNER=$(1) \
+	  SDC=$(HANDOFF_WORK)/views_sdc/views.sdc OUT=$(HANDOFF) $(HANDOFF_ENV_qm_top) \
+	  $$(call run_pnr,flow/handoff_views.tcl,$(HANDOFF_WORK)/qm_top_view_$(2).log) \
+	  || (tail -30 $(HANDOFF_WORK)/qm_top_view_$(2).log; exit 1)
+	@$$(call check_log,$(HANDOFF_WORK)/qm_top_view_$(2).log)
+endef
+
+$(eval $(call top_view,SS,ss))
+$(eval $(call top_view,TT,tt))
+$(eval $(call top_view,FF,ff))
+$(HANDOFF)/qm_top.lef: $(HANDOFF)/qm_top_ss.lib ;
+
+# PARASITICS
+# handoff_spef LEVEL CORNER SUFFIX
+define handoff_spef
+$(HANDOFF)/$(1)_$(3).spef: flow/handoff_spef.tcl $(FINAL_$(1))/13_final.odb $(FLOW_COMMON) flow/$(1).tcl flow/corners.tcl
+	@echo "[handoff] $(1) parasitics $(3)"
+	@mkdir -p $(HANDOFF_WORK)
+	@LEVEL=$(1) BUILD=$(HANDOFF_WORK) DB=$(FINAL_$(1))/13_final.odb CORNER=$(2) OUT=$$@ $(HANDOFF_ENV_$(1)) \
+	  $$(call run_pnr,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$(1)_$(3).spef.log) \
+	  || (tail -30 $(HANDOFF_WORK)/$(1)_$(3).spef.log; exit 1)
+	@$$(call check_log,$(HANDOFF_WORK)/$(1)_$(3).spef.log)
+endef
+
+$(foreach level,qm_slice qm_top,$(eval $(call handoff_spef,$(level),SS,ss))$(eval $(call handoff_spef,$(level),FF,ff)))
+
+# CONSTRAINTS
+# Each mode is read in a session of its own and written out resolved.
+# handoff_sdc LEVEL MODE
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2).sdc: flow/handoff_sdc.tcl $(FINAL_$(1))/13_final.odb $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/corners.tcl
+	@echo "[handoff] $(1) constraints $(2)"
+	@mkdir -p $(HANDOFF_WORK)/$(1)_$(2)
+	@LEVEL=$(1) BUILD=$(HANDOFF_WORK)/$(1)_$(2) DB=$(FINAL_$(1))/13_final.odb SDC=constraints/$(1)/$(2).sdc OUT=$$@ \
+	  $(HANDOFF_ENV_$(1)) $$(call run_pnr,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2).sdc.log) \
+	  || (tail -30 $(HANDOFF_WORK)/$(1)_$(2).sdc.log; exit 1)
+	@$$(call check_log,$(HANDOFF_WORK)/$(1)_$(2).sdc.log)
+endef
+
+$(foreach level,qm_slice qm_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# The slice's port budgets hold in all four placements. Functional and BIST
+# modes share one set, and shift has its own.
+$(HANDOFF)/qm_slice_budgets.sdc: flow/slice_budgets.py $(SDC_FILES_qm_slice)
+	@mkdir -p $(@D)
+	python3 flow/slice_budgets.py --constraints constraints/qm_slice --helper $(SDC_HELPER_DIR)/sdc.tcl \
+	  --modes func mbist --out $@
+
+$(HANDOFF)/qm_slice_budgets_scan_shift.sdc: flow/slice_budgets.py $(SDC_FILES_qm_slice)
+	@mkdir -p $(@D)
+	python3 flow/slice_budgets.py --constraints constraints/qm_slice --helper $(SDC_HELPER_DIR)/sdc.tcl \
+	  --modes scan_shift --out $@
+
+# SDC READ-BACK
+# Every written SDC is read in a fresh session with only the level's final
+# netlist and libraries, and fails on any error or timer warning but the one
+# that the source constraints give as well.
+# read_back LEVEL SDC RESULT
+define read_back
+	@mkdir -p $(dir $(3))
+	@TOP=$(1) NETLIST=$(FINAL_$(1))/13_final.v SDC=$(2) $(READ_BACK_ENV_$(1)) \
+	  $(call run_pnr,flow/handoff_sdc_check.tcl,$(3:.txt=.log)) || (tail -3 $(3:.txt=.log); exit 1)
+	@sed -n '/^handoff: reading/,$$p' $(3:.txt=.log) > $(3:.txt=.read.log)
+	@$(call check_sdc_read,$(3:.txt=.read.log))
+	@grep "^handoff: read back" $(3:.txt=.read.log) | sed 's/^handoff: read back/PASS/' > $(3)
+endef
+
+# read_back_rules SDC_FOLDER RESULT_FOLDER
+define read_back_rules
+$(2)/qm_slice_%.txt: $(1)/qm_slice_%.sdc flow/handoff_sdc_check.tcl
+	$$(call read_back,qm_slice,$$<,$$@)
+
+$(2)/qm_top_%.txt: $(1)/qm_top_%.sdc flow/handoff_sdc_check.tcl $(HANDOFF)/qm_slice.lef $(HANDOFF)/qm_slice_ss.lib
+	$$(call read_back,qm_top,$$<,$$@)
+endef
+
+$(eval $(call read_back_rules,$(HANDOFF),$(HANDOFF_WORK)/read_back))
+
+HANDOFF_SDC := $(foreach level,qm_slice qm_top,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode))) \
+  qm_slice_budgets qm_slice_budgets_scan_shift
+$(HANDOFF)/sdc_read_back.txt: $(addprefix $(HANDOFF_WORK)/read_back/,$(addsuffix .txt,$(HANDOFF_SDC)))
+	cat $^ > $@
+
+handoff-sdc-check: $(HANDOFF)/sdc_read_back.txt
+
+# FLAT NETLIST
+# The four slices are inlined into the top from the final netlists, each
+# under its instance name, and the result is proved equal to the two
+# netlists it came from.
+$(HANDOFF)/qm_top_flat.v: flow/handoff_flat.tcl $(SLICE_FINAL)/13_final.odb $(TOP_FINAL)/13_final.odb $(FLOW_COMMON)
+	@echo "[handoff] flat netlist"
+	@mkdir -p $(HANDOFF_WORK)
+	@WORK=$(HANDOFF_WORK) TOP=qm_top SLICE_NETLIST=$(SLICE_FINAL)/13_final.v TOP_NETLIST=$(TOP_FINAL)/13_final.v OUT=$@ \
+	  $(call run_pnr,flow/handoff_flat.tcl,$(HANDOFF_WORK)/qm_top_flat.log) \
+	  || (tail -30 $(HANDOFF_WORK)/qm_top_flat.log; exit 1)
+	@$(call check_log,$(HANDOFF_WORK)/qm_top_flat.log)
+
+$(HANDOFF)/equivalence.txt: $(HANDOFF)/qm_top_flat.v
+	@echo "[handoff] equivalence of the flat netlist"
+	@TOP=qm_top CLOCKS="clk reg_clk" LIBRARIES=$(HANDOFF_WORK)/libraries.txt \
+	  $(call run_equiv_netlists,$(HANDOFF_WORK)/equiv,$<,$(SLICE_FINAL)/13_final.v $(TOP_FINAL)/13_final.v) > $@ \
+	  || (cat $@; exit 1)
+	@cat $@
+
+handoff-equiv: $(HANDOFF)/equivalence.txt
+
+# MANIFEST
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,qm_slice.gds qm_top.gds qm_slice.lef qm_top.lef \
+  $(foreach level,qm_slice qm_top,$(foreach corner,ss tt ff,$(level)_$(corner).lib)) \
+  $(foreach level,qm_slice qm_top,$(foreach corner,ss ff,$(level)_$(corner).spef)) \
+  $(addsuffix .sdc,$(HANDOFF_SDC)) qm_top_flat.v)
+HANDOFF_READ := $(foreach level,SLICE TOP,$(addprefix $($(level)_FINAL)/,13_final.odb 13_final.v 13_final.gds)) \
+  $(addprefix $(SLICE_FINAL)/views/,qm_slice.lef qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF)/equivalence.txt $(HANDOFF)/sdc_read_back.txt flow/handoff_manifest.py FORCE
+	@echo "[handoff] manifest"
+	@$(PYTHON) flow/handoff_manifest.py --out $@ --commit "$$(git describe --always --dirty)" \
+	  --database qm_slice $(SLICE_FINAL) --database qm_top $(TOP_FINAL) --read $(HANDOFF_READ) \
+	  --signoff qm_slice $(SLICE_SIGNOFF)/report.json --signoff qm_top $(TOP_SIGNOFF)/report.json \
+	  --files $(HANDOFF_FILES) --equivalence $(HANDOFF)/equivalence.txt --read-back $(HANDOFF)/sdc_read_back.txt \
+	  --note "qm_top_flat.v: the slices are inlined under u_slice0 to u_slice3, with no qm_slice module left, and fill, decap and tap cells are left out" \
+	  --note "qm_slice.lef: the slice's own abstract; the top was routed against a copy with M5 opened in front of each pin" \
+	  --note "SPEF: the kit has one set of extraction rules for every corner, so SS and FF carry the same wires" \
+	  --note "qm_top_*.lib: the timing model leaves out exceptions given with -to, such as the reset pins' bound to their synchronizers"
+
+handoff-files: $(HANDOFF)/MANIFEST
+
+handoff: slice-route slice-views top-route
+	@$(MAKE) --no-print-directory handoff-files
+
+# BIST REGISTER MAP
+# The committed table is written again from the RTL, and the target fails if
+# it changed.
+BIST_PACKAGE ?= rtl/qm_pkg.sv
+BIST_DOC ?= doc/bist_registers.rst
+BIST_WORK ?= $(BUILD)/doc
+
+bist-registers:
+	@mkdir -p $(BIST_WORK)
+	@python3 flow/bist_registers.py --package $(BIST_PACKAGE) --registers rtl/qm_regs.sv --out $(BIST_WORK)/bist_registers.rst
+	@if cmp -s $(BIST_WORK)/bist_registers.rst $(BIST_DOC); then echo "$(BIST_DOC) is up to date"; \
+	  else cp $(BIST_WORK)/bist_registers.rst $(BIST_DOC); echo "$(BIST_DOC) was out of date and is written again"; exit 1; fi
+
+# HAND-OFF CHECKS ON BAD INPUT
+# The equivalence proof must find a flat netlist with one gate changed
+# different, the read-back must refuse an SDC that sources other files and
+# one that names a missing port, and the register table must change when the
+# BIST base moves. The target fails if any of them passes.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+$(eval $(call read_back_rules,$(HANDOFF_CASES),$(HANDOFF_CASES)/read_back))
+
+handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@status=0; caught() { echo "case $$1 failed as it must: $$2"; }; missed() { echo "case $$1 was not caught"; status=1; }; \
+	sed -f tests/cases/handoff_flat_gate.sed $(HANDOFF)/qm_top_flat.v > $(HANDOFF_CASES)/flat_gate.v; \
+	if cmp -s $(HANDOFF)/qm_top_flat.v $(HANDOFF_CASES)/flat_gate.v; then echo "case flat_gate changed nothing"; status=1; \
+	else TOP=qm_top CLOCKS="clk reg_clk" LIBRARIES=$(HANDOFF_WORK)/libraries.txt \
+	  $(call run_equiv_netlists,$(HANDOFF_CASES)/equiv,$(HANDOFF_CASES)/flat_gate.v,$(SLICE_FINAL)/13_final.v $(TOP_FINAL)/13_final.v) \
+	  > $(HANDOFF_CASES)/flat_gate.txt; result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q NOT-EQUIVALENT $(HANDOFF_CASES)/flat_gate.txt; then caught flat_gate "$$(cat $(HANDOFF_CASES)/flat_gate.txt)"; \
+	  else missed flat_gate; fi; fi; \
+	cp constraints/qm_slice/func.sdc $(HANDOFF_CASES)/qm_slice_sourcing.sdc; \
+	sed -f tests/cases/handoff_sdc_port.sed $(HANDOFF)/qm_slice_func.sdc > $(HANDOFF_CASES)/qm_slice_port.sdc; \
+	for case in sourcing:'depends on other files' port:'not found'; do \
+	  name=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_CASES)/read_back/qm_slice_$$name.log; \
+	  if $(MAKE) --no-print-directory $(HANDOFF_CASES)/read_back/qm_slice_$$name.txt > $(HANDOFF_CASES)/sdc_$$name.txt 2>&1; \
+	  then missed sdc_$$name; elif grep -q "$$message" $$log; then caught sdc_$$name "$$(grep -m1 "$$message" $$log)"; \
+	  else echo "case sdc_$$name failed without its message"; status=1; fi; \
+	done; \
+	sed -f tests/cases/bist_registers_base.sed rtl/qm_pkg.sv > $(HANDOFF_CASES)/qm_pkg.sv; cp doc/bist_registers.rst $(HANDOFF_CASES)/bist_registers.rst; \
+	if $(MAKE) --no-print-directory bist-registers BIST_PACKAGE=$(HANDOFF_CASES)/qm_pkg.sv BIST_DOC=$(HANDOFF_CASES)/bist_registers.rst \
+	  BIST_WORK=$(HANDOFF_CASES)/doc > $(HANDOFF_CASES)/bist_registers.txt 2>&1; \
+	then missed bist_registers; elif grep -q 'out of date' $(HANDOFF_CASES)/bist_registers.txt; \
+	then caught bist_registers "$$(grep -m1 'out of date' $(HANDOFF_CASES)/bist_registers.txt)"; \
+	else echo "case bist_registers failed without its message"; status=1; fi; \
+	exit $$status

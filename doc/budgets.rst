@@ -177,6 +177,15 @@ One set of delays serves all four placements, because no number above depends on
 slice stands. The top's tree to each slice pin and the top's wire to each slice's pins are the
 top's own parts.
 
+``make handoff`` writes these budgets as SDC for integration: ``build/handoff/qm_slice_budgets.sdc``
+for ``func`` and ``mbist``, which share them, and ``build/handoff/qm_slice_budgets_scan_shift.sdc``
+for ``scan_shift``. ``flow/slice_budgets.py`` takes the clock, its uncertainty, the port drive and
+load and the port delays from ``constraints/qm_slice/``. It leaves out the reference pin that the
+mode constraints give the delays, which is the register of the routed slice nearest the mean clock
+arrival. The files therefore hold the delays against the ideal clock edge. Timed with the slice's
+clock tree, they count from the mean arrival at the slice's registers, as in the resolved
+``build/handoff/qm_slice_<mode>.sdc``.
+
 Hold
 ----
 

@@ -1,0 +1,1 @@
+0,/get_ports {cmd_bist_start\[0\]}/s//get_ports {cmd_bist_begin[0]}/
