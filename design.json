@@ -71,8 +71,8 @@
       "+test=latency",
       "+test=mainreset",
       "+test=regreset",
-      "+test=bist +part=0",
-      "+test=bist +part=1",
+      "+test=bistreport",
+      "+test=bistrules",
       "+test=repair",
       "+test=failure",
       "+test=fullbuffer",

@@ -418,9 +418,122 @@ number of macros may run together. A test takes at most 6,000 cycles on a 256-ro
 a 128-row pointer macro and 1,500 on a 64-row free-list macro. Writing 1 to ``START`` while that
 macro's test runs has no effect.
 
-Procedure: write ``CONTROL`` to 0, wait for ``STATUS.IDLE``, start the macros, wait for
-``DONE``, read ``FAIL`` and ``FAIL_ROW``, write ``COMMAND.REINIT``, wait until ``REINIT_BUSY``
-falls, and write ``CONTROL`` to 1.
+A BIST run is the sequence of register accesses below. Steps 3 and 5 are made for each macro
+under test, and all starts may be written before the first result is read. The last read of step
+5 gives the result: 0x00000002 for a macro that passes, and 0x0000RR06 for one that fails, where
+RR is ``FAIL_ROW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - address
+     - data
+     - until
+   * - 1
+     - write
+     - 0x0004 ``CONTROL``
+     - 0
+     -
+   * - 2
+     - read, repeated
+     - 0x000C ``STATUS``
+     -
+     - ``IDLE`` is 1
+   * - 3
+     - write
+     - 0x0100 + 4i ``BIST[i]``
+     - 1
+     -
+   * - 4
+     - read
+     - 0x000C ``STATUS``
+     -
+     - ``BIST_REFUSED`` is 0, so every start was accepted
+   * - 5
+     - read, repeated
+     - 0x0100 + 4i ``BIST[i]``
+     -
+     - ``BUSY`` is 0 and ``DONE`` is 1
+   * - 6
+     - write
+     - 0x0008 ``COMMAND``
+     - 1
+     -
+   * - 7
+     - read, repeated
+     - 0x000C ``STATUS``
+     -
+     - ``REINIT_BUSY`` is 0
+   * - 8
+     - write
+     - 0x0004 ``CONTROL``
+     - 1
+     -
+
+BIST report
+~~~~~~~~~~~
+
+The testbench's ``bistreport`` test runs this sequence on the RTL and on the netlists and prints
+one line for each result it reads. A line starts with ``BIST-REPORT`` and the name of its round,
+followed by fields ``name=value`` separated by blanks, and ends with ``pass``, or ``FAIL`` when
+the register differs from what the planted fault gives. The test fails on any ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - macros run
+     - lines
+   * - ``macro``
+     - all 24 with no fault, then each macro with a stuck bit of its own
+     - one for each macro, in index order
+   * - ``pair``
+     - all 24 in one run, with a stuck bit in bank 1 of slice 2 (9) and in free list 1 (21)
+     - one for each of the two, then the list of failing macros
+   * - ``slice``
+     - bank 3 of the four slices (3, 7, 11, 15), with bit 127 of slice 2's bank stuck at 0
+     - one for macro 11, then the list of failing macros
+   * - ``summary``
+     -
+     - one line with the number of ``FAIL`` lines
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``index``
+     - macro index ``i``, two digits
+   * - ``level``
+     - ``slice0`` to ``slice3``, or ``top``
+   * - ``instance``
+     - RTL instance of the macro below ``qm_top``
+   * - ``clean``
+     - ``BIST[i]`` after the run with no fault, in hex
+   * - ``planted``
+     - row, bit and value of the stuck bit
+   * - ``fault``, ``result``
+     - ``BIST[i]`` after the run with the stuck bit, in hex
+   * - ``row``
+     - ``FAIL_ROW`` of that read, in decimal
+   * - ``started``, ``failing``, ``expected``
+     - macros run (a count or a list), macros whose ``FAIL`` bit is set, and macros with a fault
+   * - ``macros``, ``wrong``
+     - macros in the table, and lines that end in ``FAIL``
+
+For example, macro 5 with bit 22 of row 190 stuck at 0:
+
+.. code-block:: text
+
+   BIST-REPORT macro index=05 level=slice1 instance=u_slice1.u_bank1.u_macro                       clean=00000002 planted=190/22/0 fault=0000be06 row=190 pass
+
+A stuck bit is read against both values within the first three March elements, a quarter of the
+test's operations. The fault package holds one stuck bit at a time, so the ``macro`` round starts
+the macros one after another and moves the bit to the next macro a quarter of a time limit after
+each start. In the ``pair`` round the bit sits in the bank for its first quarter and then moves to
+the free list, whose test is started last.
 
 Link faults
 -----------

@@ -2055,6 +2055,8 @@ module qm_tb;
     check_idle_counters("end of test");
   endtask
 
+  `include "qm_tb_bist.svh"
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2094,6 +2096,7 @@ module qm_tb;
 
     case (test_name)
       "bist": watchdog_cycles = 260000;
+      "bistreport": watchdog_cycles = 120000;
       "workload": watchdog_cycles = 40000;
       default: watchdog_cycles = 60000;
     endcase
@@ -2120,6 +2123,8 @@ module qm_tb;
       "mainreset": test_main_reset();
       "regreset": test_register_reset();
       "bist": test_bist();
+      "bistreport": test_bist_report();
+      "bistrules": test_bist_rules();
       "repair": test_repair();
       "failure": test_failure();
       "fullbuffer": test_full_buffer();
