@@ -36,3 +36,7 @@ run_timing_check = $(PNR) -threads $(CHECK_THREADS) -no_splash -no_init -exit $(
 # netlists run without their specify blocks
 run_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
 run_gate_sim_check = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
+
+# run_zero_sim_check FILELIST TOP LOG: the same with every register starting at 0, for the bench,
+# whose repair and failure runs fail from unknown starts in four states
+run_zero_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 --x-initial 0 > $(3) 2>&1
