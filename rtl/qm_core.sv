@@ -198,6 +198,7 @@ module qm_core
     ) u_free_list (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .clear      (reinit_clear),
       .pop        (pop[bank]),
       .head_row   (head_row[bank]),

@@ -7,6 +7,7 @@ module qm_free_list
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
 
   // ALLOCATION
@@ -224,8 +225,39 @@ module qm_free_list
   // WORD REGISTERS
   always_ff @(posedge clk) begin
     prefetch_q <= prefetch_d;
-    next_word_q <= next_word_d;
     fill_q <= fill_d;
+  end
+
+  // The next word takes only read data or a full fill word, and the flush word only a full fill
+  // word, so each is clocked in the cycles that bring one. Neither enable needs the late pop,
+  // because a pop never completes a fill word.
+  logic        next_enable;
+  logic        flush_enable;
+  logic        next_clk;
+  logic        flush_clk;
+
+  assign flush_enable = push && fill_count_q == 4'(WORD_ROWS - 1);
+  assign next_enable = read_pending_q || flush_enable;
+
+  qm_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_enable),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  qm_clock_gate u_flush_gate (
+    .clk       (clk),
+    .enable    (flush_enable),
+    .scan_en   (scan_en),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_word_q <= next_word_d;
+  end
+
+  always_ff @(posedge flush_clk) begin
     flush_word_q <= flush_word_d;
   end
 
@@ -239,11 +271,14 @@ module qm_free_list
   logic [5:0]        bist_raddr;
   logic [5:0]        bist_waddr;
   logic [63:0]       bist_wdata;
+  logic              march_enable;
+  logic              march_clk;
 
   qm_rf_64x64 #(
     .INDEX(INDEX)
   ) u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ren        (read_now),
     .raddr      (read_ptr_q[5:0]),
     .rdata      (read_data),
@@ -270,13 +305,26 @@ module qm_free_list
     end
   end
 
+  // The engine's registers move only in a reset, at a start and while it is busy. Its pipeline
+  // settles in the drain before busy falls, and within the four cycles that a reset lasts at least.
+  // The one exception is the compare result, which would follow the read data of functional reads
+  // and is read only in a run, after it has been refreshed.
+  assign march_enable = !rst_n || bist_start || bist_busy;
+
+  qm_clock_gate u_march_gate (
+    .clk       (clk),
+    .enable    (march_enable),
+    .scan_en   (scan_en),
+    .gated_clk (march_clk)
+  );
+
   qm_march #(
     .ADDR_W   (6),
     .DATA_W   (64),
     .ROWS     (64),
     .TWO_PORT (1'b1)
   ) u_march (
-    .clk       (clk),
+    .clk       (march_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .busy      (bist_busy),

@@ -253,6 +253,7 @@ module qm_list
   qm_queue_table u_table (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .enq_valid      (enq_valid),
     .enq_queue      (enq_queue),
@@ -323,6 +324,7 @@ module qm_list
     ) u_bank (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .read_en    (bank_read_en[b]),
       .read_addr  (bank_read_addr[b]),
       .read_data  (bank_read_data[b]),
@@ -346,6 +348,7 @@ module qm_list
   qm_repair u_repair (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .waiting        (queue_repair),
     .queue_ra1      (queue_ra1),

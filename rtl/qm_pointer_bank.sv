@@ -4,6 +4,7 @@ module qm_pointer_bank #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // READ, data in the following cycle
   input  logic       read_en,
@@ -83,6 +84,8 @@ module qm_pointer_bank #(
   logic [6:0]                       bist_raddr;
   logic [6:0]                       bist_waddr;
   logic [63:0]                      bist_wdata;
+  logic                             march_enable;
+  logic                             march_clk;
 
   assign read_row = read_addr[8:2];
 
@@ -253,6 +256,7 @@ module qm_pointer_bank #(
     .INDEX (INDEX)
   ) u_rf (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ren        (read_en),
     .raddr      (read_row),
     .rdata      (macro_rdata),
@@ -280,13 +284,26 @@ module qm_pointer_bank #(
     end
   end
 
+  // The engine's registers move only in a reset, at a start and while it is busy. Its pipeline
+  // settles in the drain before busy falls, and within the four cycles that a reset lasts at least.
+  // The one exception is the compare result, which would follow the read data of functional reads
+  // and is read only in a run, after it has been refreshed.
+  assign march_enable = !rst_n || bist_start || bist_busy;
+
+  qm_clock_gate u_march_gate (
+    .clk       (clk),
+    .enable    (march_enable),
+    .scan_en   (scan_en),
+    .gated_clk (march_clk)
+  );
+
   qm_march #(
     .ADDR_W   (7),
     .DATA_W   (64),
     .ROWS     (128),
     .TWO_PORT (1'b1)
   ) u_march (
-    .clk       (clk),
+    .clk       (march_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .busy      (bist_busy),

@@ -4,6 +4,7 @@ module qm_queue_table
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              clear,
 
   // ENQUEUE
@@ -70,49 +71,99 @@ module qm_queue_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  // NEXT ENTRIES
+  logic [QUEUES-1:0][ADDR_W-1:0]     ra1_d;
+  logic [QUEUES-1:0][ADDR_W-1:0]     ra2_d;
+  logic [QUEUES-1:0][ADDR_W-1:0]     tail_d;
+  logic [QUEUES-1:0][COUNT_W-1:0]    count_d;
+  queue_state_t [QUEUES-1:0]         state_d;
+
+  always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       // POINTERS
       // The count excludes dequeues in flight, so a count of 0 means the queue is empty or its
       // last cell is leaving without a check. The new cell then becomes the head at once.
+      ra1_d[q] = queue_ra1[q];
       if (advance_here[q]) begin
-        queue_ra1[q] <= advance_ra1;
+        ra1_d[q] = advance_ra1;
       end else if (enq_here[q] && queue_empty[q]) begin
-        queue_ra1[q] <= enq_addr;
+        ra1_d[q] = enq_addr;
       end
 
       // A dequeue in flight with a count of 1 is reading the tail as ra2, and its write-back
       // takes the new cell through forwarding. Writing ra2 here would break a squashed dequeue.
+      ra2_d[q] = queue_ra2[q];
       if (advance_here[q]) begin
-        queue_ra2[q] <= advance_ra2;
+        ra2_d[q] = advance_ra2;
       end else if (finish_here[q] && finish_set_ra2) begin
-        queue_ra2[q] <= finish_ra2;
+        ra2_d[q] = finish_ra2;
       end else if (enq_here[q] && queue_single[q] && !in_flight[q]) begin
-        queue_ra2[q] <= enq_addr;
+        ra2_d[q] = enq_addr;
       end
 
+      tail_d[q] = queue_tail[q];
       if (enq_here[q]) begin
-        queue_tail[q] <= enq_addr;
+        tail_d[q] = enq_addr;
       end
 
       // COUNT AND STATE
+      state_d[q] = queue_state[q];
       if (!rst_n || clear) begin
-        queue_count[q] <= '0;
-        queue_state[q] <= Q_NORMAL;
+        count_d[q] = '0;
+        state_d[q] = Q_NORMAL;
       end else begin
         // The pick and the enqueue arrive late, so they only select among sums formed early.
         case ({take_here[q], enq_here[q]})
-          2'b01: queue_count[q] <= count_base[q] + COUNT_W'(1);
-          2'b10: queue_count[q] <= count_base[q] - COUNT_W'(1);
-          default: queue_count[q] <= count_base[q];
+          2'b01: count_d[q] = count_base[q] + COUNT_W'(1);
+          2'b10: count_d[q] = count_base[q] - COUNT_W'(1);
+          default: count_d[q] = count_base[q];
         endcase
         if (fault[q]) begin
-          queue_state[q] <= Q_REPAIR;
+          state_d[q] = Q_REPAIR;
         end else if (finish_here[q]) begin
-          queue_state[q] <= finish_failed ? Q_FAILED : Q_NORMAL;
+          state_d[q] = finish_failed ? Q_FAILED : Q_NORMAL;
         end
       end
     end
+  end
+
+  // ENTRY CLOCKS
+  // An entry is clocked in every cycle in which it can change: at its own enqueue, pick, loop
+  // result, repair result or fault, at a give-back, which adds to its count, and in a reset or
+  // clear. In all other cycles each of its next values equals its present one.
+  logic [QUEUES-1:0]                 entry_enable;
+  logic [QUEUES-1:0]                 entry_clk;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_entry
+    assign entry_enable[q] = !rst_n || clear || enq_here[q] || take_here[q] || advance_here[q]
+                             || finish_here[q] || fault[q] || restore[q] || cancel_here[q];
+
+    qm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable[q]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[q])
+    );
+
+    logic [ADDR_W-1:0]  ra1;
+    logic [ADDR_W-1:0]  ra2;
+    logic [ADDR_W-1:0]  tail;
+    logic [COUNT_W-1:0] count;
+    queue_state_t       state;
+
+    always_ff @(posedge entry_clk[q]) begin
+      ra1 <= ra1_d[q];
+      ra2 <= ra2_d[q];
+      tail <= tail_d[q];
+      count <= count_d[q];
+      state <= state_d[q];
+    end
+
+    assign queue_ra1[q] = ra1;
+    assign queue_ra2[q] = ra2;
+    assign queue_tail[q] = tail;
+    assign queue_count[q] = count;
+    assign queue_state[q] = state;
   end
 
 endmodule

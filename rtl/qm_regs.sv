@@ -4,6 +4,7 @@ module qm_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // ACCESS FROM THE REGISTER PORT
   input  logic                          access,
@@ -179,20 +180,53 @@ module qm_regs
   end
 
   // COUNTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      drop_count <= '0;
-    else if (reinit_complete)
-      drop_count <= '0;
+  logic [31:0] drop_count_d;
+  logic [31:0] repair_count_d;
+  logic        drop_enable;
+  logic        repair_enable;
+  logic        drop_clk;
+  logic        repair_clk;
+
+  always_comb begin
+    drop_count_d = drop_count;
+    if (!rst_n || reinit_complete)
+      drop_count_d = '0;
     else if (drop_pulse && (drop_count != '1))
-      drop_count <= drop_count + 32'd1;
+      drop_count_d = drop_count + 32'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    repair_count_d = repair_count;
     if (!rst_n)
-      repair_count <= '0;
+      repair_count_d = '0;
     else if (repair_pulse && (repair_count != '1))
-      repair_count <= repair_count + 32'd1;
+      repair_count_d = repair_count + 32'd1;
+  end
+
+  // A counter changes only at its pulse, its clear or a reset, so it is clocked in those cycles alone.
+  assign drop_enable = !rst_n || reinit_complete || drop_pulse;
+  assign repair_enable = !rst_n || repair_pulse;
+
+  qm_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (drop_enable),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  qm_clock_gate u_repair_gate (
+    .clk       (clk),
+    .enable    (repair_enable),
+    .scan_en   (scan_en),
+    .gated_clk (repair_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    drop_count <= drop_count_d;
+  end
+
+  always_ff @(posedge repair_clk) begin
+    repair_count <= repair_count_d;
   end
 
   // READ
@@ -253,11 +287,27 @@ module qm_regs
       access_done <= access;
   end
 
-  always_ff @(posedge clk) begin
+  // READ DATA
+  logic [31:0] access_rdata_d;
+  logic        rdata_clk;
+
+  always_comb begin
+    access_rdata_d = access_rdata;
     if (access && !access_write)
-      access_rdata <= read_value;
+      access_rdata_d = read_value;
     else if (access)
-      access_rdata <= '0;
+      access_rdata_d = '0;
+  end
+
+  qm_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    access_rdata <= access_rdata_d;
   end
 
 endmodule

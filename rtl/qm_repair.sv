@@ -4,6 +4,7 @@ module qm_repair
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              clear,
 
   // QUEUE TABLE
@@ -169,31 +170,66 @@ module qm_repair
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      queue <= start_queue;
-    end
-  end
-
   // The count is frozen here. Cells enqueued later sit behind the tail taken now.
   assign frozen_count = queue_count[queue];
 
-  always_ff @(posedge clk) begin
+  // WALK REGISTERS
+  logic [QUEUE_W-1:0]     queue_d;
+  logic [ADDR_W-1:0]      wp1_d;
+  logic [ADDR_W-1:0]      wp2_d;
+  logic [COUNT_W-1:0]     reads_left_d;
+  logic                   reads_pending_d;
+  logic                   data_bank_d;
+  logic                   trivial_d;
+  logic                   walk_enable;
+  logic                   walk_clk;
+
+  always_comb begin
+    queue_d = queue;
+    wp2_d = wp2;
+    wp1_d = wp1;
+    trivial_d = trivial;
+    reads_left_d = reads_left;
+    reads_pending_d = reads_pending;
+    data_bank_d = data_bank;
+    if (start) begin
+      queue_d = start_queue;
+    end
     if (state == LOAD) begin
-      wp2 <= queue_tail[queue];
-      wp1 <= queue_tail[queue];
-      trivial <= frozen_count < COUNT_W'(2);
-      reads_left <= frozen_count < COUNT_W'(2) ? '0 : frozen_count - COUNT_W'(1);
-      reads_pending <= frozen_count >= COUNT_W'(2);
+      wp2_d = queue_tail[queue];
+      wp1_d = queue_tail[queue];
+      trivial_d = frozen_count < COUNT_W'(2);
+      reads_left_d = frozen_count < COUNT_W'(2) ? '0 : frozen_count - COUNT_W'(1);
+      reads_pending_d = frozen_count >= COUNT_W'(2);
     end else if (state == WALK) begin
-      wp2 <= wp2_now;
-      wp1 <= wp1_now;
-      reads_left <= reads_left - COUNT_W'(walk_read);
-      reads_pending <= reads_left != COUNT_W'(walk_read);
+      wp2_d = wp2_now;
+      wp1_d = wp1_now;
+      reads_left_d = reads_left - COUNT_W'(walk_read);
+      reads_pending_d = reads_left != COUNT_W'(walk_read);
       if (walk_read) begin
-        data_bank <= wp2_now[ADDR_W-1];
+        data_bank_d = wp2_now[ADDR_W-1];
       end
     end
+  end
+
+  // The walk registers change only at a start and in the load and walk states.
+  assign walk_enable = start || state == LOAD || state == WALK;
+
+  qm_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (walk_enable),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    queue <= queue_d;
+    wp2 <= wp2_d;
+    wp1 <= wp1_d;
+    trivial <= trivial_d;
+    reads_left <= reads_left_d;
+    reads_pending <= reads_pending_d;
+    data_bank <= data_bank_d;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module qm_rf_64x64 #(
   parameter int INDEX = 16                 // BIST macro index
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata,
@@ -24,6 +25,8 @@ module qm_rf_64x64 #(
   logic [5:0]  macro_waddr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_wmask;
+  logic        read_clk;
+  logic        write_clk;
 
   // BIST MUX
   assign macro_ren = bist_en ? bist_ren : ren;
@@ -33,13 +36,30 @@ module qm_rf_64x64 #(
   assign macro_wdata = bist_en ? bist_wdata : wdata;
   assign macro_wmask = bist_en ? '1 : wmask;  // BIST writes whole words
 
+  // MACRO CLOCKS
+  // The macro's clock pins draw their energy on every edge, enabled or not, so each clock runs
+  // only in the cycles of an access. The read data hold between reads.
+  qm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (macro_ren),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  qm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (macro_wen),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // MACRO
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

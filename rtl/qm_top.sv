@@ -102,6 +102,7 @@ module qm_top
   qm_regs u_regs (
     .clk                   (clk),
     .rst_n                 (main_rst_n),
+    .scan_en               (scan_en),
     .access                (access),
     .access_write          (access_write),
     .access_addr           (access_addr),

@@ -17,21 +17,45 @@ module fakeregfile_128x64 (
   int victim_row;
   int victim_entry;
   logic [15:0] victim_value;
+  realtime landed_time = -1.0;
+  int landed_row;
+  int landed_entry;
+  logic [15:0] landed_value;
 
   initial begin
     index = qm_fault_pkg::macro_index($sformatf("%m"));
   end
 
+  // LINK FAULT OVERWRITE
+  // The macro's clocks are gated and stop between accesses, so a pending overwrite lands at the
+  // first edge of either clock after the overwriting write, and a read at that edge already
+  // returns it.
+  task automatic land_overwrite();
+    if (qm_fault_pkg::take_overwrite(index, victim_row, victim_entry, victim_value)) begin
+      for (int b = 0; b < 16; b++) begin
+        memory[victim_row][16 * victim_entry + b] <= victim_value[b];
+      end
+      landed_time = $realtime;
+      landed_row = victim_row;
+      landed_entry = victim_entry;
+      landed_value = victim_value;
+    end
+  endtask
+
   // READ
   // A read of the row written at the same edge returns X and is counted. Read data hold their
   // value while ren_in is low.
   always @(posedge rclk) begin
+    land_overwrite();
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         qm_fault_pkg::collisions++;
         rdata_out <= 'x;
       end else begin
         word = memory[raddr_in];
+        if (landed_time == $realtime && landed_row == int'(raddr_in)) begin
+          word[16 * landed_entry +: 16] = landed_value;
+        end
         if (qm_fault_pkg::stuck_here(index, int'(raddr_in))) begin
           word[qm_fault_pkg::stuck_bit] = qm_fault_pkg::stuck_value;
         end
@@ -44,11 +68,7 @@ module fakeregfile_128x64 (
   // A write with every mask bit set comes from BIST (the wrapper forces the mask) and is not
   // counted as an entry write.
   always @(posedge wclk) begin
-    if (qm_fault_pkg::take_overwrite(index, victim_row, victim_entry, victim_value)) begin
-      for (int b = 0; b < 16; b++) begin
-        memory[victim_row][16 * victim_entry + b] <= victim_value[b];
-      end
-    end
+    land_overwrite();
     if (wen_in) begin
       for (int e = 0; e < 4; e++) begin
         entry_value = wdata_in[16 * e +: 16];

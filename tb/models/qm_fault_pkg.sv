@@ -118,7 +118,7 @@ package qm_fault_pkg;
     return stored;
   endfunction
 
-  // The victim's own model applies a pending overwrite at its next write clock edge.
+  // The victim's own model applies a pending overwrite at the next edge of either of its clocks.
   function automatic bit take_overwrite(int index, output int row, output int entry, output logic [15:0] value);
     row = victim_row;
     entry = victim_entry;
