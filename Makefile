@@ -331,7 +331,7 @@ TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
 OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known drc_windows
 
-.PHONY: own-checks own-check-cases check-sessions check-cells $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+.PHONY: own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 # FLAT TIMING SESSIONS
 # One session for each mode and corner. An empty TOP_SPEF times the top
@@ -446,6 +446,33 @@ DRC_PROCESSES ?= 4
 check-drc-windows:
 	@python3 signoff/checks/drc_windows.py --run $(TOP_SIGNOFF) --gds $(TOP_GDS) \
 	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --processes $(DRC_PROCESSES) --work $(CHECKS)/drc_windows --out $(CHECKS)/drc_windows.txt
+
+# CLOCK GATES
+# Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv bound into
+# the design, which the sign-off bench may not reach into. A run passes when the simulator ends
+# cleanly after BENCH PASS. The workload's run also gives the share of cycles in which each
+# class of gate is enabled. The registers start at 0, because two runs of the bench fail from
+# unknown starts in four states, with or without the gates.
+GATES := $(CHECKS)/gates
+
+check-gates: check-cells
+	@rm -rf $(GATES) && mkdir -p $(GATES)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(GATES)/runs.txt
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv $$plusargs +gate_duty; \
+	    do echo $$file; done) > $(GATES)/$$name.f; \
+	  if timeout $(CHECK_TIMEOUT) $(call run_zero_sim_check,$(GATES)/$$name.f,qm_tb,$(GATES)/$$name.log) \
+	    && grep -q "^BENCH PASS" $(GATES)/$$name.log; then echo "pass $$name"; else echo "fail $$name"; fi; \
+	done < $(GATES)/runs.txt > $(GATES)/results.txt
+	@awk '/^GATE/ {enabled[$$2] += $$4; cycles[$$2] += $$6; gates[$$2]++} \
+	  END {for (name in gates) printf "%s: %d gates enabled in %.2f%% of their cycles\n", name, gates[name], 100 * enabled[name] / cycles[name]}' \
+	  $(GATES)/test=workload.log | sort > $(GATES)/duty.txt
+	@runs=$$(wc -l < $(GATES)/runs.txt); passed=$$(grep -c "^pass" $(GATES)/results.txt); \
+	  if [ $$runs -gt 0 ] && [ $$passed -eq $$runs ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate checks"; grep "^fail" $(GATES)/results.txt; \
+	   echo "workload duty:"; cat $(GATES)/duty.txt) > $(CHECKS)/gates.txt; \
+	  cat $(CHECKS)/gates.txt; [ $$verdict = PASS ]
 
 # ALL OWN CHECKS
 own-checks:
