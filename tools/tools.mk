@@ -57,3 +57,7 @@ check_sdc_read = grep -v -E -f $(SDC_READ_ALLOWED) $(1) > $(1:.log=.judged.log);
 # written from the same layout, in FOLDER, which is emptied first; TOP, CLOCKS
 # and LIBRARIES (a file listing the Liberty files) come from the caller
 run_equiv_netlists = THREADS=$(THREADS) BUDGET_SECONDS=1800 tools/equiv_netlists.sh $(1) $(2) $(3)
+
+# run_zero_sim_check FILELIST TOP LOG: the same with every register starting at 0, for the bench,
+# whose repair and failure runs fail from unknown starts in four states
+run_zero_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 --x-initial 0 > $(3) 2>&1
