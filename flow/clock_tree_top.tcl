@@ -92,22 +92,45 @@ detailed_placement
 # REGISTER FILE CLOCK PINS
 # The register files come off the clock before the tree is built, so that
 # the tree builder gives them no macro tree of their own, and go back on the
-# register tree below. The slices stay on, and the tree is balanced to the
-# clock insertion that their timing view carries.
+# register tree below. A register file clock behind its own clock gate comes
+# off at the gate's clock pin, so that the gate is not left at the end of a
+# leaf, a gate and a buffer later than the registers. The slices stay on,
+# and the tree is balanced to the clock insertion that their timing view
+# carries.
 set register_file_pins {}
+set register_file_feeds {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $register_file_masters} {
     continue
   }
   foreach pin_name $register_file_clock_pins {
     set pin [$inst findITerm $pin_name]
-    if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq "clk"} {
-      lappend register_file_pins $pin
-      $pin disconnect
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
     }
+    lappend register_file_pins $pin
+    if {[$net getName] eq "clk"} {
+      lappend register_file_feeds $pin
+      $pin disconnect
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin_name is clocked by [$net getName], neither clk nor a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[[$gate_clock getNet] getName] ne "clk"} {
+      error "clock gate [$gate getName] is not clocked by clk"
+    }
+    $net setSigType CLOCK
+    $gate swapMaster [[ord::get_db] findMaster $register_file_clock_gate]
+    lappend register_file_feeds $gate_clock
+    $gate_clock disconnect
   }
 }
-puts "clock tree: [llength $register_file_pins] register file clock pins taken off clk"
+puts "clock tree: [llength $register_file_feeds] register file clock feeds taken off clk"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -148,7 +171,7 @@ proc pin_center {iterm} {
 set leaves [leaf_buffers [$block findNet clk]]
 set buffer_master [[ord::get_db] findMaster $register_file_clock_buffer]
 puts "clock tree: [llength $leaves] leaf buffers on the ungated tree"
-foreach pin $register_file_pins {
+foreach pin $register_file_feeds {
   lassign [pin_center $pin] pin_x pin_y
   set best ""
   set best_distance 0
@@ -165,6 +188,13 @@ foreach pin $register_file_pins {
   if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
+  set target "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  if {[[$pin getMTerm] getName] eq "CLK"} {
+    # A clock gate stands in for the register file's own buffer.
+    $pin connect $feed
+    puts "clock tree: $target on [$feed getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
+    continue
+  }
   # The instance name holds escaped brackets, and a backslash left in a net
   # name breaks the SPEF that sign-off writes.
   set name clkbuf_rf_[string map {\\ {} . _ [ _ ] _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
@@ -176,7 +206,7 @@ foreach pin $register_file_pins {
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "clock tree: [[$pin getInst] getName]/[[$pin getMTerm] getName] through $name on [$feed getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
+  puts "clock tree: $target through $name on [$feed getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
 }
 detailed_placement
 

@@ -71,6 +71,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set register_file_masters {fakeregfile_128x64 fakeregfile_64x64}
 set register_file_clock_pins {wclk rclk}
 set register_file_clock_buffer BUFx6f_ASAP7_75t_L
+set register_file_clock_gate ICGx4_ASAP7_75t_L
 
 # REPAIR AFTER THE TREE
 set setup_margin 10
