@@ -104,6 +104,27 @@ figure out_of_macro_setup_wns [worst max -from $macros]
 report_checks -path_delay max -to $macro_data_inputs -group_path_count 3 -digits 1 > $out.macro.rpt
 report_checks -path_delay max -from $macros -group_path_count 3 -digits 1 >> $out.macro.rpt
 
+# MACRO PATH CLASSES
+# The two halves of the head-pointer loop are the pointer banks' read data
+# into the list's registers (queue table and loop stages), and those
+# registers through the select to the banks' read address.
+proc macro_pins {master pattern} {
+  get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name =~ $pattern"
+}
+set queue_registers {}
+foreach cell [get_cells -filter "is_sequential" {u_core.u_list.*}] {
+  if {![string match {u_core.u_list.gen_bank*} [get_full_name $cell]]} {
+    lappend queue_registers $cell
+  }
+}
+figure bank_write_setup_wns [worst max -to [concat [macro_pins fakeram_256x128 w*] [macro_pins fakeram_256x128 addr_in*] [macro_pins fakeram_256x128 ce_in]]]
+figure bank_read_setup_wns [worst max -from [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]
+figure pointer_read_to_queue_setup_wns [worst max -from [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -to $queue_registers]
+figure queue_to_pointer_address_setup_wns [worst max -from $queue_registers -to [macro_pins fakeregfile_128x64 raddr_in*]]
+figure pointer_write_setup_wns [worst max -to [concat [macro_pins fakeregfile_128x64 w*]]]
+figure free_list_write_setup_wns [worst max -to [concat [macro_pins fakeregfile_64x64 w*]]]
+figure free_list_read_setup_wns [worst max -from [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]
+
 # CLOCK ARRIVAL
 # Each arrival is taken midway between early and late, which takes the
 # derates back out. The pins that take the clock into each slice are listed

@@ -136,6 +136,15 @@ def clock(folder, limits):
 
 
 # MACRO PATHS
+CLASSES = (("bank_write_setup_wns", "slice bank write (address, data, enables)"),
+           ("bank_read_setup_wns", "slice bank read data"),
+           ("pointer_read_to_queue_setup_wns", "pointer register file read to the list registers"),
+           ("queue_to_pointer_address_setup_wns", "list registers through the select to the pointer read address"),
+           ("pointer_write_setup_wns", "pointer register file write"),
+           ("free_list_write_setup_wns", "free-list register file write"),
+           ("free_list_read_setup_wns", "free-list register file read data"))
+
+
 def macro(folder, limits):
     failures = []
     figures = read_session(folder, "func", "SS")
@@ -148,6 +157,12 @@ def macro(folder, limits):
     if slack < limits.macro_slack:
         failures.append(f"below {limits.macro_slack:g} ps")
     lines = [f"into macro pins {show(into)} ps, out of macro pins {show(out)} ps (func, SS)"]
+    for key, text in CLASSES:
+        if key not in figures:
+            raise CheckError(f"no figure {key} in the func SS session")
+        if figures[key] is None:
+            raise CheckError(f"no path of the class {text}")
+        lines.append(f"{text}: {show(figures[key])} ps")
     return f"macro setup slack {show(slack)} ps", lines, failures
 
 
