@@ -308,10 +308,13 @@ model:
 # checks on the databases of those runs. The slice is judged first, because
 # the top's run reads its report. Every step runs, and the target fails if
 # any of them fails. The configurations name build/ directly.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 signoff: slice-route slice-views top-route
 	@status=0; \
-	signoff run -j 4 signoff/qm_slice.toml || status=1; \
-	signoff run -j 4 signoff/qm_top.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_slice.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -350,7 +353,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known gates
 
 .PHONY: own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
