@@ -24,7 +24,7 @@ def quoted(text):
 
 def verdict_line(report):
     if not os.path.exists(report):
-        return 0, "no sign-off report"
+        raise SystemExit(f"no sign-off report {report}: run the sign-off before the hand-off")
     with open(report) as handle:
         for number, line in enumerate(handle, 1):
             if re.match(r'\s*"verdict"\s*:', line):

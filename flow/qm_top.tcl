@@ -32,7 +32,7 @@ set macro_halo 1.5
 set macro_pair_gap 0.108
 set block_halo 1.0
 set command_region_height 12.0
-# Six rows for the port buffers below the slices, and the taps' halo above them
+# Rows for the port buffers below the slices (six), and the taps' halo above them
 set port_band_rows 12
 
 # PINS

@@ -51,7 +51,7 @@ input_ns = [0.0, 4.18]
 output_ns = [0.0, 4.18]
 
 # POWER
-# The top's M7 straps cross every M6 supply pin of the slice at 10.8 um, so
+# The top's M7 straps cross every M6 supply pin of the slice at 5.4 um, so
 # the slice is fed along its M6 pins as a whole.
 [power]
 mode = "func"

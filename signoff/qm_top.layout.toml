@@ -72,8 +72,8 @@ gds = "$top_layout/13_final.gds"
 # lattice is taken with a VSS site 10 um inside the south-west corner of the
 # die, which puts every row and column that fits on the die, and chip
 # integration must keep that phase. A bump is taken as a 16 um pad centred
-# on its site, which covers three M9 straps of its rail, and the pad is
-# given as points 2 um apart along each of those straps. One point a bump
+# on its site, which covers two or three M9 straps of its rail, and the pad
+# is given as points 2 um apart along each of those straps. One point a bump
 # would read the spreading into the strap under a 2 um square as drop,
 # which the pad does not have.
 [power]
