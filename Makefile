@@ -296,6 +296,8 @@ ci:
 	$(call ci_step,early_top,$(MAKE) --no-print-directory ci-early-top)
 	$(call ci_step,floorplan_cases,$(MAKE) --no-print-directory ci-floorplan-cases)
 	$(call ci_step,model,python3 -m pytest -q model/test_qm_model.py)
+	$(call ci_step,bist_registers,$(MAKE) --no-print-directory bist-registers)
+	$(call ci_step,gates,$(MAKE) --no-print-directory check-gates)
 	@passed=$$(grep -c " passed " $(BUILD)/ci/steps.txt); failed=$$(grep -c " failed " $(BUILD)/ci/steps.txt); \
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 

@@ -39,6 +39,29 @@ of lines (1,282 of 1,301) and 97.79% of branches (487 of 498), against 90%
 for each. One point is left out by a written exclusion: the default arm of
 the repair walk's state decode, which no input reaches.
 
+Changes after the freeze
+------------------------
+
+The top's RTL was changed once after the freeze, at commit ``2e63f55``, with
+the static IR drop of the top's sign-off run as its reason (4.61% on VDD
+against 2.2%, at the register files, whose clock pins draw their whole
+power on every edge; see ``qm_top_power.rst``). The register files' read
+and write clocks and the top's idle registers now pass through the
+clock-gate wrapper, 68 gates in all. The slice's RTL is unchanged.
+
+- The bench's twelve runs pass on the changed RTL, and the coverage check
+  reads 98.58% of lines and 97.79% of branches, with the same points
+  uncovered as before.
+- ``make check-gates`` runs the twelve again with a check bound to each
+  gate, which fails if a register behind a closed gate would have taken a
+  new value, or a register file is read or written with its clock gated.
+  Each check was seen to fail on a scratch copy with its enable narrowed.
+  The checks reach inside the design, which the sign-off bench does not
+  allow, so they run in a target of their own, from registers that start
+  at 0.
+- Equivalence, gate-level runs and mutants of the changed RTL are judged
+  in the closure run (``closure.rst``).
+
 What the freeze leaves open
 ---------------------------
 
