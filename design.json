@@ -73,9 +73,9 @@
       "+test=regreset",
       "+test=bist +part=0",
       "+test=bist +part=1",
-      "+test=repair",
+      "+test=repair +and=linkmerge",
       "+test=failure",
-      "+test=fullbuffer",
+      "+test=fullbuffer +and=allrows",
       "+test=lightload",
       "+test=collisions"
     ]

@@ -2055,6 +2055,8 @@ module qm_tb;
     check_idle_counters("end of test");
   endtask
 
+  `include "qm_tb_directed.svh"
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2125,8 +2127,19 @@ module qm_tb;
       "fullbuffer": test_full_buffer();
       "lightload": test_light_load();
       "collisions": test_collisions();
+      "allrows": test_all_rows();
+      "linkmerge": test_link_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The sign-off allows twelve runs, so a directed test may follow another in its run.
+    if ($value$plusargs("and=%s", test_name)) begin
+      case (test_name)
+        "allrows": test_all_rows();
+        "linkmerge": test_link_merge();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     wait_cycles(50);
     if (egress_busy()) begin
