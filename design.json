@@ -73,9 +73,9 @@
       "+test=regreset",
       "+test=bistreport",
       "+test=bistrules",
-      "+test=repair",
+      "+test=repair +and=linkmerge",
       "+test=failure",
-      "+test=fullbuffer",
+      "+test=fullbuffer +and=allrows",
       "+test=lightload",
       "+test=collisions"
     ]
