@@ -62,6 +62,65 @@ clock-gate wrapper, 68 gates in all. The slice's RTL is unchanged.
 - Equivalence, gate-level runs and mutants of the changed RTL are judged
   in the closure run (``closure.rst``).
 
+Tests of the hardest logic
+--------------------------
+
+Two directed tests were added after the freeze, each following an existing
+run (``+and=``), because the sign-off command allows twelve runs.
+``allrows`` (after ``fullbuffer``) fills all 1,024 rows, drains and fills
+them again with the outputs paced so that the free lists run with no spare
+row, and checks every delivered cell, the queue counts, ``BUFFER_USED`` and
+that ``rx_ready`` stays high while a port holds at most two staged cells.
+``linkmerge`` (after ``repair``) times link writes against a repair's
+write to the same pointer row, beside it, held in a write-buffer slot, and
+with both slots full, and checks the order, ``REPAIR_COUNT`` and the
+entry-write counts. Coverage rose from 98.54% to 99.62% of lines and from
+97.79% to 99.20% of branches.
+
+Line numbers here are those of the frozen RTL. Of the six mutants that had
+survived, four are now killed by ``allrows``,
+each seen on a copy of the RTL with the mutation made by hand and on the
+sign-off command's own mutated netlist: ``qm_ingress_ctrl`` line 80 (port
+4 drops ``rx_ready`` with fewer than three cells staged) and
+``qm_free_list`` lines 150, 190 and 117 (cells delivered to the wrong
+queue, or twice). Line 117 is killed by two errors in one window of the
+near-full phase, the thinnest of the four. The other two are equivalent:
+
+- ``qm_regs`` line 251, the main reset of ``access_done`` removed.
+  ``access_done`` then follows ``access`` at the first edge of a main reset
+  when an access was issued in the cycle before. Its only loads are in the
+  register-port crossing, whose ``main_ready`` falls one edge earlier and
+  crosses through the same kind of synchronizer, so the register side sees
+  the main side not ready before it could see the acknowledge, and drops
+  the request. Every later acknowledge comes with a real ``access_done``,
+  which reloads the read data at the same edge. No sequence at the ports,
+  resets of any length included, tells the two apart.
+- ``qm_march`` line 157 (slice 0, bank 2), bit 1 of ``drain_count``
+  inverted on the hold input at the last step of the solid pass. There the
+  register is 0 in the design, because it is loaded only at the end of the
+  checkerboard pass and reaches 0 before the engine goes idle, so the
+  mutant turns it to 2. While the engine runs it is read only by the
+  compare with 1 that ends the test, and the end of the checkerboard pass
+  loads 4 from the other input, so ``done``, ``active`` and every later
+  state are unchanged.
+
+Four branches cannot be reached from the ports, and are listed as such:
+
+- ``qm_free_list`` line 140, read data meeting an empty prefetch register.
+  A read is issued only with the next-word register empty and no read in
+  flight, and while the macro holds words the next-word register is full
+  or being refilled, except in the cycle it moves into the prefetch
+  register, which then holds eight rows. A stress of the free list alone
+  (three seeds of 4 million cycles) never reached it.
+- ``qm_pointer_bank`` line 195, both write slots kept in one cycle. The
+  slots always hold different rows, because a write to a held row merges
+  into its slot, and with both slots valid one of them is stored in every
+  cycle.
+- ``qm_repair`` lines 110 and 186, a repair walk of a queue with fewer than
+  two cells. A queue enters repair only through a failed link check, which
+  is made only when at least one cell stays behind the picked one, so the
+  count is at least 2 when the walk loads.
+
 What the freeze leaves open
 ---------------------------
 
@@ -69,11 +128,12 @@ These stand as they are and are listed, not mended:
 
 - The link check cannot see a corrupted ``next`` that lands on a cell whose
   stale ``prev`` names it (review finding M1).
-- Mutants that the bench does not kill, read as unobservable or not yet
-  covered: ``qm_ingress_ctrl`` line 80 (``ready_taken``), ``qm_free_list``
-  lines 117, 150 and 190, ``qm_regs`` line 251 and ``qm_march`` line 157.
-- Branches that no test reaches (11 of 498): the free list's prefetch
-  paths (``qm_free_list`` lines 89, 140 and 149), the row merges and
-  slot hand-over of ``qm_pointer_bank`` (lines 122, 128, 151, 193 and
-  195), and the repair walk of a queue with fewer than two cells and its
-  wait for a spare write slot (``qm_repair`` lines 110, 161 and 186).
+- The two equivalent mutants and the four unreachable branches above.
+- ``linkmerge`` is timed to the cycle. If the pointer path's timing
+  changes, it still passes but may stop reaching the row merges, so
+  coverage must be read again after such a change.
+- The bench's ``repair`` and ``failure`` runs fail in the simulator of the
+  project's own checks when the registers start unknown in four states,
+  with or without the clock gates; they pass from registers at 0 and in
+  the sign-off command's runs from random starts. The cause was not
+  established.
