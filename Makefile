@@ -355,7 +355,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift reset_known gates
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates
 
 .PHONY: own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -463,6 +463,12 @@ check-reset-known: check-cells
 	@python3 signoff/checks/reset_known.py --run rtl $(RESET)/rtl.log --run netlist $(RESET)/netlist.log \
 	  --out $(CHECKS)/reset_known.txt
 
+# SCAN COMPLETENESS
+# Flip-flops on the chains against all flip-flops of each routed netlist.
+check-scan-complete:
+	@python3 signoff/checks/scan_complete.py --level qm_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
+	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) --out $(CHECKS)/scan_complete.txt > /dev/null
+
 # CLOCK GATES
 # Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv bound into
 # the design, which the sign-off bench may not reach into. A run passes when the simulator ends
@@ -531,7 +537,10 @@ own-check-cases: check-cells
 	  signoff/checks/reset_known_tb.sv; do echo $$file; done) > $(CASES)/reset.f; \
 	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
-	expect_fail reset_known; exit $$status
+	expect_fail reset_known; \
+	sed -f tests/cases/scan_complete_lost_chain.sed $(TOP_CHAINS) > $(CASES)/scan_chains.rpt; \
+	python3 signoff/checks/scan_complete.py --level qm_top $(TOP_NETLIST) $(CASES)/scan_chains.rpt \
+	  --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; exit $$status
 
 # HAND-OFF
 # Views of both levels for integration, written from the final databases
