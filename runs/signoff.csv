@@ -15,16 +15,16 @@ qm_slice,timed_endpoints,46575
 qm_slice,wire_length_um,190813
 qm_top,bench_cells_per_kcycle,1000
 qm_top,bench_latency_cycles,11
-qm_top,cell_area_um2,5663.18
+qm_top,cell_area_um2,5806.59
 qm_top,core_area_um2,102887
 qm_top,die_area_um2,104380
 qm_top,excepted_endpoints,345
 qm_top,exceptions,13
-qm_top,hold_slack_ns,0.012656
+qm_top,hold_slack_ns,0.011812
 qm_top,max_delays_ns,1.2667
 qm_top,period_ns,1.0667
-qm_top,power_mw,252.092
-qm_top,setup_slack_ns,0.02312
-qm_top,synth_cells,33009
-qm_top,timed_endpoints,43107
-qm_top,wire_length_um,436632
+qm_top,power_mw,208.725
+qm_top,setup_slack_ns,0.034147
+qm_top,synth_cells,32393
+qm_top,timed_endpoints,43311
+qm_top,wire_length_um,439828
