@@ -8,12 +8,9 @@ notes give what the chip must provide at the block's boundary and what it must k
 the block. Ports, registers and their behaviour are specified in ``doc/interface.rst``, and the
 port budgets are derived in ``doc/budgets.rst``.
 
-The figures come from the layout of record (RTL frozen at ``19fd034``, flow of ``7de5f4e``, slice
-unchanged since ``f890496``) and from the whole sign-off run of each level on it. Each figure
-names the run record in ``runs/`` that holds it. A few are read from the report of the same
-sign-off run (``build/signoff/qm_top/report.json`` or ``build/signoff/qm_slice/report.json``),
-which is then named instead. The block is not signed off. Its static IR drop at the top is over
-the top's share, as given under Power below.
+The figures come from the closure run (``runs/closure.rst``): both levels built from RTL to GDS
+in a fresh clone of commit ``89c6b06``, and the whole sign-off run of each level on them. Each
+figure names the run record in ``runs/`` that holds it. Both levels sign off.
 
 Outline and pins
 ----------------
@@ -163,7 +160,7 @@ Clock
 
 ``clk`` enters on the north edge at x = 299.292 um, on M5. One tree, from a
 ``BUFx12f_ASAP7_75t_L`` root, reaches the clock pins of the four slices, the top's registers and
-the 16 clock pins of the register files. ``reg_clk`` enters at x = 300.828 um and clocks only the
+the 16 clock gates of the register files, each of which drives one register-file clock pin. ``reg_clk`` enters at x = 300.828 um and clocks only the
 register side of the register port. The two clocks are asynchronous, and the chip need not keep
 any phase between them.
 
@@ -175,36 +172,32 @@ any phase between them.
      - limit
      - record
    * - insertion delay, latest sink, flat at SS
-     - 378.9 ps
+     - 369.4 ps
      - 595 ps
      - ``runs/own_checks.rst``
    * - skew over 34,968 sinks, flat
-     - 50.4 ps at SS, 47.1 ps at FF
+     - 54.0 ps at SS, 45.0 ps at FF
      - 100 ps
      - ``runs/own_checks.rst``
    * - top tree, ``clk`` pin to the slice clock pins
-     - 168.4 ps
+     - 156.8 ps
      - 300 ps
      - ``runs/own_checks.rst``
    * - slice tree
-     - 210.5 ps
+     - 212.6 ps
      - 250 ps
      - ``runs/own_checks.rst``
    * - mean arrival at the top's registers, ``clk``
-     - 350.9 ps at SS, 213.9 ps at FF
+     - 341.8 ps at SS, 201.7 ps at FF
      -
      - top sign-off report
    * - mean arrival at the top's registers, ``reg_clk``
-     - 58.3 ps at SS
+     - 56.2 ps at SS
      -
-     - top sign-off report
-   * - spread of the 362 port registers on ``clk`` about the mean
-     - 18.1 ps at SS
-     - 53.3 ps
      - top sign-off report
 
 Because every port delay counts from the mean register arrival, the chip's registers on the other
-side of the ports must be clocked with the same insertion, about 351 ps at SS and 214 ps at FF
+side of the ports must be clocked with the same insertion, about 342 ps at SS and 202 ps at FF
 after the block's ``clk`` pin, or the difference must be taken out of the port budgets. The
 595 ps limit and every figure above count from the block's ``clk`` pin, so the chip's own tree up
 to the pin is not part of them.
@@ -282,8 +275,7 @@ IR drop
 ~~~~~~~
 
 Static IR drop may take 3% of the supply on each rail over both levels together. The specification
-gives 0.8% to the slice and 2.2% to the top. The runs of record were judged against the earlier
-split of 1.0% and 2.0%, which changes none of the figures below.
+gives 0.8% to the slice and 2.2% to the top.
 
 .. list-table::
    :header-rows: 1
@@ -297,32 +289,26 @@ split of 1.0% and 2.0%, which changes none of the figures below.
      - 0.8%
      - 0.55% (3.85 mV)
      - 0.45% (3.16 mV)
-     - ``runs/qm_slice_route.rst``, VSS from the slice sign-off report
+     - ``runs/closure.rst``
    * - ``qm_top``
      - 2.2%
-     - 4.61% (32.2 mV), over
-     - 2.78% (19.4 mV), over
-     - ``runs/qm_top_route.rst``, ``runs/qm_top_power.rst``
+     - 2.07% (14.5 mV)
+     - 1.88% (13.2 mV)
+     - ``runs/closure.rst``, ``runs/qm_top_power.rst``
    * - both levels
      - 3.0%
-     - 5.16%, over
-     - 3.23%, over
+     - 2.62%
+     - 2.33%
      - sum of the two rows
 
-The top is over its share on both rails, VDD by 2.41 points (more than twice the share) and VSS
-by 0.58 points. Both levels together are over the 3% on both rails. The worst cells are at the
-register files in the middle of the north strip, the VDD drop at the free-list register file of
-bank 2 (``u_core.g_free[2]``, at 217.7, 205.7 um) and the VSS drop at the pointer register file
-``u_core.u_list.gen_bank[2]`` (at 263.4, 202.7 um). These register files lie 45 to 70 um from
-the nearest VDD bumps, and the drop is in the spread through M7 to M9 rather than in the register
-files' own connection (``runs/qm_top_power.rst``).
-
-With a bump of each rail every 50 um (36 VDD and 50 VSS bumps, the first VSS site again at
-10 um), sign-off's IR check on the same layout read 2.01% (14.1 mV) on VDD and 1.35% (9.45 mV) on
-VSS. That is within the top's 2.2%, and with the slice's drop within the 3% on both rails. It was
-run from a scratch copy of the configuration and is not a run of record
-(``runs/qm_top_power.rst``). Of the two pitches run on the layout of record, only the 50 um one,
-with about four times the bump density, meets the top's share.
+Both levels meet their shares at the workload of the power check. The top's figure rests on the
+clock gates of its register files: at that workload the free lists' register files are accessed in
+about 3% of the cycles and the pointer banks in none, because every queue then holds at most one
+cell. Under lasting contention at the outputs, the pointer banks are accessed at every enqueue and
+dequeue of a queue longer than one cell, and with all eight register files clocked in every cycle
+the same grid read 4.61% on VDD and 2.78% on VSS (``runs/qm_top_power.rst``). The chip must judge
+the drop at its own worst workload. With a bump of each rail every 50 um, the register files
+clocked in every cycle read 2.01% and 1.35% (a scratch configuration, not a run of record).
 
 The slice is fed along its 31 M6 supply straps of each rail, 0.288 um wide at a 5.4 um pitch, which
 the top's M7 straps cross every 5.4 um for each rail.
@@ -365,12 +351,12 @@ file two. Sign-off adds the specification's 6, 3 and 2 mW to each instance on to
      - 7.18
      - 28.7
 
-The Liberty figures are those of each instance in the power check of the level's sign-off run
-(``build/signoff/qm_top/power/instances.tsv`` and the same for ``qm_slice``). The
-block draws 252.1 mW on the workload at TT, the four slices 44.03 mW each of it
-(``runs/qm_top_route.rst``). Macros make 200.4 mW of the total, and the register files alone
-61.4 mW, where the specification takes 20 mW. The following figures rest on the macro models and
-are estimates:
+The Liberty figures are those of each instance clocked in every cycle. The register files' read
+and write clocks pass through clock gates enabled by their enables, so at the workload of the
+power check they draw 1.66 mW in all, and sign-off's added figures (3 mW for each pointer bank and 2 mW for each free list) stand for
+most of their power. The block draws 208.7 mW on the workload at TT, the four slices
+44.03 mW each of it (``runs/closure.rst``). The following figures rest on the macro models
+and are estimates:
 
 - the power of both levels;
 - the static IR drop of both levels, and most of all the drop at the register files;

@@ -490,7 +490,10 @@ edge directly above the top's ``scan_in`` and ``scan_out`` pins. Chain ``c`` sta
 ``c`` modulo 8. The top has ten chains of its own on its north edge, nine on ``clk`` of 643 or 644
 flip-flops and the last, for the register port's ``reg_clk`` flip-flops, of 79 (5,871 in all).
 Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable on ``scan_en``, and the
-layout sizes them up. The slice has 217 of them. The top has none in the layout of record.
+layout sizes them up. The slice has 217 of them. The top has 68: one for each read and write
+clock of the eight register files (sized to ``ICGx4`` to drive the macro pin), and the rest for
+the BIST engines, the queue-table entries, the free lists' word registers, the repair walk, two
+counters and the register read data, which hold their value in most cycles.
 
 Floorplan
 ---------
@@ -643,36 +646,34 @@ carries. The ECO stage delays the clock of one ingress flag (``cell_allowed`` of
 
    * - figure
      - budget
-     - layout of record
+     - closure run
      - margin
    * - insertion, flat, SS
      - 595 ps
-     - 378.9 ps (168.4 ps of top tree and 210.5 ps of slice tree)
-     - 216.1 ps
+     - 369.4 ps (156.8 ps of top tree and 212.6 ps of slice tree)
+     - 225.6 ps
    * - skew, flat
      - 100 ps
-     - 50.4 ps at SS, 47.1 ps at FF
-     - 49.6 ps
+     - 54.0 ps at SS, 45.0 ps at FF
+     - 46.0 ps
    * - top tree to the slice clock pins
      - 300 ps
-     - 168.4 ps
-     - 131.6 ps
+     - 156.8 ps
+     - 143.2 ps
    * - slice tree, in the top
      - 250 ps
-     - 210.5 ps
-     - 39.5 ps
+     - 212.6 ps
+     - 37.4 ps
    * - slice alone, insertion and skew at SS
      - 250 ps
      - 216 ps, 25.8 ps
      - 34 ps
-   * - macro clock pins ahead of their registers' mean, SS
-     - 50 ps
-     - register files 13 to 23 ps, banks of ``u_slice0`` 12 to 19 ps
-     -
 
-The flat figures come from the own checks (``runs/own_checks.rst``), the slice's own from its
-sign-off run (``runs/qm_slice_route.rst``), and the macro clock pins from the flat clock arrivals
-of the own checks (``build/checks/flat_timing/func_SS.txt.clock``).
+The flat figures come from the own checks of the closure run (``runs/closure.rst``), and the
+slice's own from its sign-off run (``runs/qm_slice_route.rst``). The register files' clock gates
+hang one level above the nearest leaf of the register tree, where each register file's own buffer
+stood before the gates, so that the macro pins are not clocked later than the registers that
+launch into them.
 
 Power grid
 ~~~~~~~~~~
@@ -715,20 +716,23 @@ widest the kit allows at its spacing for wide metal.
      - 2.0 um at 6.0 um, supply pins on M9
 
 Pitches are those of one rail. On M8 and M9 each rail takes a third of the layer, and on M7 a
-tenth. M7 at 2.7 um and M5 at 2.7 um over the whole die were both routed once and left the router
-with shorts and spacing markers, so neither was kept (``runs/qm_top_power.rst``).
+tenth. M5 at 2.7 um over the whole die left the router with shorts and spacing markers, and M7 at 2.7 um
+routed clean but took up to 89 ps of setup at the pointer banks, so neither was kept
+(``runs/qm_top_power.rst``).
 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the top's 252.1 mW on the workload, 360 mA flow through
-the block, or 36 mA a VDD bump and 24 mA a VSS bump.
+Chip integration must keep that phase. At the block's 208.7 mW on the workload, 298 mA
+flow through it, or 30 mA a VDD bump and 20 mA a VSS bump.
 
-The grid of record does not meet the top's share. The slice drops 0.55% on VDD, within its 0.8%,
-but the top drops 4.61% on VDD and 2.78% on VSS (``runs/qm_top_route.rst``). Both worst cells are
-at the register files in the middle of the north strip, where the register files and the queue
-manager around them draw about 60 mW in a band 120 um wide, over four times the block's mean
-density. The loss is in the spread through M7 to M9 from bumps 45 to 70 um away. No phase of a
-100 um lattice puts a row of both rails near the strip, and the router leaves no room for the
-metal that M7 to M9 would need. With a bump of each rail every 50 um the same grid reads 2.01% and
-1.35% (``runs/qm_top_power.rst``), within the share.
+Before the register files' clocks were gated, the top dropped 4.61% on VDD and 2.78% on VSS, at
+the register files in the middle of the north strip, which with the queue manager around them drew
+about 56 mW in a band 120 um wide. The register files' whole power is their clock pins' internal
+power, so their read and write clocks are now gated by their enables, and the top's idle
+registers with them. In the closure run the slice drops 0.55% on VDD and 0.45% on VSS and the top 2.07% on VDD and 1.88% on VSS
+(``runs/closure.rst``). Spreading the register files along the strip and a denser M7 were tried
+first, and both cost more setup than the design has (``runs/qm_top_power.rst``). The top's
+figure holds at the workload of the power check, at which the pointer banks are not accessed.
+Under lasting contention at the outputs they are, and the drop then lies between that figure and
+the 4.61% of the register files clocked in every cycle.

@@ -126,6 +126,62 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 123 edges
      - 0
      - 81,687
+   * - `qm_top, register files under the bump columns <qm_top_power.rst>`_
+     - global route overflow (density 0.40); with density 0.60, -141 ps at global route and 641 shorts after routing
+     - -141.1
+     - n/a
+     - n/a
+     - overflow
+     - 641 shorts
+     - n/a
+   * - `qm_top, placement density 0.40 <qm_top_power.rst>`_
+     - global route
+     - -105.3
+     - -27.54
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - `qm_top, pointer banks at 160 and 260 um <qm_top_power.rst>`_
+     - global route
+     - -97.3
+     - -17.14
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - `qm_top, free lists at 160 and 360 um <qm_top_power.rst>`_
+     - final database, ir check 3.35% / 2.53%
+     - -25.1
+     - -0.07
+     - +13.3
+     - n/a
+     - 0
+     - n/a
+   * - `qm_top, M7 at 2.7 um <qm_top_power.rst>`_
+     - final database, ir check 4.03% / 2.51%
+     - -88.8
+     - -6.28
+     - +12.8
+     - n/a
+     - 0
+     - n/a
+   * - `qm_top, clock gates <qm_top_power.rst>`_
+     - final database, ir check 2.07% / 1.88%
+     - 0 (flow)
+     - 0
+     - +13.1
+     - n/a
+     - 0
+     - n/a
+   * - `closure run <closure.rst>`_
+     - both levels from a fresh clone, whole sign-off of each, own checks
+     - +34.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - n/a
+     - 0
+     - n/a
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a
@@ -135,7 +191,10 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
 
-The RTL freeze and the routed outlines are recorded in `rtl_freeze.rst
+The closure rows other than the closure run itself are routed tops of the
+layout flow with one change each, judged at global route or with the
+sign-off command's ir check alone; their slacks are the flow's. The RTL
+freeze and the routed outlines are recorded in `rtl_freeze.rst
 <rtl_freeze.rst>`_, the top's grid and bumps in `qm_top_power.rst
 <qm_top_power.rst>`_, and the own checks in `own_checks.rst
 <own_checks.rst>`_.

@@ -1,5 +1,5 @@
-Own checks on the layout of record
-==================================
+Own checks
+==========
 
 The queue manager is timed flat with its four slices (``u_slice0`` to
 ``u_slice3``) in place, and the targets that the sign-off command does not
@@ -10,9 +10,10 @@ also written to ``build/checks/NAME.txt``.
 Inputs
 ------
 
-The checks read the databases of the two whole sign-off runs on the
-layout of record (``build/signoff/qm_slice`` and ``build/signoff/qm_top``,
-the Makefile's defaults): each level's ``layout/final.v`` and
+The figures below are those of the closure run (``closure.rst``). The
+checks read the databases of the two whole sign-off runs
+(``build/signoff/qm_slice`` and ``build/signoff/qm_top``, the Makefile's
+defaults): each level's ``layout/final.v`` and
 ``layout/final.def``, and its ``parasitics/SS.spef`` and ``FF.spef``. The
 chains and the synthesized netlists come from ``build/qm_slice`` and
 ``build/qm_top``. The flat timing sessions (three modes of the top's
@@ -30,39 +31,42 @@ Results
      - Limit
      - Verdict
    * - Flat timing, setup at SS
-     - func and mbist +12.6 ps, scan_shift +29.7 ps
+     - func and mbist +29.1 ps, scan_shift +69.4 ps
      - 0 ps
      - PASS
    * - Flat timing, hold at FF
-     - +12.7 ps in every mode
+     - +11.8 ps in every mode
      - 0 ps
      - PASS
    * - Slice boundary (func)
-     - setup into the slices 267.7 ps and out of them 400.7 ps; hold 66.6 ps and 66.4 ps
+     - setup into the slices 371.9 ps and out of them 430.2 ps; hold 62.2 ps and 52.9 ps
      - 0 ps
      - pass
    * - Insertion delay (clk, SS)
-     - 378.9 ps, at ``u_slice2/u_bist.sts_bist_row[1]``
+     - 369.4 ps, at ``u_slice1/u_write.write_row[1]``
      - 595 ps
      - PASS
    * - Skew (clk)
-     - 50.4 ps at SS, 47.1 ps at FF, over 34,968 sinks
+     - 54.0 ps at SS, 45.0 ps at FF, over 34,968 sinks
      - 100 ps
      - PASS
    * - Top tree to the slice clock pins
-     - 168.4 ps
+     - 156.8 ps
      - 300 ps
      - PASS
    * - Slice tree
-     - 210.5 ps
+     - 212.6 ps
      - 250 ps
      - PASS
    * - Macro paths, setup (func, SS)
-     - into macro pins 85.5 ps, out of them 91.9 ps
+     - into macro pins 72.2 ps, out of them 68.9 ps; by class: slice bank write 174.3 ps and
+       read 520.0 ps, pointer read to the list registers 102.3 ps, list registers to the
+       pointer read address 292.3 ps, pointer write 72.2 ps, free-list write 300.3 ps and read
+       470.3 ps
      - 40 ps
      - PASS
    * - SLVT share
-     - qm_slice 0.0% of 19,893 cells, qm_top 0.0% of 41,726
+     - 0.0% at both levels
      - 35%
      - PASS
    * - Slice outline and utilization
@@ -77,9 +81,17 @@ Results
      - qm_slice 12 of 12 chains, qm_top 58 of 58 (10 of its own, 48 through the slices)
      - every chain
      - PASS
+   * - Scan completeness
+     - qm_slice 7,286 of 7,286 flip-flops on chains, qm_top 5,871 of 5,871 (run at ``4d0bde0``)
+     - every flip-flop
+     - PASS
    * - Control outputs after reset
      - none unknown after 400 cycles, RTL and netlist
      - none unknown
+     - PASS
+   * - Clock gates
+     - 12 of 12 bench runs pass with a check bound to each of the top's 68 gates
+     - every run
      - PASS
 
 The DRC-window check of earlier runs is removed. It judged the markers of
@@ -128,3 +140,16 @@ Flat timing read the input path from ``rx_valid[7]`` to the ingress unit's
 its port delay counts from the mean clock arrival over every register,
 slices included, 6 ps later than in the flow. The ECO stage delays that
 flag's clock by one buffer (``qm_top_route.rst``).
+
+With the register files' clocks gated, the paths into the pointer banks
+keep 72.2 ps and the worst path out of a register file 68.9 ps.
+
+Bad inputs
+----------
+
+``make own-check-cases`` runs each check on an input from ``tests/cases``
+that it must fail. The scan-completeness check fails on a chain report with
+its last chain lost (79 scan flops of the top on no chain). The clock-gate
+checks were each seen to fail on a scratch copy of the RTL with that gate's
+enable narrowed, which is not kept in the repository because it is a copy
+of the design (``rtl_freeze.rst``).

@@ -129,6 +129,9 @@ These stand as they are and are listed, not mended:
 - The link check cannot see a corrupted ``next`` that lands on a cell whose
   stale ``prev`` names it (review finding M1).
 - The two equivalent mutants and the four unreachable branches above.
+- Three mutants of the slice's own run survive (``qm_march`` lines 133 and
+  152, ``qm_slice`` line 120), listed in ``closure.rst``; no test aimed at
+  them yet.
 - ``linkmerge`` is timed to the cycle. If the pointer path's timing
   changes, it still passes but may stop reaching the row merges, so
   coverage must be read again after such a change.
