@@ -305,8 +305,9 @@ Both levels meet their shares at the workload of the power check. The top's figu
 clock gates of its register files: at that workload the free lists' register files are accessed in
 about 3% of the cycles and the pointer banks in none, because every queue then holds at most one
 cell. Under lasting contention at the outputs, the pointer banks are accessed at every enqueue and
-dequeue of a queue longer than one cell, and with all eight register files clocked in every cycle
-the same grid read 4.61% on VDD and 2.78% on VSS (``runs/qm_top_power.rst``). The chip must judge
+dequeue of a queue longer than one cell. The top before the gates, with all eight register files
+clocked in every cycle on the same floorplan and grid, read 4.61% on VDD and 2.78% on VSS
+(``runs/qm_top_power.rst``). The chip must judge
 the drop at its own worst workload. With a bump of each rail every 50 um, the register files
 clocked in every cycle read 2.01% and 1.35% (a scratch configuration, not a run of record).
 
