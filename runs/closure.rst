@@ -142,4 +142,14 @@ The excerpts of both runs are in ``excerpts/qm_slice_signoff.txt`` and
 Release runs
 ------------
 
-Both levels are run with ``signoff run -j 12 --release`` at commit ``4d0bde0``, which holds the figures of the closure run in ``runs/signoff.csv``, on the same databases. They were in progress when this was written.
+Both levels were run with ``signoff run -j 12 --release`` at commit ``4d0bde0``, which holds
+the figures of the closure run in ``runs/signoff.csv``, on the same databases, each with its
+own ``--out``. Their verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With both passing, release 1.0 is commit ``4d0bde0``. The record check, which the closure run
+wrote rather than compared, passed in both: the figures repeat within 2%.
