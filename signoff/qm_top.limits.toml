@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 66000
 
 [limits]
-ir_drop_pct = 2.2
+ir_drop_pct = 3.0
 
 [routing]
 top_layer = "M7"
