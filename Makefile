@@ -355,7 +355,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates ir_sum
 
 .PHONY: own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -469,6 +469,17 @@ check-scan-complete:
 	@python3 signoff/checks/scan_complete.py --level qm_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
 	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) --out $(CHECKS)/scan_complete.txt > /dev/null
 
+# STATIC DROP INSIDE THE SLICES
+# A slice's cells see the top's drop at the slice's power pins plus the
+# slice's own drop, each from its level's sign-off run at the same workload.
+# The requirement's 3% per rail holds for the sum.
+SUPPLY_V := 0.7
+IR_SUM_LIMIT := 3.0
+
+check-ir-sum:
+	@python3 signoff/checks/ir_sum.py --top $(TOP_SIGNOFF) --slice $(SLICE_SIGNOFF) --slices $(SLICES) \
+	  --power VDD --ground VSS --supply $(SUPPLY_V) --limit $(IR_SUM_LIMIT) --out $(CHECKS)/ir_sum.txt > /dev/null
+
 # CLOCK GATES
 # Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv bound into
 # the design, which the sign-off bench may not reach into. A run passes when the simulator ends
@@ -540,7 +551,13 @@ own-check-cases: check-cells
 	expect_fail reset_known; \
 	sed -f tests/cases/scan_complete_lost_chain.sed $(TOP_CHAINS) > $(CASES)/scan_chains.rpt; \
 	python3 signoff/checks/scan_complete.py --level qm_top $(TOP_NETLIST) $(CASES)/scan_chains.rpt \
-	  --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; exit $$status
+	  --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; \
+	mkdir -p $(CASES)/ir_top/ir && cp $(TOP_SIGNOFF)/report.json $(CASES)/ir_top/; \
+	sed -f tests/cases/ir_sum_lost_slice.sed $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(CASES)/ir_top/ir/VDD.voltage.csv; \
+	cp $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(CASES)/ir_top/ir/; \
+	python3 signoff/checks/ir_sum.py --top $(CASES)/ir_top --slice $(SLICE_SIGNOFF) --slices $(SLICES) \
+	  --power VDD --ground VSS --supply $(SUPPLY_V) --limit $(IR_SUM_LIMIT) --out $(CASES)/ir_sum.txt > /dev/null; \
+	expect_fail ir_sum; exit $$status
 
 # HAND-OFF
 # Views of both levels for integration, written from the final databases
