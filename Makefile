@@ -357,7 +357,7 @@ TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
 OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates ir_sum
 
-.PHONY: own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+.PHONY: workload-probe own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 # FLAT TIMING SESSIONS
 # One session for each mode and corner. An empty TOP_SPEF times the top
@@ -506,6 +506,23 @@ check-gates: check-cells
 	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate checks"; grep "^fail" $(GATES)/results.txt; \
 	   echo "workload duty:"; cat $(GATES)/duty.txt) > $(CHECKS)/gates.txt; \
 	  cat $(CHECKS)/gates.txt; [ $$verdict = PASS ]
+
+# WORKLOAD PROBE
+# A bench run of the RTL with flow/workload_probe.sv bound into the macro
+# wrappers, which prints the read and write enables of each macro class over
+# time. It served to choose the power workload and its window. PROBE_RUN
+# gives the run's plusargs.
+PROBE_RUN ?= +test=workload
+PROBE := $(BUILD)/probe
+
+workload-probe: check-cells
+	@mkdir -p $(PROBE)
+	@name=$$(echo "$(PROBE_RUN)" | tr -d '+' | tr ' ' ','); \
+	(ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv flow/workload_probe.sv $(PROBE_RUN); \
+	  do echo $$file; done) > $(PROBE)/$$name.f; \
+	timeout $(CHECK_TIMEOUT) $(call run_zero_sim_check,$(PROBE)/$$name.f,qm_tb,$(PROBE)/$$name.log); \
+	python3 flow/workload_probe.py $(PROBE)/$$name.log $(PROBE_WINDOW) > $(PROBE)/$$name.txt; status=$$?; \
+	cat $(PROBE)/$$name.txt; exit $$status
 
 # ALL OWN CHECKS
 own-checks:
