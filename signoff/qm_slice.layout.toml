@@ -53,8 +53,21 @@ output_ns = [0.0, 4.18]
 # POWER
 # The top's M7 straps cross every M6 supply pin of the slice at 5.4 um, so
 # the slice is fed along its M6 pins as a whole.
+# The workload of record is a window of the bench run "fullbuffer" with
+# "allrows" after it, from 20.7 to 21.99 us. Every row of the buffer is
+# then in use and every input has cells waiting, so each row that an output
+# frees is written again at once; outputs 0 to 6 drain at one cell in nine
+# cycles, about line rate, and output 7 at once. Every cell goes through a
+# standing queue, so each enqueue writes and each dequeue reads the pointer
+# register files. Of the bench's runs it comes nearest to every port at line
+# rate with standing queues, and lies above that case on the buffer banks
+# (runs/qm_top_power.rst, workload of record). Both levels take the same
+# window, which the project's check of the drop inside the slices requires.
 [power]
 mode = "func"
+workload = "+test=fullbuffer +and=allrows"
+from_ns = 20700
+to_ns = 21990
 
 # SCAN
 [[inserted]]

@@ -57,11 +57,16 @@ def workload(report_path):
     check = report.get("checks", {}).get("power")
     if not check:
         raise CheckError(f"{report_path} has no power check")
+    window = "the whole run"
+    for note in check.get("notes", []):
+        match = re.match(r"activity is counted from (\S+) to (\S+) ns", note)
+        if match:
+            window = f"{match.group(1)} to {match.group(2)} ns"
     for item in check.get("items", []):
         if item.get("name") == "total":
             match = re.search(r" on the run (\S+),", item.get("text", ""))
             if match:
-                return match.group(1)
+                return f"{match.group(1)} ({window})"
     raise CheckError(f"{report_path}: the power check names no run")
 
 
