@@ -39,7 +39,7 @@ def report(run):
 def workload(data, path):
     for item in data["checks"].get("power", {}).get("items", []):
         if item.get("name") == "total":
-            match = re.search(r"on the run (\S+),", item["text"])
+            match = re.search(r"on the run (.+), mode \S+, corner ", item["text"])
             if match:
                 return match.group(1)
     fail(f"{path}: no power total")

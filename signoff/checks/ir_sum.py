@@ -64,7 +64,7 @@ def workload(report_path):
             window = f"{match.group(1)} to {match.group(2)} ns"
     for item in check.get("items", []):
         if item.get("name") == "total":
-            match = re.search(r" on the run (\S+),", item.get("text", ""))
+            match = re.search(r" on the run (.+), mode \S+, corner ", item.get("text", ""))
             if match:
                 return f"{match.group(1)} ({window})"
     raise CheckError(f"{report_path}: the power check names no run")
