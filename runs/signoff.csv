@@ -8,7 +8,7 @@ qm_slice,excepted_endpoints,0
 qm_slice,exceptions,3
 qm_slice,hold_slack_ns,0.013786
 qm_slice,period_ns,1.0667
-qm_slice,power_mw,44.0282
+qm_slice,power_mw,43.5553
 qm_slice,setup_slack_ns,0.062517
 qm_slice,synth_cells,14176
 qm_slice,timed_endpoints,46575
@@ -23,7 +23,7 @@ qm_top,exceptions,13
 qm_top,hold_slack_ns,0.011812
 qm_top,max_delays_ns,1.2667
 qm_top,period_ns,1.0667
-qm_top,power_mw,208.725
+qm_top,power_mw,214.779
 qm_top,setup_slack_ns,0.034147
 qm_top,synth_cells,32393
 qm_top,timed_endpoints,43311
