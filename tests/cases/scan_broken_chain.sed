@@ -1,1 +1,1 @@
-/\\u_ingress\.rx_input\[12\]\$_DFF_P_ /,/\.SI(/s/\.SI(_06791_)/.SI(_06802_)/
+/\\u_ingress\.rx_input\[12\]\$_DFF_P_ /,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/
