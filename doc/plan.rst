@@ -678,9 +678,12 @@ launch into them.
 Power grid
 ~~~~~~~~~~
 
-Static IR drop is at most 3% per rail over both levels together. We give the slice 0.8% and the
-top 2.2%. The split was first 1.0% and 2.0%, and moved at RTL freeze, because the routed slice
-drops 0.55%. At 0.7 V the shares are 5.6 mV and 15.4 mV. Macros count 6, 3 and 2 mW for the
+Static IR drop is at most 3% per rail over both levels together. The slice's share is 0.8%
+(5.6 mV at 0.7 V). The top's own cells, in the north strip and between the slices, see only the
+top's drop, whose limit is the requirement's 3.0% (21 mV). A cell of a slice sees the top's drop
+at that slice's power pins plus the slice's own, and the project's check ``ir_sum`` holds that
+sum to 3.0% for each rail. Up to release 1.0 the top's limit was 2.2% everywhere (first 1.0% and
+2.0% for slice and top, moved at RTL freeze, because the routed slice drops 0.55%). Macros count 6, 3 and 2 mW for the
 256x128, 128x64 and 64x64. Sign-off adds these to the power that the macros' typical-only Liberty
 gives per clock edge, so each macro is counted at 2.7 to 5.2 mW more than the specification's
 figure (``doc/integration.rst``).
@@ -723,16 +726,23 @@ routed clean but took up to 89 ps of setup at the pointer banks, so neither was 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the block's 208.7 mW on the workload, 298 mA
-flow through it, or 30 mA a VDD bump and 20 mA a VSS bump.
+Chip integration must keep that phase. At the block's 214.8 mW at the workload of record, 307 mA
+flow through it, or 31 mA a VDD bump and 20 mA a VSS bump.
+
+Power and drop are signed off at the workload of record: the window of the bench run
+``fullbuffer`` with ``allrows`` from 20.7 to 21.99 us, in which every row of the buffer is in use,
+every cell goes through a standing queue, and each enqueue writes and each dequeue reads the pointer
+register files (35 to 42% of cycles for each). It is the bench's nearest run to every input at line
+rate with queues standing at the outputs, the heaviest traffic that can last
+(``runs/qm_top_power.rst``). Both levels take the same window. Up to release 1.0 the workload was
+the bench run ``workload``, at which the pointer register files are never accessed.
 
 Before the register files' clocks were gated, the top dropped 4.61% on VDD and 2.78% on VSS, at
 the register files in the middle of the north strip, which with the queue manager around them drew
 about 56 mW in a band 120 um wide. The register files' whole power is their clock pins' internal
 power, so their read and write clocks are now gated by their enables, and the top's idle
-registers with them. In the closure run the slice drops 0.55% on VDD and 0.45% on VSS and the top 2.07% on VDD and 1.88% on VSS
-(``runs/closure.rst``). Spreading the register files along the strip and a denser M7 were tried
-first, and both cost more setup than the design has (``runs/qm_top_power.rst``). The top's
-figure holds at the workload of the power check, at which the pointer banks are not accessed.
-Under lasting contention at the outputs they are, and the drop then lies between that figure and
-the 4.61% of the register files clocked in every cycle.
+registers with them. At the workload of record the slice drops 0.59% on VDD and 0.46% on VSS, the
+top 2.33% on VDD (at pointer bank 0) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
+is 2.68% and 2.34% (release 1.1 closure run, ``runs/closure_1_1.rst``). Spreading the register files
+along the strip and a denser M7 were tried first, and both cost more setup than the design has
+(``runs/qm_top_power.rst``).

@@ -182,6 +182,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - n/a
+   * - `closure run, release 1.1 <closure_1_1.rst>`_
+     - both levels from a fresh clone, whole sign-off of each at the workload of record, own checks with the IR sum, release runs
+     - +34.1 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - n/a
+     - 0
+     - n/a
+   * - `power workload candidates <qm_top_power.rst>`_
+     - power and ir checks alone on the routed databases of the release 1.1 closure run, seven bench runs and windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `CI checks on bad inputs <ci_checks.rst>`_
      - global placement
      - n/a

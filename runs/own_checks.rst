@@ -10,8 +10,9 @@ also written to ``build/checks/NAME.txt``.
 Inputs
 ------
 
-The figures below are those of the closure run (``closure.rst``). The
-checks read the databases of the two whole sign-off runs
+The figures below are those of the release 1.1 closure run
+(``closure_1_1.rst``), which repeat those of release 1.0's closure run
+(``closure.rst``) and add the IR sum. The checks read the databases of the two whole sign-off runs
 (``build/signoff/qm_slice`` and ``build/signoff/qm_top``, the Makefile's
 defaults): each level's ``layout/final.v`` and
 ``layout/final.def``, and its ``parasitics/SS.spef`` and ``FF.spef``. The
@@ -93,6 +94,14 @@ Results
      - 12 of 12 bench runs pass with a check bound to each of the top's 68 gates
      - every run
      - PASS
+   * - Static drop seen inside a slice (IR sum), VDD
+     - 2.681%: the top's 2.095% at ``u_slice2`` plus the slice's 0.586%
+     - 3.0%
+     - PASS
+   * - Static drop seen inside a slice (IR sum), VSS
+     - 2.337%: the top's 1.875% at ``u_slice1`` plus the slice's 0.461%
+     - 3.0%
+     - PASS
 
 The DRC-window check of earlier runs is removed. It judged the markers of
 the sign-off command's own DRC, which is the command's to judge, not the
@@ -122,6 +131,12 @@ How the figures are taken
   cells, and the tree, the hold buffers and repair then add 2 to 3 points.
   The height-to-width ratio is allowed 0.05, because the outline is snapped
   to whole rows and to the width of the bank pairs.
+- The IR sum reads the voltage files of the two sign-off runs' ir checks
+  (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). For each rail it
+  takes the top's worst drop at the nodes of any slice instance, which are
+  the slices' power pins, and adds the slice's worst drop anywhere in its
+  own run. Both runs must name the same workload and window in their power
+  checks; a missing file, rail or slice instance fails the check.
 - Channels are the gaps between neighbouring slices in the top's DEF,
   using the slice outline that the top was placed with. The check also fails
   when that outline differs from the routed slice.
@@ -149,7 +164,12 @@ Bad inputs
 
 ``make own-check-cases`` runs each check on an input from ``tests/cases``
 that it must fail. The scan-completeness check fails on a chain report with
-its last chain lost (79 scan flops of the top on no chain). The clock-gate
+its last chain lost (79 scan flops of the top on no chain). The IR-sum
+check fails on the top's voltage file with the rows of ``u_slice3``
+removed. The scan-shift case first swapped two nets of the routed slice by
+name; later layouts renamed them, so at release 1.1 it was found to break
+no chain any more. It now ties one register's scan input low by instance
+name, and the check fails on it (``closure_1_1.rst``). The clock-gate
 checks were each seen to fail on a scratch copy of the RTL with that gate's
 enable narrowed, which is not kept in the repository because it is a copy
 of the design (``rtl_freeze.rst``).

@@ -3,9 +3,231 @@ qm_top power grid and slice pins
 
 The top is fed from bumps on its M9 straps. Each rail has a bump every
 100 um in both directions, and the two rails are staggered by 50 um. The
-four slices take 176 mW at the workload, through their M6 pins under the
-top's M7 straps. The limit for static drop at the top is 2.2% (15.4 mV at
-0.7 V), with 0.8% for the slice.
+four slices take 174 mW at the workload of record, through their M6 pins
+under the top's M7 straps. The limit for static drop at the top is 3.0%
+(21 mV at 0.7 V), the requirement's figure for each rail, with 0.8% for
+the slice. A cell of a slice sees the top's drop at that slice's power
+pins plus the slice's own, and the project's check ``ir_sum`` holds that
+sum to 3.0% (``runs/own_checks.rst``). Up to release 1.0 the top's limit
+was 2.2% everywhere, which was stricter than the requirement in the north
+strip, where no slice lies.
+
+Workload of record
+------------------
+
+Up to release 1.0 the power and ir checks took their activity from the
+bench run ``workload``, in which input p sends only to output p. Every
+queue then holds at most one cell, so the pointer register files are never
+accessed and the free lists in about 3% of cycles. In service, traffic to
+several outputs builds queues, and every enqueue then writes a link and
+every dequeue reads one. Release 1.1 takes the workload at the heaviest
+sustained traffic that the bench's runs bring, on both levels.
+
+The candidates were judged on the routed top and slice of the release 1.1
+closure run (``runs/closure.rst``), whose layout inputs are those of
+release 1.0, each with the sign-off command's power and ir checks alone
+(``signoff run --only power,ir``, each run with its own ``--out``) and a
+scratch configuration that sets ``power.workload`` and the window.
+``flow/power_figures.py`` reads the runs' figures. The shares of cycles for
+the buffer banks come from ``make workload-probe``, a run of the RTL bench
+with ``flow/workload_probe.sv`` bound into the macro wrappers; the shares
+for the register files are those of the power check's own activity at
+their clock gates. Each figure is the mean over the macros of a class.
+
+.. list-table:: Activity and power (TT)
+   :header-rows: 1
+
+   * - Bench run, window
+     - Buffer banks read / write
+     - Pointer register files read / write
+     - Free-list register files read / write
+     - Slice
+     - Top's own cells (register files' Liberty)
+     - Block
+   * - ``workload``, whole run (23.9 us), release 1.0's workload
+     - 24.9% / 24.9%
+     - 0 / 0
+     - 3.0% / 3.1%
+     - 44.03 mW
+     - 12.61 mW (1.66)
+     - 208.7 mW
+   * - ``linerate``, seed 1, whole run (5.6 us)
+     - 20.4% / 20.5%
+     - 7.1 to 7.3%
+     - 1.8 to 2.0% / 2.4 to 2.5%
+     - 43.28 mW
+     - 13.95 mW (2.95)
+     - 207.0 mW
+   * - ``linerate``, seed 2
+     - 19.7% / 19.8%
+     - 9.9 to 10.3%
+     - 1.5 to 1.9% / 2.1 to 2.5%
+     - 43.05 mW
+     - 14.47 mW (3.52)
+     - 206.7 mW
+   * - ``linerate``, seed 3
+     - 19.8% / 19.8%
+     - 7.5 to 8.0%
+     - 1.7 to 2.0% / 2.3 to 2.5%
+     - 43.20 mW
+     - 14.06 mW (3.06)
+     - 206.9 mW
+   * - ``linerate``, seed 4
+     - 19.8% / 19.8%
+     - 8.9 to 9.2%
+     - 1.8 to 1.9% / 2.3 to 2.4%
+     - 43.05 mW
+     - 14.27 mW (3.32)
+     - 206.5 mW
+   * - ``fullbuffer``, whole run (16.5 us)
+     - 7.2% / 8.5%
+     - 2.9 to 3.4% / 5.5 to 6.0%
+     - 0.5 to 1.3%
+     - 39.48 mW
+     - 10.23 mW (2.12)
+     - 188.1 mW
+   * - ``fullbuffer``, fill at the full clock rate into a held output, 0.529 to 1.589 us
+     - 12.5% / 25.0%
+     - 0.6 to 1.3% / 25.5 to 26.4%
+     - 0.8 to 1.6% / 1.2 to 2.0%
+     - 42.62 mW
+     - 14.67 mW (4.06)
+     - 205.2 mW
+   * - ``fullbuffer`` with ``allrows``, full buffer, 20.7 to 21.99 us (of record)
+     - 23.9% / 23.3%
+     - 36.2 to 41.6% / 34.6 to 41.2%
+     - 0 / 0
+     - 43.56 mW
+     - 20.56 mW (8.87)
+     - 214.8 mW
+
+The block's figure counts each slice at its own run's power: the top runs
+of the candidates took the slices at the 43.56 mW of the slice run of
+record, since the top counts a slice's power only from a run that signs
+off, and the table adds the difference of the candidate's slice run
+(four times) to the top run's total. The register files' figure in
+brackets is their Liberty power, the internal power of their clock pins;
+sign-off adds 3 mW for each pointer bank and 2 mW for each free list on
+top in every row.
+
+.. list-table:: Static drop (TT)
+   :header-rows: 1
+
+   * - Bench run, window
+     - Top, worst (where)
+     - Top, worst in the strip
+     - Top at the slices' pins
+     - Inside the slice
+     - Sum at the slices
+   * - ``workload``
+     - 2.05% / 1.86% (``u_slice2`` / ``u_slice1``)
+     - 1.89% / 1.24%
+     - 2.05% / 1.86%
+     - 0.55% / 0.45%
+     - 2.60% / 2.31%
+   * - ``linerate``, seed 1
+     - 2.06% / 1.86% (slices)
+     - 1.95% / 1.34%
+     - 2.06% / 1.86%
+     - 0.57% / 0.45%
+     - 2.63% / 2.32%
+   * - ``linerate``, seed 2
+     - 2.06% / 1.86% (slices)
+     - 1.98% / 1.38%
+     - 2.06% / 1.86%
+     - 0.58% / 0.45%
+     - 2.64% / 2.32%
+   * - ``linerate``, seed 3
+     - 2.06% / 1.86% (slices)
+     - 1.95% / 1.35%
+     - 2.06% / 1.86%
+     - 0.57% / 0.45%
+     - 2.63% / 2.31%
+   * - ``linerate``, seed 4
+     - 2.06% / 1.86% (slices)
+     - 1.97% / 1.37%
+     - 2.06% / 1.86%
+     - 0.58% / 0.45%
+     - 2.64% / 2.31%
+   * - ``fullbuffer``, whole run
+     - 2.04% / 1.86% (slices)
+     - 1.87% / 1.28%
+     - 2.04% / 1.86%
+     - 0.55% / 0.43%
+     - 2.60% / 2.28%
+   * - ``fullbuffer``, fill into a held output
+     - 2.06% / 1.87% (slices)
+     - 1.99% / 1.42%
+     - 2.06% / 1.87%
+     - 0.59% / 0.46%
+     - 2.65% / 2.32%
+   * - ``fullbuffer`` with ``allrows``, full buffer (of record)
+     - 2.33% / 1.88% (pointer bank 0 / ``u_slice1``)
+     - 2.33% / 1.76%
+     - 2.09% / 1.88%
+     - 0.59% / 0.46%
+     - 2.68% / 2.34%
+
+Each cell gives VDD / VSS. In the candidates' top runs the slices draw the
+43.56 mW of record; with their own runs' power the drop at the slices'
+pins moves by about 0.01 point (``workload``: 2.07% and 1.88% in release
+1.0's closure run, with 44.03 mW a slice). The row of record is the
+release 1.1 closure run itself, with matched slice power. In the strip,
+VDD is worst at a free list in every candidate but the last two, and at
+pointer bank 0 in those; VSS at pointer bank 2.
+
+Why this window
+~~~~~~~~~~~~~~~
+
+The heaviest traffic that can last is every input at line rate, 8 x
+50 Gb/s of 64-byte cells, 0.833 cells a cycle at 937.5 MHz, with queues
+standing at the outputs. Every cell is then written into one row of one
+bank in each slice (20.8% of cycles for each bank, for writes and reads
+alike), and, with no queue ever empty, each enqueue writes the two links
+of its cell and each dequeue reads two, over the four pointer register
+files: about 41.7% of cycles for each, for reads and writes alike. The
+free lists give and take a row with every cell, about 2.6% of cycles for
+each.
+
+No run of the bench is that case. ``linerate`` brings every input at line
+rate to random outputs, but the receivers' buffers of 16 cells absorb most
+of the contention and the block's queues stay short: the pointer register
+files are clocked in 7 to 10% of cycles, whatever the seed. The window of
+record is the phase of ``allrows`` in which every row is in use, every
+input has cells waiting for rows, outputs 0 to 6 drain at one cell in nine
+cycles each, a little above line rate (one in 9.6), output 7 as fast as its
+port goes while it holds cells, and each row freed is written again at once.
+Every cell then goes through a standing queue. It comes nearest to the
+heaviest case: its pointer register files are clocked in 35 to 42% of
+cycles (41.2% and 40.3% over the window in the probe), level with it, and
+its buffer banks in 23 to 24%, above it. Its free lists are idle, because
+the buffer stays full; at the heaviest case they would add about 0.1 mW
+of Liberty power (the two free lists clocked in 2.6% of cycles).
+
+The fill of ``fullbuffer``, in which four inputs send at the full clock
+rate into one output that is held, writes the pointer register files in
+26% of cycles but reads them in about 1%: it can't last, since the
+buffer is full after 2 us. It reads 2.06% at the top and 2.65% at the
+slices, below the window of record. The window of record is also the
+heaviest of the candidates on the top's drop, which is worst at the
+pointer banks (2.33%).
+
+Both levels take the same window, so that ``ir_sum`` adds figures of one
+workload (it fails otherwise). The throughput figure stays on the
+``workload`` run: in the closure run's report of the top,
+``bench_cells_per_kcycle`` is 1,000 (at least 998), and only that run's
+log gives it.
+
+At the workload of record the top reads 2.33% on VDD and 1.88% on VSS, the
+slice 0.59% and 0.46%, and the sum at the slices 2.68% and 2.34%, all
+within 3.0%, so no change to the design was needed for release 1.1.
+
+.. figure:: qm_top_ir_record.png
+
+   Power density of the top's own cells (0 to 10 W/mm2, top), and static
+   drop on VDD and VSS (0 to 5%, blue to red), at the workload of record,
+   from the release 1.1 closure run. Slices are black; their own drop is
+   in their own run. Drawn by ``flow/ir_map.py``.
 
 Static drop at closure
 ----------------------
@@ -122,12 +344,12 @@ and the BIST engines only at the start-up reset.
      - 56.0 mW
      - 12.6 mW
 
-Note that the figure rests on the workload. Under lasting contention at
-the outputs the queues grow, every cell then writes and reads a link, and
-the pointer banks' clocks run in most cycles. With all eight register
-files clocked in every cycle the top reads as before the gates (4.61%), so
-the drop at such a load lies between the two figures. The register files'
-power also rests on the kit's typical-only models of them.
+These figures are at release 1.0's workload. Under lasting contention at
+the outputs the queues grow, every cell then writes and reads links, and
+the pointer banks' clocks run in about 40% of cycles. Release 1.1 signs
+off at such a load (workload of record, above): the register files draw
+8.87 mW of Liberty power there, and the top reads 2.33% on VDD. The
+register files' power rests on the kit's typical-only models of them.
 
 The gates first cost setup at the register files. The tree builder left
 each gate at the end of a leaf with a buffer of its own behind it, so the
@@ -410,9 +632,9 @@ the layout. Why the stock blocks show none was not established.
 Open points
 -----------
 
-- Before the clock gates neither rail met the top's limit with a bump of
-  each rail every 100 um. With them, the top reads 2.07% and 1.88% at the
-  workload, and with the slice's 0.55% the total stays under 3%. The
-  margin rests on the workload of the power check (see above).
+- Before the clock gates neither rail met the top's limit of the time with
+  a bump of each rail every 100 um. With them, the top reads 2.33% and
+  1.88% at the workload of record, and the sum at the slices 2.68% and
+  2.34%, within 3.0%.
 - The 16 um pad is our assumption for the bump footprint, and the lattice
   phase is our choice; chip integration must confirm both.
