@@ -143,4 +143,12 @@ changed. That file is commit ``2c687a1``. Both levels were then run with
 ``signoff run -j 12 --release`` at that commit, on the same databases, one level after the other,
 each with its own ``--out``.
 
-The release runs had not finished when this record was written.
+Their verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed in both (16 and 17 items): the figures repeat those of the closure run.
+The top took 56 minutes and the slice 20. With both passing, release 1.1 is commit ``2c687a1``.
