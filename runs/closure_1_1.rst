@@ -151,4 +151,4 @@ Their verdicts:
    SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The record check passed in both (16 and 17 items): the figures repeat those of the closure run.
-The top took 56 minutes and the slice 20. With both passing, release 1.1 is commit ``2c687a1``.
+The top took 56 minutes and the slice 16. With both passing, release 1.1 is commit ``2c687a1``.
