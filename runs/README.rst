@@ -191,7 +191,7 @@ held at 0 as in sign-off, because the flow leaves it free.
      - 0
      - n/a
    * - `power workload candidates <qm_top_power.rst>`_
-     - power and ir checks alone on the routed databases of the release 1.1 closure run, seven bench runs and windows
+     - power and ir checks alone on the routed databases of the release 1.1 closure run, seven bench runs and windows (the eighth, of record, is the closure run itself)
      - n/a
      - n/a
      - n/a
