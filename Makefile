@@ -411,11 +411,13 @@ check-outline:
 # SCAN SHIFT
 # A pattern is shifted through every chain of the slice alone and of the top
 # with its four slices, and must come out after exactly the chain's length.
+# Shifting drives the banks' enables at random, so the bank models' enable
+# rules, which hold in functional operation, are turned off.
 TOP_SCAN_PORT_FIRST ?= $(shell awk '$$2 == "scan_port_first" {print $$3}' flow/qm_top.tcl)
 SCAN := $(CHECKS)/scan_shift
 CHECK_CELLS := $(CHECKS)/cells
-MACRO_MODELS := tb/models/qm_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv \
-  tb/models/fakeregfile_64x64.sv
+MACRO_MODELS := tb/models/qm_fault_pkg.sv tb/models/bank_enable_check.sv tb/models/fakeram_256x128.sv \
+  tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
 
 check-cells:
 	@rm -rf $(CHECK_CELLS)
@@ -427,6 +429,7 @@ define scan_run
 	@rm -rf $(SCAN)/$(1)
 	@python3 signoff/checks/scan_shift.py bench --level $(1) --work $(SCAN)/$(1) --cells $(CHECK_CELLS) \
 	  --macro-models $(MACRO_MODELS) $(2) || true
+	@test -f $(SCAN)/$(1)/files.f && echo +bank_enable_off >> $(SCAN)/$(1)/files.f || true
 	@test -f $(SCAN)/$(1)/files.f && timeout $(CHECK_TIMEOUT) \
 	  $(call run_gate_sim_check,$(SCAN)/$(1)/files.f,scan_tb,$(SCAN)/$(1)/sim.log) || true
 	@python3 signoff/checks/scan_shift.py judge --level $(1) --work $(SCAN)/$(1) --log $(SCAN)/$(1)/sim.log \
@@ -556,6 +559,7 @@ own-check-cases: check-cells
 	python3 signoff/checks/scan_shift.py bench --level qm_slice --work $(CASES)/scan --cells $(CHECK_CELLS) \
 	  --macro-models $(MACRO_MODELS) --top qm_slice --netlist $(CASES)/broken/final.v \
 	  --netlists $(CASES)/broken/final.v --chains $(SLICE_CHAINS); \
+	echo +bank_enable_off >> $(CASES)/scan/files.f; \
 	timeout $(CHECK_TIMEOUT) $(call run_gate_sim_check,$(CASES)/scan/files.f,scan_tb,$(CASES)/scan/sim.log); \
 	python3 signoff/checks/scan_shift.py judge --level qm_slice --work $(CASES)/scan --log $(CASES)/scan/sim.log \
 	  --out $(CASES)/scan_shift.txt > /dev/null; expect_fail scan_shift; \

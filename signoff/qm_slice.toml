@@ -3,7 +3,7 @@ design = "designs/qm_slice.json"
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+model = ["tb/models/qm_fault_pkg.sv", "tb/models/bank_enable_check.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -15,6 +15,8 @@ module fakeram_256x128 (
     index = qm_fault_pkg::macro_index($sformatf("%m"));
   end
 
+  bank_enable_check u_enable_check (.clk(clk), .ce(ce_in), .we(we_in), .addr(addr_in));
+
   // Read data hold their value in write cycles and while ce_in is low.
   always @(posedge clk) begin
     if (ce_in && we_in) begin
