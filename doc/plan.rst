@@ -199,6 +199,53 @@ Each output holds a credit count (0 after reset, at most 63) and ``STAGE_DEPTH``
 The top drives ``tx_valid``, ``tx_first`` and ``tx_class`` from registers timed to change at the
 same edge as the slices' ``tx_data`` of the same beat.
 
+Bank access
+~~~~~~~~~~~
+
+A bank is a single-port ``fakeram_256x128``, and a slice keeps a cell's part in one whole row, so
+one access writes a cell and one access reads it. The bank's chip enable (``ce_in``) is high only
+in a cycle in which the bank takes a write command (``we_in`` high, a newly allocated row), takes
+a read command (``we_in`` low, the head of a pick), or is accessed by its own March engine. In
+every other cycle it is low, because an idle access still costs the macro's read energy and
+changes the activity on which power and static IR drop are signed off.
+
+Legal traffic reaches a bank as follows:
+
+- A cell is written once, into one row of one bank, the same row and bank in every slice. Its
+  beats are not spread over banks.
+- A read is issued for every pick, before the dequeue's check. A squashed or retried dequeue and
+  a cancelled pick have already read their row, and the cell is read again when it is picked
+  again, so a row can be read any number of times between two writes. Two reads of one row are
+  at least two cycles apart (a squashed dequeue and the pick of its queue that the squash
+  cancels).
+- A slice writes at most one bank and reads at most one other bank in a cycle. A freed row can be
+  written in the cycle after its last read.
+- The repair walk reads only the pointer macros, never a bank.
+- March C- reads a row at most once between two writes of it. Several banks may run their tests
+  together, and only while traffic is disabled and the block is idle.
+
+Two consequences can be tested at the pins of every bank. They hold in functional operation
+(``scan_en`` low) from the fourth edge after the main reset pin falls, while every pointer is
+intact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule at the bank's pins
+     - reason
+   * - no row is read (``ce_in`` high, ``we_in`` low) before its first write
+     - a pick names a linked cell, whose write reached the bank at least three cycles before the
+       read, and BIST writes every row before it reads one
+   * - no row is read in two consecutive cycles
+     - no output is picked in two cycles running, two queues never share a head, and a row is
+       read again two cycles later at the earliest
+
+A link fault can break both. The pick that a failed check cancels reads the address held in the
+corrupted ``next`` entry, which can name any row, one never written or the head that another
+output reads in the next cycle among them. Its data are never loaded. The bank model checks
+both rules on every bank in every testbench run, except while the testbench has a link fault
+armed.
+
 Queue table and link repair
 ---------------------------
 
