@@ -212,5 +212,6 @@ layout flow with one change each, judged at global route or with the
 sign-off command's ir check alone; their slacks are the flow's. The RTL
 freeze and the routed outlines are recorded in `rtl_freeze.rst
 <rtl_freeze.rst>`_, the top's grid and bumps in `qm_top_power.rst
-<qm_top_power.rst>`_, and the own checks in `own_checks.rst
-<own_checks.rst>`_.
+<qm_top_power.rst>`_, the own checks in `own_checks.rst
+<own_checks.rst>`_, and the bank enable check with its bad inputs in
+`bank_enable.rst <bank_enable.rst>`_.
