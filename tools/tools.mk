@@ -27,7 +27,8 @@ run_pnr = $(PNR) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > 
 check_log = tools/check_log.sh $(LOG_PATTERNS) $(1)
 
 # run_equiv NETLIST FOLDER: the proof runs inside FOLDER, which is emptied first
-run_equiv = THREADS=4 BUDGET_SECONDS=1200 tools/equiv.sh $(1) $(2)
+EQUIV_THREADS ?= 4
+run_equiv = THREADS=$(EQUIV_THREADS) BUDGET_SECONDS=1200 tools/equiv.sh $(1) $(2)
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
 
