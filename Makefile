@@ -255,14 +255,16 @@ ci-equiv: $(S)/7_place.odb
 # EARLY SIGN-OFF
 # The slice is judged on the stitched and legalized placement of ci-flow,
 # the top on its synthesized netlist with the slices through their view.
+EARLY_JOBS ?= 4
+
 ci-early-slice: $(S)/ci_check.odb
 	@mkdir -p $(BUILD)/ci
-	signoff run -j 4 signoff/qm_slice.toml --early $(S)/ci_check.def --out $(BUILD)/ci/early_slice > $(BUILD)/ci/early_slice.log 2>&1; \
+	signoff run -j $(EARLY_JOBS) signoff/qm_slice.toml --early $(S)/ci_check.def --out $(BUILD)/ci/early_slice > $(BUILD)/ci/early_slice.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/ci/early_slice.log; [ $$status -eq 0 ] && tail -1 $(BUILD)/ci/early_slice.log | grep -q "SIGNOFF PARTIAL"
 
 ci-early-top: $(T)/1_synth.v
 	@mkdir -p $(BUILD)/ci
-	signoff run -j 4 signoff/qm_top.toml --early $(T)/1_synth.v --out $(BUILD)/ci/early_top > $(BUILD)/ci/early_top.log 2>&1; \
+	signoff run -j $(EARLY_JOBS) signoff/qm_top.toml --early $(T)/1_synth.v --out $(BUILD)/ci/early_top > $(BUILD)/ci/early_top.log 2>&1; \
 	  status=$$?; tail -3 $(BUILD)/ci/early_top.log; [ $$status -eq 0 ] && tail -1 $(BUILD)/ci/early_top.log | grep -q "SIGNOFF PARTIAL"
 
 # FLOORPLAN CHECK ON BAD INPUT
@@ -276,30 +278,58 @@ ci-floorplan-cases:
 	grep "FAIL chain 0 holds 812 flops" $(BUILD)/ci/floorplan_cases.txt
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and writes its own log
-# under build/ci/logs. The last line counts the steps.
-CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# The steps run in three lanes side by side. Each step runs even when another
+# failed, writes its own log under build/ci/logs and its line to steps.txt,
+# and the last line counts the steps.
+CI_STEPS := mutants function floorplan_cases model bist_registers gates flow equivalence early_slice early_top
+CI_FUNCTION_CHECKS := lock,design,bench,coverage
+
+# Threads of each lane, 15 in all. The slice lane's two early steps split its
+# six threads between them.
+CI_MUTANT_JOBS := 7
+CI_FUNCTION_JOBS := 2
+CI_FLOW_THREADS := 6
+CI_EARLY_THREADS := 3
 
 # ci_step NAME COMMAND
-define ci_step
-	@start=$$(date +%s); \
-	if $(2) > $(BUILD)/ci/logs/$(1).log 2>&1; then result=passed; else result=failed; fi; \
-	echo "$(1) $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/steps.txt
-endef
+ci_step = start=$$(date +%s); \
+  if $(2) > $(BUILD)/ci/logs/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo "$(1) $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/steps.txt
 
+CI_MAKE := $(MAKE) --no-print-directory
+CI_EARLY_SLICE = $(CI_MAKE) ci-early-slice EARLY_JOBS=$(CI_EARLY_THREADS) $(1)
+CI_EARLY_TOP = $(CI_MAKE) ci-early-top EARLY_JOBS=$(CI_EARLY_THREADS) THREADS=$(CI_EARLY_THREADS) $(1)
+
+# The slice lane builds the slice up to its stitched placement in the flow
+# step. After a passing flow step the two early steps run side by side and are
+# told not to remake that database, so that their makes never build one file
+# at once. After a failing one they run one after the other, as each then
+# tries the build again.
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci/logs
-	$(call ci_step,function,signoff run -j 4 signoff/qm_top.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function)
-	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory ci-equiv)
-	$(call ci_step,early_slice,$(MAKE) --no-print-directory ci-early-slice)
-	$(call ci_step,early_top,$(MAKE) --no-print-directory ci-early-top)
-	$(call ci_step,floorplan_cases,$(MAKE) --no-print-directory ci-floorplan-cases)
-	$(call ci_step,model,python3 -m pytest -q model/test_qm_model.py)
-	$(call ci_step,bist_registers,$(MAKE) --no-print-directory bist-registers)
-	$(call ci_step,gates,$(MAKE) --no-print-directory check-gates)
-	@passed=$$(grep -c " passed " $(BUILD)/ci/steps.txt); failed=$$(grep -c " failed " $(BUILD)/ci/steps.txt); \
-	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@began=$$(date +%s); \
+	{ $(call ci_step,mutants,signoff run -j $(CI_MUTANT_JOBS) signoff/qm_top.toml --only mutants --out $(BUILD)/ci/mutants); } & \
+	{ $(call ci_step,function,signoff run -j $(CI_FUNCTION_JOBS) signoff/qm_top.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function); \
+	  $(call ci_step,floorplan_cases,$(CI_MAKE) ci-floorplan-cases); \
+	  $(call ci_step,model,python3 -m pytest -q model/test_qm_model.py); \
+	  $(call ci_step,bist_registers,$(CI_MAKE) bist-registers); \
+	  $(call ci_step,gates,$(CI_MAKE) check-gates CHECK_THREADS=$(CI_FUNCTION_JOBS)); } & \
+	{ $(call ci_step,flow,$(CI_MAKE) ci-flow THREADS=$(CI_FLOW_THREADS)); \
+	  $(call ci_step,equivalence,$(CI_MAKE) ci-equiv THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)); \
+	  if grep -q "^flow passed" $(BUILD)/ci/steps.txt; then \
+	    { $(call ci_step,early_slice,$(call CI_EARLY_SLICE,-o $(S)/6_stitch.odb)); } & \
+	    $(call ci_step,early_top,$(call CI_EARLY_TOP,-o $(S)/6_stitch.odb)); wait; \
+	  else \
+	    $(call ci_step,early_slice,$(CI_EARLY_SLICE)); \
+	    $(call ci_step,early_top,$(CI_EARLY_TOP)); \
+	  fi; } & \
+	wait; \
+	passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if grep -q "^$$step passed " $(BUILD)/ci/steps.txt; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  grep -q "^$$step " $(BUILD)/ci/steps.txt || echo "$$step failed, no result" | tee -a $(BUILD)/ci/steps.txt; \
+	done; \
+	echo "wall time $$(( $$(date +%s) - began )) s"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # MODELS AND SIGN-OFF
 model:
