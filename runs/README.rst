@@ -198,8 +198,8 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
      - n/a
-   * - `CI checks on bad inputs <ci_checks.rst>`_
-     - global placement
+   * - `CI checks <ci_checks.rst>`_
+     - global placement; the steps of CI and their run time
      - n/a
      - n/a
      - n/a

@@ -1,5 +1,136 @@
-CI checks on bad inputs
-=======================
+CI checks
+=========
+
+``make ci`` runs ten steps. Each step writes its log to ``build/ci/logs`` and a
+line with its verdict and time to ``build/ci/steps.txt``, every step runs
+whatever the others give, and the target fails if any step fails. Since
+commit ``e3914c9`` the steps run in three lanes side by side, at 15 threads
+in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps, in order
+     - Threads
+   * - mutants
+     - the mutant check of the sign-off command on the top
+     - 7
+   * - function
+     - the lock, design, bench and coverage checks on the top, the floorplan
+       check on a bad input, the model's tests, the BIST register map and the
+       bench with the clock-gate checks
+     - 2
+   * - slice
+     - the slice's flow through global placement with its checks, the
+       equivalence check of the placed slice, then the early runs of the slice
+       and of the top side by side
+     - 6, then 3 for each early run
+
+The mutant check used to run in the function step. It is now a sign-off run
+of its own, with its own folder, because it takes most of that step's time
+and spreads over as many threads as it is given. Together the two runs make
+exactly the checks that the single run made, and no step was dropped.
+
+The flow step builds the slice up to its stitched placement, and the
+equivalence step adds the detailed placement that the top's views start
+from. Only then do the two early runs start, and their makes are told not to
+remake the stitched placement (``make -o``), so two makes never build the
+same file at once. If the flow step fails, the early runs go one after the
+other instead, because each then tries the build again.
+
+Run time
+--------
+
+Before is the CI run of release 1.1, with the steps one after the other
+(the sign-off runs at four threads and the flow at eight) and nothing else
+on the machine. After is ``make ci`` at commit ``e3914c9`` from an empty
+``build/``. It ran with the lanes cut to 10 threads (``CI_MUTANT_JOBS=4
+CI_FUNCTION_JOBS=2 CI_FLOW_THREADS=4 CI_EARLY_THREADS=2``), while other work
+shared the machine: mutant runs of the slice, bench runs under callgrind,
+gate-level simulation and bench builds from other branches. The load average
+stayed between 8 and 16 on the 15 cores, of which this run held 10. The lock
+check had no locked files beside this checkout and was not applicable. It
+takes under a second where they are present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before (s)
+     - After, 10 threads (s)
+   * - function
+     - 742 (mutants included)
+     - 209
+   * - mutants
+     - in function
+     - 695
+   * - flow
+     - 16
+     - 22
+   * - equivalence
+     - 19
+     - 25
+   * - early_slice
+     - 261
+     - 509
+   * - early_top
+     - 250
+     - 475
+   * - floorplan_cases
+     - 1
+     - 0
+   * - model
+     - 1
+     - 2
+   * - bist_registers
+     - 1
+     - 0
+   * - gates
+     - 40
+     - 48
+   * - whole ``make ci``
+     - 1331, the sum of its steps
+     - 695
+
+All ten steps passed. The mutant lane sets the wall time, and the slice lane
+ends a little over two minutes before it. The mutant check drew the same two
+survivors as in release 1.1 (5 and 31).
+
+The 15-thread setting was not run as a whole, because the machine was
+shared. Its longest steps were run apart on the same busy machine, the early
+runs from the build of the run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time (s)
+   * - early_slice
+     - 3
+     - 336
+   * - early_top, the slice's back end and views and the top's synthesis
+       included
+     - 3
+     - 350
+   * - mutants
+     - 4
+     - 647
+   * - mutants
+     - 6
+     - 476
+   * - function
+     - 2
+     - 176
+
+From these the mutant lane at seven threads should take about 430 s, the
+slice lane about 400 s and the function lane about 250 s, so ``make ci``
+should take about seven and a half minutes at 15 threads. This is an
+estimate, not a measurement.
+
+Bad inputs
+----------
 
 ``make ci-flow`` runs the slice through global placement and the scan
 stitch, then loads the stitched database, legalizes it in memory and fails
