@@ -14,6 +14,7 @@ module fakeregfile_128x64 (
   int index;
   logic [63:0] word;
   logic [15:0] entry_value;
+  logic [63:0] next_word;
   int victim_row;
   int victim_entry;
   logic [15:0] victim_value;
@@ -42,6 +43,19 @@ module fakeregfile_128x64 (
     end
   endtask
 
+  // COUPLING FAULTS
+  task automatic couple(int row, logic [63:0] written);
+    int victim_row;
+    int victim_bit;
+    for (int f = 0; f < qm_fault_pkg::faults.size(); f++) begin
+      if (qm_fault_pkg::coupling_hit(index, f, row, 128'(memory[row]), 128'(written))) begin
+        victim_row = qm_fault_pkg::faults[f].row;
+        victim_bit = qm_fault_pkg::faults[f].bit_index;
+        memory[victim_row][victim_bit] <= qm_fault_pkg::victim_value(f, memory[victim_row][victim_bit]);
+      end
+    end
+  endtask
+
   // READ
   // A read of the row written at the same edge returns X and is counted. Read data hold their
   // value while ren_in is low.
@@ -56,10 +70,7 @@ module fakeregfile_128x64 (
         if (landed_time == $realtime && landed_row == int'(raddr_in)) begin
           word[16 * landed_entry +: 16] = landed_value;
         end
-        if (qm_fault_pkg::stuck_here(index, int'(raddr_in))) begin
-          word[qm_fault_pkg::stuck_bit] = qm_fault_pkg::stuck_value;
-        end
-        rdata_out <= word;
+        rdata_out <= 64'(qm_fault_pkg::read_word(index, int'(raddr_in), 128'(word)));
       end
     end
   end
@@ -70,6 +81,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     land_overwrite();
     if (wen_in) begin
+      next_word = memory[waddr_in];
       for (int e = 0; e < 4; e++) begin
         entry_value = wdata_in[16 * e +: 16];
         if (wmask_in != '1 && wmask_in[16 * e +: 16] != '0) begin
@@ -78,9 +90,11 @@ module fakeregfile_128x64 (
         for (int b = 0; b < 16; b++) begin
           if (wmask_in[16 * e + b]) begin
             memory[waddr_in][16 * e + b] <= entry_value[b];
+            next_word[16 * e + b] = entry_value[b];
           end
         end
       end
+      couple(int'(waddr_in), next_word);
     end
   end
 

@@ -6,6 +6,59 @@ package qm_fault_pkg;
   int stuck_bit = 0;
   bit stuck_value = 1'b0;
 
+  // FAULT LIST
+  // Faults held together, on top of the single stuck bit above. A coupling fault acts when a write
+  // takes the aggressor bit to aggressor_value from its opposite, and then sets the victim bit to
+  // value (idempotent) or inverts it. Its victim is row and bit_index.
+  localparam int STUCK = 0;
+  localparam int COUPLING = 1;
+  localparam int INVERSION = 2;
+
+  typedef struct {
+    int   kind;
+    int   macro;
+    int   row;
+    int   bit_index;
+    logic value;
+    int   aggressor_row;
+    int   aggressor_bit;
+    logic aggressor_value;
+  } fault_t;
+
+  fault_t faults [$];
+
+  function automatic void add_stuck(int macro, int row, int bit_index, logic value);
+    faults.push_back('{STUCK, macro, row, bit_index, value, 0, 0, 1'b0});
+  endfunction
+
+  function automatic void add_coupling(int kind, int macro, int aggressor_row, int aggressor_bit, logic aggressor_value,
+                                       int row, int bit_index, logic value);
+    faults.push_back('{kind, macro, row, bit_index, value, aggressor_row, aggressor_bit, aggressor_value});
+  endfunction
+
+  function automatic void clear_faults();
+    stuck_macro = -1;
+    faults.delete();
+  endfunction
+
+  // BIST ACCESS TIMES
+  // First and last access of each bank since the last clear, -1 before the first.
+  realtime first_access [16] = '{default: -1.0};
+  realtime last_access [16] = '{default: -1.0};
+
+  function automatic void clear_accesses();
+    foreach (first_access[i]) begin
+      first_access[i] = -1.0;
+      last_access[i] = -1.0;
+    end
+  endfunction
+
+  function automatic void note_access(int index);
+    if (index < 0 || index > 15) return;
+    if (first_access[index] < 0.0) first_access[index] = $realtime;
+    last_access[index] = $realtime;
+  endfunction
+
   // LINK FAULT
   int link_kind = 0;                       // 0 none, 1 next, 2 prev
   int link_victim = 0;                     // ordinal of the corrupted entry write, from 1
@@ -84,6 +137,32 @@ package qm_fault_pkg;
 
   function automatic bit stuck_here(int index, int row);
     return stuck_macro >= 0 && index == stuck_macro && row == stuck_row;
+  endfunction
+
+  // Read data of a row with every stuck bit of the macro applied.
+  function automatic logic [127:0] read_word(int index, int row, logic [127:0] word);
+    if (stuck_here(index, row)) begin
+      word[stuck_bit] = stuck_value;
+    end
+    foreach (faults[f]) begin
+      if (faults[f].kind == STUCK && faults[f].macro == index && faults[f].row == row) begin
+        word[faults[f].bit_index] = faults[f].value;
+      end
+    end
+    return word;
+  endfunction
+
+  // Coupling fault f of this macro hit by a write that takes row from stored to written. An
+  // unknown aggressor bit never triggers it.
+  function automatic bit coupling_hit(int index, int f, int row, logic [127:0] stored, logic [127:0] written);
+    fault_t fault;
+    fault = faults[f];
+    return fault.kind != STUCK && fault.macro == index && fault.aggressor_row == row &&
+           stored[fault.aggressor_bit] === ~fault.aggressor_value && written[fault.aggressor_bit] === fault.aggressor_value;
+  endfunction
+
+  function automatic logic victim_value(int f, logic stored);
+    return (faults[f].kind == INVERSION) ? ~stored : faults[f].value;
   endfunction
 
   // One masked 16-bit entry write to a pointer macro outside BIST. Returns the value to store.
