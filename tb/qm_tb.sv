@@ -16,9 +16,18 @@ module qm_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // A test may lengthen one low phase of reg_clk to move the register port against clk.
+  real   reg_clk_stretch = 0.0;
+
   initial begin
     #0.3;
-    forever #4.0 reg_clk = ~reg_clk;
+    forever begin
+      #4.0 reg_clk = ~reg_clk;
+      if (!reg_clk && reg_clk_stretch > 0.0) begin
+        #(reg_clk_stretch);
+        reg_clk_stretch = 0.0;
+      end
+    end
   end
 
   // DUT
@@ -1455,6 +1464,8 @@ module qm_tb;
       wait_status(ST_BIST_BUSY, 1'b0, 4000, "BIST of macro 20");
       reg_expect(REG_BIST_BASE + 16'd80, 32'h0000_0002, 32'hFFFF_FFFF, "BIST of macro 20");
       bist_expect[20] = 32'h0000_0002;
+      report_faults_together();
+      bist_late_start(1);
     end
     finish_bist();
     status_expect(ST_REINIT_REFUSED, 1'b0, "an accepted reinitialization clears REINIT_REFUSED");

@@ -191,6 +191,177 @@
              verdict(failing == $sformatf("%0d", 4 * slice + bank)));
   endtask
 
+  // FAULTS TOGETHER
+  // A round plants all its faults before the first start and runs all 24 macros. together_row is
+  // the row a faulty macro must report, that of its first mismatch, and -1 for a clean macro.
+  int together_row [MACROS];
+
+  task automatic together_clear();
+    qm_fault_pkg::clear_faults();
+    /* verilator unroll_disable */
+    for (int i = 0; i < MACROS; i++) begin
+      together_row[i] = -1;
+    end
+  endtask
+
+  task automatic together_stuck(input int macro, input int row, input int bit_index, input logic value);
+    qm_fault_pkg::add_stuck(macro, row, bit_index, value);
+  endtask
+
+  task automatic together_coupling(input int kind, input int macro, input int aggressor_row, input int aggressor_bit,
+                                   input logic aggressor_value, input int row, input int bit_index, input logic value);
+    qm_fault_pkg::add_coupling(kind, macro, aggressor_row, aggressor_bit, aggressor_value, row, bit_index, value);
+  endtask
+
+  // Stuck bits print as row/bit/value. A coupling fault prints its victim the same way, with ~ for
+  // an inversion, then the aggressor row, bit and the value it is written to.
+  function automatic string planted_text(input int macro);
+    string text;
+    qm_fault_pkg::fault_t fault;
+    text = "";
+    foreach (qm_fault_pkg::faults[f]) begin
+      fault = qm_fault_pkg::faults[f];
+      if (fault.macro != macro) continue;
+      if (text != "") text = {text, "+"};
+      if (fault.kind == qm_fault_pkg::STUCK) begin
+        text = {text, $sformatf("%0d/%0d/%0d", fault.row, fault.bit_index, fault.value)};
+      end else begin
+        text = {text, $sformatf("%0d/%0d/%s<%0d/%0d/%0d", fault.row, fault.bit_index,
+                                (fault.kind == qm_fault_pkg::INVERSION) ? "~" : $sformatf("%0d", fault.value),
+                                fault.aggressor_row, fault.aggressor_bit, fault.aggressor_value)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic report_together(input string round);
+    longint started [MACROS];
+    logic [31:0] data;
+    logic good;
+    logic all_good;
+    string failing;
+    string expected;
+    qm_fault_pkg::clear_accesses();
+    /* verilator unroll_disable */
+    for (int i = 0; i < MACROS; i++) begin
+      bist_start(i);
+      started[i] = cycle;
+    end
+    status_expect(ST_BIST_REFUSED, 1'b0, $sformatf("BIST starts of the %s round", round));
+
+    failing = "";
+    expected = "";
+    all_good = 1'b1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < MACROS; i++) begin
+      bist_result(i, started[i], data);
+      good = data == bist_word(together_row[i] >= 0, together_row[i]);
+      if (together_row[i] >= 0) begin
+        $display("BIST-REPORT %s index=%02d level=%s instance=%s planted=%s result=%h row=%0d %s", round, i,
+                 pad(macro_level(i), 6), pad(macro_instance(i), 46), planted_text(i), data, data[15:8], verdict(good));
+        expected = {expected, (expected == "") ? "" : ",", $sformatf("%0d", i)};
+      end
+      if (!good) begin
+        fail($sformatf("BIST %0d reads %h in the %s round, expected %h", i, data, round,
+                       bist_word(together_row[i] >= 0, together_row[i])));
+        all_good = 1'b0;
+      end
+      if (data[2]) failing = {failing, (failing == "") ? "" : ",", $sformatf("%0d", i)};
+    end
+    together_clear();
+    $display("BIST-REPORT %s started=%0d failing=%s expected=%s %s", round, MACROS, failing, expected,
+             verdict(all_good && failing == expected));
+  endtask
+
+  task automatic report_faults_together();
+    together_clear();
+
+    // two in one bank: the stuck-at 1 of row 180 is met in the first r0 element, ahead of row 40
+    together_stuck(6, 180, 90, 1'b1);
+    together_stuck(6, 40, 3, 1'b0);
+    together_row[6] = 180;
+
+    // first and last row in two banks of slice 2
+    together_stuck(8, 0, 64, 1'b1);
+    together_row[8] = 0;
+    together_stuck(11, 255, 127, 1'b0);
+    together_row[11] = 255;
+
+    // bank 1 and bit 45 in slices 0 and 3
+    together_stuck(1, 77, 45, 1'b1);
+    together_row[1] = 77;
+    together_stuck(13, 212, 45, 1'b1);
+    together_row[13] = 212;
+
+    // a slice bank, a next pointer macro and a free list
+    together_stuck(15, 33, 100, 1'b0);
+    together_row[15] = 33;
+    together_stuck(16, 127, 63, 1'b1);
+    together_row[16] = 127;
+    together_stuck(23, 63, 0, 1'b0);
+    together_row[23] = 63;
+
+    // inversion coupling, met in the first read element
+    together_coupling(qm_fault_pkg::INVERSION, 19, 20, 7, 1'b1, 100, 7, 1'b0);
+    together_row[19] = 100;
+    report_together("together");
+
+    // Each aggressor lies above its victim, so only a descending element writes the aggressor
+    // after the victim's write and before its read. Macro 0 is met in the third element (down, r0
+    // w1), 17 in the fourth (down, r1 w0) and 20 in the third.
+    together_coupling(qm_fault_pkg::COUPLING, 0, 230, 5, 1'b1, 150, 9, 1'b1);
+    together_row[0] = 150;
+    together_coupling(qm_fault_pkg::COUPLING, 17, 100, 21, 1'b0, 30, 40, 1'b0);
+    together_row[17] = 30;
+    together_coupling(qm_fault_pkg::COUPLING, 20, 50, 62, 1'b1, 12, 3, 1'b1);
+    together_row[20] = 12;
+    report_together("coupling");
+  endtask
+
+  // LATE START
+  // A start written while the test runs has no effect, up to its last cycle. The bank's last test
+  // spanned span cycles from its first to its last macro access, and BUSY stays high a few cycles
+  // after that while the last reads are compared. The second start follows the first by span + 4
+  // cycles, so it reaches the engine between the last access and the fall of BUSY. Both starts
+  // take the same path, but reg_clk edges fall only every 7.5 clk cycles, so one low phase of
+  // reg_clk is lengthened to set the gap to the cycle.
+  task automatic bist_late_start(input int macro);
+    realtime period;
+    realtime span;
+    realtime gap;
+    int reg_cycles;
+    longint issued;
+    logic [31:0] data;
+    logic good;
+    @(posedge clk);
+    period = $realtime;
+    @(posedge clk);
+    period = $realtime - period;
+    span = qm_fault_pkg::last_access[macro] - qm_fault_pkg::first_access[macro];
+    gap = span + 4.0 * period;
+    reg_cycles = $rtoi(gap / 8.0);
+    if (qm_fault_pkg::first_access[macro] < 0.0) fail($sformatf("late start of macro %0d without an earlier test", macro));
+
+    qm_fault_pkg::clear_accesses();
+    @(negedge reg_clk);
+    issued = reg_cycle;
+    bist_start(macro);
+    reg_clk_stretch = gap - 8.0 * reg_cycles;
+    while (reg_cycle < issued + reg_cycles) @(negedge reg_clk);
+    bist_start(macro);
+    wait_cycles(40);
+    reg_read(REG_BIST_BASE + 16'(4 * macro), data);
+    good = data == bist_word(1'b0, 0) && qm_fault_pkg::last_access[macro] - qm_fault_pkg::first_access[macro] < span + period / 2.0;
+    $display("BIST-REPORT late index=%02d level=%s instance=%s span=%0d gap=%0d result=%h %s", macro,
+             pad(macro_level(macro), 6), pad(macro_instance(macro), 46), $rtoi(span / period + 0.5), $rtoi(gap / period + 0.5),
+             data, verdict(good));
+    if (!good) begin
+      fail($sformatf("BIST %0d reads %h after a second start %0d cycles after the first, macro accesses span %0d cycles", macro,
+                     data, $rtoi(gap / period + 0.5),
+                     $rtoi((qm_fault_pkg::last_access[macro] - qm_fault_pkg::first_access[macro]) / period + 0.5)));
+    end
+  endtask
+
   task automatic test_bist_report();
     /* verilator unroll_disable */
     for (int i = 0; i < MACROS; i++) begin
@@ -216,6 +387,8 @@
 
     report_pair(9, 200, 100, 21, 45, 33);
     report_slice_bits(3, 2, 128);
+    report_faults_together();
+    bist_late_start(1);
     $display("BIST-REPORT summary macros=%0d wrong=%0d", MACROS, report_wrong);
     status_expect(ST_BIST_BUSY, 1'b0, "BIST_BUSY after the report");
 
