@@ -475,6 +475,47 @@ through the register port (index ``4*s+b`` for slice banks, 16 to 23 at the top)
 accepted only with traffic disabled and the block idle, and a reinitialization must follow it,
 because March C- leaves a background in every free-list entry.
 
+BIST verification
+~~~~~~~~~~~~~~~~~
+
+The testbench plants faults through the macro simulation models, which find their BIST index in
+their own instance path. Each model class holds any number of faults at once, on top of the
+single stuck bit of the older rounds:
+
+- a bit stuck at 0 or 1, at any row and bit;
+- an idempotent coupling fault, in which a write that takes one bit of the aggressor row to a
+  given value sets a victim bit of another row;
+- an inversion coupling fault, which inverts the victim bit instead.
+
+An idempotent coupling fault whose aggressor lies above its victim is found only by the
+descending elements of March C-, because only they write the aggressor after the victim's last
+write and before its next read. Every faulty macro must report the row of its first mismatch, and
+every other macro must pass. The bank models also note the time of their first and last access,
+so that the bench can place a register access against the end of a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - faults and check
+   * - ``macro``
+     - a stuck bit in each of the 24 macros in turn, all tests overlapping
+   * - ``pair``, ``slice``
+     - a stuck bit in a bank and in a free list, or in bank 3 of one slice of four
+   * - ``together``
+     - all present at once in one run of all 24: two stuck bits in one bank, one in each of two
+       banks of a slice, bit 45 of bank 1 in slices 0 and 3, a bank with a ``next`` pointer
+       macro and a free list, and an inversion coupling fault in a ``prev`` pointer macro
+   * - ``coupling``
+     - an idempotent coupling fault found only in a descending element, in bank 0 of slice 0,
+       a ``next`` pointer macro and a free list, in one run of all 24
+   * - ``late``
+     - a second start of bank 1 of slice 0 that reaches the engine after its last access and
+       before ``BUSY`` falls must not restart the test
+
+The ``together``, ``coupling`` and ``late`` rounds run in the top's ``bistreport`` run and in the
+second part of the ``bist`` run, which the slice's own checks use.
+
 Scan
 ----
 
