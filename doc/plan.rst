@@ -513,8 +513,9 @@ so that the bench can place a register access against the end of a test.
      - a second start of bank 1 of slice 0 that reaches the engine after its last access and
        before ``BUSY`` falls must not restart the test
 
-The ``together``, ``coupling`` and ``late`` rounds run in the top's ``bistreport`` run and in the
-second part of the ``bist`` run, which the slice's own checks use.
+The ``together`` and ``coupling`` rounds run in the top's ``bistreport`` run and in the second
+part of the ``bist`` run, which the slice's own checks use. The ``late`` round aims at the bank
+engines and runs only in the latter.
 
 Scan
 ----

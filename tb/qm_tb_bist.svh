@@ -388,7 +388,6 @@
     report_pair(9, 200, 100, 21, 45, 33);
     report_slice_bits(3, 2, 128);
     report_faults_together();
-    bist_late_start(1);
     $display("BIST-REPORT summary macros=%0d wrong=%0d", MACROS, report_wrong);
     status_expect(ST_BIST_BUSY, 1'b0, "BIST_BUSY after the report");
 
