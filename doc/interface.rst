@@ -495,6 +495,20 @@ the register differs from what the planted fault gives. The test fails on any ``
    * - ``slice``
      - bank 3 of the four slices (3, 7, 11, 15), with bit 127 of slice 2's bank stuck at 0
      - one for macro 11, then the list of failing macros
+   * - ``together``
+     - all 24 in one run, with faults present at the same time: two stuck bits in bank 2 of
+       slice 1 (6), one in banks 0 and 3 of slice 2 (8, 11), bit 45 of bank 1 in slices 0 and
+       3 (1, 13), bank 3 of slice 3 (15) with a ``next`` macro (16) and free list 3 (23), and
+       an inversion coupling fault in a ``prev`` macro (19)
+     - one for each faulty macro, then the list of failing macros
+   * - ``coupling``
+     - all 24 in one run, with an idempotent coupling fault whose aggressor row lies above its
+       victim in bank 0 of slice 0 (0), a ``next`` macro (17) and free list 0 (20)
+     - as ``together``
+   * - ``adjacent``
+     - all 24 in one run, with an idempotent coupling fault between adjacent rows in a
+       ``prev`` macro (18), free list 1 (21) and bank 2 of slice 0 (2)
+     - as ``together``
    * - ``summary``
      -
      - one line with the number of ``FAIL`` lines
@@ -513,7 +527,8 @@ the register differs from what the planted fault gives. The test fails on any ``
    * - ``clean``
      - ``BIST[i]`` after the run with no fault, in hex
    * - ``planted``
-     - row, bit and value of the stuck bit
+     - row, bit and value of the stuck bit; for a coupling fault the victim's row, bit and value
+       (``~`` for an inversion), then ``<`` and the aggressor's row, bit and written value
    * - ``fault``, ``result``
      - ``BIST[i]`` after the run with the stuck bit, in hex
    * - ``row``
@@ -530,10 +545,11 @@ For example, macro 5 with bit 22 of row 190 stuck at 0:
    BIST-REPORT macro index=05 level=slice1 instance=u_slice1.u_bank1.u_macro                       clean=00000002 planted=190/22/0 fault=0000be06 row=190 pass
 
 A stuck bit is read against both values within the first three March elements, a quarter of the
-test's operations. The fault package holds one stuck bit at a time, so the ``macro`` round starts
-the macros one after another and moves the bit to the next macro a quarter of a time limit after
-each start. In the ``pair`` round the bit sits in the bank for its first quarter and then moves to
-the free list, whose test is started last.
+test's operations. The ``macro`` and ``pair`` rounds move a single stuck bit from macro to macro
+a quarter of a time limit after each start. In the ``together``, ``coupling`` and ``adjacent``
+rounds every fault is present from the first start to the last result. A coupling fault whose
+aggressor lies above its victim is found only by a descending element, and one between adjacent
+rows only if each element reads a row after the write to the row before it has landed.
 
 Link faults
 -----------

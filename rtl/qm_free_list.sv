@@ -321,8 +321,7 @@ module qm_free_list
   qm_march #(
     .ADDR_W   (6),
     .DATA_W   (64),
-    .ROWS     (64),
-    .TWO_PORT (1'b1)
+    .ROWS     (64)
   ) u_march (
     .clk       (march_clk),
     .rst_n     (rst_n),

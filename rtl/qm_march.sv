@@ -2,8 +2,7 @@
 module qm_march #(
   parameter int ADDR_W = 8,
   parameter int DATA_W = 128,
-  parameter int ROWS = 256,
-  parameter bit TWO_PORT = 0
+  parameter int ROWS = 256
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -104,23 +103,16 @@ module qm_march #(
   end
 
   // STEP DECODE
-  // With two ports a read/write element reads row k while it writes row k-1, so it takes
-  // ROWS+1 cycles and never reads and writes one row in one cycle.
+  // A read/write element reads a row in one cycle and writes it in the next, on two-port macros
+  // too. Reading row k in the cycle that writes row k-1 would let a coupling fault from row k-1
+  // to row k go unseen.
   always_comb begin
     if (has_read && has_write) begin
-      if (TWO_PORT) begin
-        last_step = STEP_W'(ROWS);
-        step_read = step < STEP_W'(ROWS);
-        step_write = step != '0;
-        read_position = step[ADDR_W-1:0];
-        write_position = step[ADDR_W-1:0] - 1'b1;
-      end else begin
-        last_step = STEP_W'(2 * ROWS - 1);
-        step_read = ~step[0];
-        step_write = step[0];
-        read_position = step[ADDR_W:1];
-        write_position = step[ADDR_W:1];
-      end
+      last_step = STEP_W'(2 * ROWS - 1);
+      step_read = ~step[0];
+      step_write = step[0];
+      read_position = step[ADDR_W:1];
+      write_position = step[ADDR_W:1];
     end else begin
       last_step = STEP_W'(ROWS - 1);
       step_read = has_read;

@@ -300,8 +300,7 @@ module qm_pointer_bank #(
   qm_march #(
     .ADDR_W   (7),
     .DATA_W   (64),
-    .ROWS     (128),
-    .TWO_PORT (1'b1)
+    .ROWS     (128)
   ) u_march (
     .clk       (march_clk),
     .rst_n     (rst_n),

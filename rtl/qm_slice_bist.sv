@@ -39,8 +39,7 @@ module qm_slice_bist
     qm_march #(
       .ADDR_W   (ROW_W),
       .DATA_W   (CELL_SLICE_BITS),
-      .ROWS     (ROWS),
-      .TWO_PORT (1'b0)
+      .ROWS     (ROWS)
     ) u_march (
       .clk       (clk),
       .rst_n     (rst_n),

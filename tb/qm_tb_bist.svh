@@ -316,6 +316,17 @@
     together_coupling(qm_fault_pkg::COUPLING, 20, 50, 62, 1'b1, 12, 3, 1'b1);
     together_row[20] = 12;
     report_together("coupling");
+
+    // Adjacent rows, the aggressor's bit and the victim's of opposite parity. A test that reads
+    // row k in the cycle that writes row k-1 sees the victim before the aggressor's write and
+    // then overwrites it, so it misses these. Bank 2 runs alongside with the same fault.
+    together_coupling(qm_fault_pkg::COUPLING, 21, 1, 4, 1'b1, 0, 9, 1'b1);
+    together_row[21] = 0;
+    together_coupling(qm_fault_pkg::COUPLING, 18, 40, 4, 1'b0, 41, 9, 1'b0);
+    together_row[18] = 41;
+    together_coupling(qm_fault_pkg::COUPLING, 2, 1, 4, 1'b1, 0, 9, 1'b1);
+    together_row[2] = 0;
+    report_together("adjacent");
   endtask
 
   // LATE START
