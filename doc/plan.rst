@@ -516,7 +516,9 @@ Memory BIST
 -----------
 
 Every macro has a BIST multiplexer in its wrapper and its own march engine (March C- with a solid
-and a checkerboard background, at the full clock rate). The engine compares the read data with
+and a checkerboard background, at the full clock rate). A read/write element reads a row in one
+cycle and writes it in the next, on the two-port register files as on the banks, so that every
+read sees the write to the row before it. The engine compares the read data with
 the expected value itself, so each slice compares its own banks. Results are read per macro
 through the register port (index ``4*s+b`` for slice banks, 16 to 23 at the top). BIST is
 accepted only with traffic disabled and the block idle, and a reinitialization must follow it,
@@ -556,12 +558,15 @@ so that the bench can place a register access against the end of a test.
    * - ``coupling``
      - an idempotent coupling fault found only in a descending element, in bank 0 of slice 0,
        a ``next`` pointer macro and a free list, in one run of all 24
+   * - ``adjacent``
+     - an idempotent coupling fault between adjacent rows, with the two bits of opposite parity,
+       in a ``prev`` pointer macro, a free list and bank 2 of slice 0, in one run of all 24
    * - ``late``
      - a second start of bank 1 of slice 0 that reaches the engine after its last access and
        before ``BUSY`` falls must not restart the test
 
-The ``together`` and ``coupling`` rounds run in the top's ``bistreport`` run and in the second
-part of the ``bist`` run, which the slice's own checks use. The ``late`` round aims at the bank
+The ``together``, ``coupling`` and ``adjacent`` rounds run in the top's ``bistreport`` run and in
+the second part of the ``bist`` run, which the slice's own checks use. The ``late`` round aims at the bank
 engines and runs only in the latter.
 
 Scan
