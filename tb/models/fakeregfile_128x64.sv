@@ -26,6 +26,18 @@ module fakeregfile_128x64 (
     index = qm_fault_pkg::macro_index($sformatf("%m"));
   end
 
+  // POWER-UP CONTENT
+  // A corrupted pointer can name a row that was never written, and the link check then compares
+  // that row's prev entry with the head. Rows still unknown at time 0 (a four-state start) take a
+  // random value, as on the chip and in a two-state start, so that the compare resolves.
+  initial begin
+    for (int r = 0; r < 128; r++) begin
+      if ($isunknown(memory[r])) begin
+        memory[r] = {$urandom, $urandom};
+      end
+    end
+  end
+
   // LINK FAULT OVERWRITE
   // The macro's clocks are gated and stop between accesses, so a pending overwrite lands at the
   // first edge of either clock after the overwriting write, and a read at that edge already
