@@ -355,7 +355,7 @@ SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates ir_sum
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates bench_starts ir_sum
 
 .PHONY: workload-probe own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -484,8 +484,7 @@ check-ir-sum:
 # Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv bound into
 # the design, which the sign-off bench may not reach into. A run passes when the simulator ends
 # cleanly after BENCH PASS. The workload's run also gives the share of cycles in which each
-# class of gate is enabled. The registers start at 0, because two runs of the bench fail from
-# unknown starts in four states, with or without the gates.
+# class of gate is enabled. The registers start unknown.
 GATES := $(CHECKS)/gates
 
 check-gates: check-cells
@@ -495,7 +494,7 @@ check-gates: check-cells
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv $$plusargs +gate_duty; \
 	    do echo $$file; done) > $(GATES)/$$name.f; \
-	  if timeout $(CHECK_TIMEOUT) $(call run_zero_sim_check,$(GATES)/$$name.f,qm_tb,$(GATES)/$$name.log) \
+	  if timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(GATES)/$$name.f,qm_tb,$(GATES)/$$name.log) \
 	    && grep -q "^BENCH PASS" $(GATES)/$$name.log; then echo "pass $$name"; else echo "fail $$name"; fi; \
 	done < $(GATES)/runs.txt > $(GATES)/results.txt
 	@awk '/^GATE/ {enabled[$$2] += $$4; cycles[$$2] += $$6; gates[$$2]++} \
@@ -506,6 +505,49 @@ check-gates: check-cells
 	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate checks"; grep "^fail" $(GATES)/results.txt; \
 	   echo "workload duty:"; cat $(GATES)/duty.txt) > $(CHECKS)/gates.txt; \
 	  cat $(CHECKS)/gates.txt; [ $$verdict = PASS ]
+
+# BENCH STARTS
+# check-gates runs the bench on the RTL from unknown registers. Here each run is repeated once
+# more, by its place in the list, on the RTL from zero or on the routed netlists of the slice
+# and the top from unknown, zero or random starts. The RTL's random start runs in two states at
+# over ten times the cost of four, so only the runs in STARTS_RANDOM_RTL take it. Every pair of
+# level and start must have run at least once. STARTS_EVERY=1 runs every run in every pair.
+STARTS := $(CHECKS)/bench_starts
+STARTS_MODELS ?= $(MACRO_MODELS)
+STARTS_RANDOM_RTL ?= +test=failure
+STARTS_RESULT ?= $(CHECKS)/bench_starts.txt
+
+# starts_runs LEVEL START LABEL SELECTION
+define starts_runs
+	@position=0; while read -r plusargs; do \
+	  position=$$((position + 1)); \
+	  if $(if $(STARTS_EVERY),true,$(4)); then \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',').$(1).$(3); \
+	    (cat $(STARTS)/$(1).f; for arg in $$plusargs; do echo $$arg; done) > $(STARTS)/$$name.f; \
+	    if timeout $(CHECK_TIMEOUT) $(call $(if $(filter netlist,$(1)),run_gate_sim_check,run_sim_check),$(STARTS)/$$name.f,qm_tb,$(STARTS)/$$name.log,$(2)) \
+	      && tail -n 1 $(STARTS)/$$name.log | grep -q "^BENCH PASS"; then echo "pass $$name"; else echo "fail $$name"; fi; \
+	  fi; \
+	done < $(STARTS)/runs.txt >> $(STARTS)/results.txt
+endef
+
+check-bench-starts: check-cells
+	@rm -rf $(STARTS) && mkdir -p $(STARTS) && touch $(STARTS)/results.txt
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(STARTS)/runs.txt
+	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(RESET_RTL) tb/qm_tb.sv; do echo $$file; done) > $(STARTS)/rtl.f
+	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(RTL_PACKAGE) tb/qm_tb.sv; \
+	  do echo $$file; done) > $(STARTS)/netlist.f
+	$(call starts_runs,rtl,zero,zero,[ $$((position % 4)) -eq 2 ])
+	$(call starts_runs,rtl,random:1,random,[ "$$plusargs" = "$(STARTS_RANDOM_RTL)" ])
+	$(call starts_runs,netlist,,unknown,[ $$((position % 4)) -eq 0 ])
+	$(call starts_runs,netlist,zero,zero,[ $$((position % 4)) -eq 3 ])
+	$(call starts_runs,netlist,random:1,random,[ $$((position % 4)) -eq 1 ])
+	@runs=$$(wc -l < $(STARTS)/results.txt); passed=$$(grep -c "^pass" $(STARTS)/results.txt); missing=""; \
+	  for pair in rtl.zero rtl.random netlist.unknown netlist.zero netlist.random; do \
+	    grep -q "\.$$pair$$" $(STARTS)/results.txt || missing="$$missing $$pair"; done; \
+	  if [ -z "$$missing" ] && [ $$passed -eq $$runs ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  (echo "$$verdict bench_starts: $$passed of $$runs runs pass$${missing:+, none from$$missing}"; \
+	   grep "^fail" $(STARTS)/results.txt) > $(STARTS_RESULT); \
+	  cat $(STARTS_RESULT); [ $$verdict = PASS ]
 
 # WORKLOAD PROBE
 # A bench run of the RTL with flow/workload_probe.sv bound into the macro
@@ -520,7 +562,7 @@ workload-probe: check-cells
 	@name=$$(echo "$(PROBE_RUN)" | tr -d '+' | tr ' ' ','); \
 	(ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv flow/workload_probe.sv $(PROBE_RUN); \
 	  do echo $$file; done) > $(PROBE)/$$name.f; \
-	timeout $(CHECK_TIMEOUT) $(call run_zero_sim_check,$(PROBE)/$$name.f,qm_tb,$(PROBE)/$$name.log); \
+	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(PROBE)/$$name.f,qm_tb,$(PROBE)/$$name.log,zero); \
 	python3 flow/workload_probe.py $(PROBE)/$$name.log $(PROBE_WINDOW) > $(PROBE)/$$name.txt; status=$$?; \
 	cat $(PROBE)/$$name.txt; exit $$status
 
@@ -566,6 +608,10 @@ own-check-cases: check-cells
 	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
 	expect_fail reset_known; \
+	sed -f tests/cases/bench_starts_unknown_rows.sed tb/models/fakeregfile_128x64.sv > $(CASES)/fakeregfile_128x64.sv; \
+	$(MAKE) --no-print-directory check-bench-starts STARTS=$(CASES)/bench_starts STARTS_RESULT=$(CASES)/bench_starts.txt \
+	  STARTS_MODELS="$(subst tb/models/fakeregfile_128x64.sv,$(CASES)/fakeregfile_128x64.sv,$(MACRO_MODELS))" \
+	  > /dev/null 2>&1; expect_fail bench_starts; \
 	sed -f tests/cases/scan_complete_lost_chain.sed $(TOP_CHAINS) > $(CASES)/scan_chains.rpt; \
 	python3 signoff/checks/scan_complete.py --level qm_top $(TOP_NETLIST) $(CASES)/scan_chains.rpt \
 	  --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; \

@@ -1,0 +1,1 @@
+/POWER-UP CONTENT/,/^  end$/d
