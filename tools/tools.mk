@@ -38,10 +38,16 @@ TIMING_LOG_PATTERNS := tools/flat_timing_errors.txt
 # run_timing_check SCRIPT LOG: one timing session with the router's timer
 run_timing_check = $(PNR) -threads $(CHECK_THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1
 
-# run_sim_check FILELIST TOP LOG: a four-state run of the simulator; gate-level
-# netlists run without their specify blocks
-run_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
-run_gate_sim_check = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) --seed 1 > $(3) 2>&1
+# run_sim_check FILELIST TOP LOG [START]: a four-state run of the simulator, from
+# unknown registers, or with START zero or random:N. A random start of the RTL runs
+# qm_top in two states. Gate-level netlists run without their specify blocks, and
+# their random start draws the state of every flip-flop and latch instead, which
+# keeps four states and took 3 s for the bench's latency run against 117 s in two
+# states.
+sim_start = $(if $(filter zero,$(1)),--x-initial 0 -initreg 0,$(if $(filter random:%,$(1)),--two-state=$(1) --two-state-module qm_top))
+gate_sim_start = $(if $(filter zero,$(1)),--x-initial 0 -initreg 0,$(if $(filter random:%,$(1)),-initreg $(1)))
+run_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 $(call sim_start,$(4)) > $(3) 2>&1
+run_gate_sim_check = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) --seed 1 $(call gate_sim_start,$(4)) > $(3) 2>&1
 
 # HAND-OFF
 SDC_READ_PATTERNS := tools/sdc_read_errors.txt
@@ -58,6 +64,3 @@ check_sdc_read = grep -v -E -f $(SDC_READ_ALLOWED) $(1) > $(1:.log=.judged.log);
 # and LIBRARIES (a file listing the Liberty files) come from the caller
 run_equiv_netlists = THREADS=$(THREADS) BUDGET_SECONDS=1800 tools/equiv_netlists.sh $(1) $(2) $(3)
 
-# run_zero_sim_check FILELIST TOP LOG: the same with every register starting at 0, for the bench,
-# whose repair and failure runs fail from unknown starts in four states
-run_zero_sim_check = $(SIM) sim -f $(1) --top $(2) --threads $(CHECK_THREADS) --seed 1 --x-initial 0 > $(3) 2>&1
