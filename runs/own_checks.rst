@@ -94,6 +94,12 @@ Results
      - 12 of 12 bench runs pass with a check bound to each of the top's 68 gates
      - every run
      - PASS
+   * - Bench starts (added after the closure run)
+     - 13 of 13 runs pass: three each on the RTL from zero and on the routed netlists from
+       unknown, zero and random starts, and ``failure`` from a random start of the RTL (run
+       record "Bench runs from unknown starts")
+     - every run
+     - PASS
    * - Static drop seen inside a slice (IR sum), VDD
      - 2.681%: the top's 2.095% at ``u_slice2`` plus the slice's 0.586%
      - 3.0%
@@ -172,4 +178,5 @@ no chain any more. It now ties one register's scan input low by instance
 name, and the check fails on it (``closure_1_1.rst``). The clock-gate
 checks were each seen to fail on a scratch copy of the RTL with that gate's
 enable narrowed, which is not kept in the repository because it is a copy
-of the design (``rtl_freeze.rst``).
+of the design (``rtl_freeze.rst``). The bench-starts check fails with the
+pointer macros' model as it was before it gave unwritten rows a value.
