@@ -139,4 +139,5 @@ These stand as they are and are listed, not mended:
   project's own checks when the registers start unknown in four states,
   with or without the clock gates; they pass from registers at 0 and in
   the sign-off command's runs from random starts. The cause was not
-  established.
+  established. It was later found in the pointer register files' model
+  and mended there (run record "Bench runs from unknown starts").

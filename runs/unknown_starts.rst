@@ -156,6 +156,13 @@ With them at 0, as the own checks now start, the twelve passed as well. The
 two-state random start of the netlists passed the ``latency`` run (117 s).
 The other runs were not made in that form.
 
+``make check-bench-starts STARTS_EVERY=1`` then ran the whole matrix but
+the RTL's unknown start, which ``check-gates`` covers: 60 of 60 runs passed
+in 14 minutes. The synthesized netlists of the slice and the top passed all
+twelve runs from unknown, zero and random flip-flop starts as well (65 s
+from unknown). With the changed model, the sign-off command's bench group
+in Verilator passed (16 of 16 items, 63 s).
+
 Own checks
 ----------
 
@@ -204,11 +211,11 @@ unknown:
 Not covered
 -----------
 
-- The synthesized netlists were not run with the bench.
+- The synthesized netlists are not in the own checks' bench runs.
 - Each random start was made with one seed. A seed under which the
   unwritten row of a corrupted pointer happens to name the head would fail
   the ``repair`` or ``failure`` run, in any simulator, as the chip would
   miss that fault.
 - The own checks give the RTL's two-state random start to the ``failure``
-  run only, and each other run to one pair of level and start. Every run
-  in every pair was made once, as listed above, but only by hand.
+  run only, and each other run to one pair of level and start. The whole
+  matrix takes ``STARTS_EVERY=1``.
