@@ -2057,6 +2057,7 @@ module qm_tb;
 
   `include "qm_tb_bist.svh"
   `include "qm_tb_directed.svh"
+  `include "qm_tb_sustained.svh"
 
   // MAIN
   initial begin
@@ -2099,6 +2100,7 @@ module qm_tb;
       "bist": watchdog_cycles = 260000;
       "bistreport": watchdog_cycles = 120000;
       "workload": watchdog_cycles = 40000;
+      "sustained": watchdog_cycles = 30000;
       default: watchdog_cycles = 60000;
     endcase
 
@@ -2133,6 +2135,7 @@ module qm_tb;
       "collisions": test_collisions();
       "allrows": test_all_rows();
       "linkmerge": test_link_merge();
+      "sustained": test_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2141,6 +2144,11 @@ module qm_tb;
       case (test_name)
         "allrows": test_all_rows();
         "linkmerge": test_link_merge();
+        // The latency test needs an empty buffer and credits counted from zero.
+        "latency": begin
+          main_reset(8, 1'b0);
+          test_latency();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
