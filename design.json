@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linerate",
-      "+test=latency",
       "+test=mainreset",
       "+test=regreset",
       "+test=bistreport",
       "+test=bistrules",
       "+test=repair +and=linkmerge",
-      "+test=failure",
+      "+test=failure +and=latency",
       "+test=fullbuffer +and=allrows",
       "+test=lightload",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,16 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linerate",
-      "+test=latency",
       "+test=mainreset",
       "+test=regreset",
       "+test=bist +part=0",
       "+test=bist +part=1",
       "+test=repair",
-      "+test=failure",
+      "+test=failure +and=latency",
       "+test=fullbuffer",
       "+test=lightload",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",
