@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 32,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 31,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
