@@ -159,6 +159,7 @@
     $display("sustained: %0d cells waiting for each output, receivers drain from cycle %0d (%0.1f ns)",
              SUSTAIN_DEPTH, cycle, $realtime);
     while (cells_accepted - accepted_from < CELLS && cycle < limit + CELLS) @(posedge clk);
+    if (cells_accepted - accepted_from < CELLS) fail("fewer cells written than the buffer has rows");
     stood = cycle;
     stood_ns = $realtime;
     accepted_from = cells_accepted;
