@@ -101,7 +101,9 @@ takes the freed run. The slice keeps its own list otherwise.
      - 32.7 s
 
 The wall times come from ``signoff run --only design,bench -j 3`` on a shared machine, and move
-with its load: the same top bench without ``sustained`` took 38.9 s earlier on the same day. The
+with its load: the same top bench without ``sustained`` took 38.9 s earlier on the same day, and a
+later run of the new list took 39.3 s at the top (``sustained`` 4.35 s) and 36.4 s at the slice
+(4.83 s). The
 new run costs about as much as ``workload``, about 3 s, and the bench's declared time is now 35 s
 at the top and 34 s at the slice.
 
@@ -110,6 +112,8 @@ Not checked
 
 - Power and static drop at this window were not run. The power settings still take the window of
   record.
+- The mutant check at the top caught 28 of 30 and 20 of 20 in control logic, as before. The slice's
+  coverage and mutants were not run.
 - The gate-level runs of the sign-off command were not run with the new list. Its coverage check
   at the top gave 99.63% of lines and 99.20% of branches, as before. The project's gate check,
   which repeats every bench run with the clock-gate checks bound in, passed all twelve runs.
