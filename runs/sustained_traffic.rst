@@ -103,20 +103,24 @@ takes the freed run. The slice keeps its own list otherwise.
 The wall times come from ``signoff run --only design,bench -j 3`` on a shared machine, and move
 with its load: the same top bench without ``sustained`` took 38.9 s earlier on the same day, and a
 later run of the new list took 39.3 s at the top (``sustained`` 4.35 s) and 36.4 s at the slice
-(4.83 s). The
-new run costs about as much as ``workload``, about 3 s, and the bench's declared time is now 35 s
-at the top and 34 s at the slice.
+(4.83 s). The new run costs about as much as ``workload``, about 3 s, and the bench's declared
+time is now 35 s at the top and 34 s at the slice.
+
+Other checks
+------------
+
+- The coverage check at the top gave 99.63% of lines and 99.20% of branches, and the mutant check
+  at the top caught 28 of 30 and 20 of 20 in control logic, both as before.
+- The project's gate check, which repeats every bench run with the clock-gate checks bound in,
+  passed all twelve runs.
+- The test's own bounds were seen to fail on two scratch variants of the bench that were not
+  kept: receivers draining at 5 cells in 49 cycles (816 cells out per 1,000 cycles, 976 rows in
+  use) and at 6 in 48 (every queue ran empty).
 
 Not checked
 -----------
 
 - Power and static drop at this window were not run. The power settings still take the window of
   record.
-- The mutant check at the top caught 28 of 30 and 20 of 20 in control logic, as before. The slice's
-  coverage and mutants were not run.
-- The gate-level runs of the sign-off command were not run with the new list. Its coverage check
-  at the top gave 99.63% of lines and 99.20% of branches, as before. The project's gate check,
-  which repeats every bench run with the clock-gate checks bound in, passed all twelve runs.
-- The test's own bounds were seen to fail on two scratch variants of the bench that were not
-  kept: receivers draining at 5 cells in 49 cycles (816 cells out per 1,000 cycles, 976 rows in
-  use) and at 6 in 48 (every queue ran empty).
+- The sign-off command's gate-level runs were not run with the new list, nor the slice's coverage
+  and mutants.
