@@ -63,21 +63,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 32,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=linerate",
-      "+test=latency",
       "+test=mainreset",
       "+test=regreset",
       "+test=bistreport",
       "+test=bistrules",
       "+test=repair +and=linkmerge",
-      "+test=failure",
+      "+test=failure +and=latency",
       "+test=fullbuffer +and=allrows",
       "+test=lightload",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",
