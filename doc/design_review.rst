@@ -195,3 +195,43 @@ Found by the models
        both slots are full, and enqueues never stall.
      - pipeline model; bank-level random test of the write buffer; every bench run counts
        collisions; all pass
+
+Found by the tests
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - T1
+     - A register file's march engine read row k in the cycle that wrote row k-1. An idempotent
+       coupling fault from row 40 to row 41 of a ``prev`` macro (bit 4 written to 0 sets bit 9
+       to 0) is read before the aggressor's write lands and then overwritten, so the macro
+       reports a pass. 252 of the 48,384 such faults of a 64-row macro were missed.
+     - serious
+     - Every read/write element reads a row in one cycle and writes it in the next, on the
+       register files as on the banks.
+     - bench run ``bistreport``, round ``adjacent`` (failed before the fix); passes
+   * - T2
+     - A bank whose chip enable is held high reads its last row in every idle cycle. No output
+       changes, so the slice's mutant run could not see it, but every level pays its power and
+       the IR sign-off takes that activity.
+     - minor
+     - The specification states when a bank's enable may be high, as two rules at the bank's
+       pins: no row read before its first write, and no row read in two cycles running.
+     - checker in the bank model, on every bank of every slice in every bench run; passes, and
+       fails on the held enable
+   * - T3
+     - A corrupted ``next`` that names a row of the pointer macros that no write has reached is
+       checked against that row's power-up value. If it equals the head's address (1 in 1,024),
+       the check passes and the queue sends a cell that is not its own.
+     - minor
+     - None in this design, for the reason given for M1. The simulation model of the pointer
+       macros gives unwritten rows a random power-up value, as silicon does.
+     - open; the bench's ``repair`` and ``failure`` runs pass from unknown, zero and random
+       starts
