@@ -76,21 +76,22 @@ gds = "$top_layout/13_final.gds"
 # is given as points 2 um apart along each of those straps. One point a bump
 # would read the spreading into the strap under a 2 um square as drop,
 # which the pad does not have.
-# The workload of record is a window of the bench run "fullbuffer" with
-# "allrows" after it, from 20.7 to 21.99 us. Every row of the buffer is
-# then in use and every input has cells waiting, so each row that an output
-# frees is written again at once; outputs 0 to 6 drain at one cell in nine
-# cycles, about line rate, and output 7 at once. Every cell goes through a
-# standing queue, so each enqueue writes and each dequeue reads the pointer
-# register files. Of the bench's runs it comes nearest to every port at line
-# rate with standing queues, and lies above that case on the buffer banks
-# (runs/qm_top_power.rst, workload of record). Both levels take the same
-# window, which the project's check of the drop inside the slices requires.
+# The workload of record is the bench run "sustained" from the time its
+# queues stand to the end of its held window, both printed by the run
+# (about 1.4 to 21.7 us). Every input sends at line rate and a queue stands
+# at every output, so every cell is written to a bank row, both links are
+# written at its enqueue and read at its dequeue, and the free lists give and
+# take a row for each cell: the banks are accessed in 20.8% of cycles, the
+# pointer register files in 41.7% and the free lists in 2.6%, the heaviest
+# traffic that can last. It is heavier at the top than the full-buffer window
+# of "fullbuffer" with "allrows" that release 1.1 took, and level with it in
+# the slice (runs/qm_top_power.rst, workload of record). Both levels take the same window, which the project's
+# check of the drop inside the slices requires.
 [power]
 mode = "func"
-workload = "+test=fullbuffer +and=allrows"
-from_ns = 20700
-to_ns = 21990
+workload = "+test=sustained"
+from_ns = "sustained_stood_ns"
+to_ns = "sustained_end_ns"
 # BEGIN BUMP SOURCES
 # Written by flow/bump_sources.py (make bump-sources): 10 VDD and 15 VSS bumps at a 100 um pitch, first VSS site at (10, 10) um, 16 um pads.
 sources.VDD = [
