@@ -87,8 +87,7 @@ endmodule
 module qm_march_gate_check #(
   parameter int ADDR_W = 8,
   parameter int DATA_W = 128,
-  parameter int ROWS = 256,
-  parameter bit TWO_PORT = 0
+  parameter int ROWS = 256
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -102,8 +101,7 @@ module qm_march_gate_check #(
   qm_march #(
     .ADDR_W   (ADDR_W),
     .DATA_W   (DATA_W),
-    .ROWS     (ROWS),
-    .TWO_PORT (TWO_PORT)
+    .ROWS     (ROWS)
   ) u_shadow (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -226,8 +224,7 @@ bind qm_rf_128x64 qm_rf_gate_check u_gate_check (
 bind qm_free_list qm_march_gate_check #(
   .ADDR_W   (6),
   .DATA_W   (64),
-  .ROWS     (64),
-  .TWO_PORT (1'b1)
+  .ROWS     (64)
 ) u_march_check (
   .clk       (clk),
   .rst_n     (rst_n),
@@ -239,8 +236,7 @@ bind qm_free_list qm_march_gate_check #(
 bind qm_pointer_bank qm_march_gate_check #(
   .ADDR_W   (7),
   .DATA_W   (64),
-  .ROWS     (128),
-  .TWO_PORT (1'b1)
+  .ROWS     (128)
 ) u_march_check (
   .clk       (clk),
   .rst_n     (rst_n),
