@@ -514,18 +514,22 @@ check-ir-sum:
 	  --power VDD --ground VSS --supply $(SUPPLY_V) --limit $(IR_SUM_LIMIT) --out $(CHECKS)/ir_sum.txt > /dev/null
 
 # CLOCK GATES
-# Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv bound into
-# the design, which the sign-off bench may not reach into. A run passes when the simulator ends
-# cleanly after BENCH PASS. The workload's run also gives the share of cycles in which each
-# class of gate is enabled. The registers start unknown.
+# Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv and the
+# mutant checks of tb/qm_mutant_checks.sv bound into the design, which the sign-off bench may
+# not reach into. A run passes when the simulator ends cleanly after BENCH PASS. The workload's
+# run also gives the share of cycles in which each class of gate is enabled. The registers
+# start unknown. Each mutant check's shadow registers must differ from the design's in some
+# cycle of some run, or its assertions have shown nothing and the target fails.
 GATES := $(CHECKS)/gates
+MUTANT_SHADOWS := access_done main_rdata drain_count
 
 check-gates: check-cells
 	@rm -rf $(GATES) && mkdir -p $(GATES)
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(GATES)/runs.txt
 	@while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv $$plusargs +gate_duty; \
+	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv tb/qm_mutant_checks.sv \
+	    $$plusargs +gate_duty; \
 	    do echo $$file; done) > $(GATES)/$$name.f; \
 	  if timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(GATES)/$$name.f,qm_tb,$(GATES)/$$name.log) \
 	    && grep -q "^BENCH PASS" $(GATES)/$$name.log; then echo "pass $$name"; else echo "fail $$name"; fi; \
@@ -533,10 +537,19 @@ check-gates: check-cells
 	@awk '/^GATE/ {enabled[$$2] += $$4; cycles[$$2] += $$6; gates[$$2]++} \
 	  END {for (name in gates) printf "%s: %d gates enabled in %.2f%% of their cycles\n", name, gates[name], 100 * enabled[name] / cycles[name]}' \
 	  $(GATES)/test=workload.log | sort > $(GATES)/duty.txt
+	@for log in $(GATES)/*.log; do \
+	  awk -v run=$$(basename $$log .log) '/^SHADOW/ {differ[$$2] += $$4; cycles[$$2] += $$6} \
+	    END {for (name in differ) printf "%s %s %d %d\n", name, run, differ[name], cycles[name]}' $$log; \
+	done | sort > $(GATES)/shadow.txt
 	@runs=$$(wc -l < $(GATES)/runs.txt); passed=$$(grep -c "^pass" $(GATES)/results.txt); \
-	  if [ $$runs -gt 0 ] && [ $$passed -eq $$runs ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate checks"; grep "^fail" $(GATES)/results.txt; \
-	   echo "workload duty:"; cat $(GATES)/duty.txt) > $(CHECKS)/gates.txt; \
+	  idle=$$(for name in $(MUTANT_SHADOWS); do \
+	    awk -v name=$$name '$$1 == name {sum += $$3} END {if (sum == 0) print name}' $(GATES)/shadow.txt; done); \
+	  if [ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ -z "$$idle" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate and mutant checks"; grep "^fail" $(GATES)/results.txt; \
+	   for name in $$idle; do echo "never differs: $$name"; done; \
+	   echo "workload duty:"; cat $(GATES)/duty.txt; \
+	   echo "mutant shadows, cycles that differ:"; \
+	   awk '$$3 > 0 {printf "%s %s %d of %d\n", $$1, $$2, $$3, $$4}' $(GATES)/shadow.txt) > $(CHECKS)/gates.txt; \
 	  cat $(CHECKS)/gates.txt; [ $$verdict = PASS ]
 
 # BENCH STARTS

@@ -1129,18 +1129,21 @@ module qm_tb;
   endtask
 
   // TEST: MAIN RESET
-  task automatic access_under_main_reset(input logic write, input int offset);
+  task automatic access_under_main_reset(input logic write, input int offset, input int delay);
     logic [31:0] data;
     logic completed;
     longint fall_reg_cycle;
     logic acked_before;
     logic acked_after;
     reg_write32(REG_CONTROL, write ? 32'd1 : 32'd0);
+    // The ID read leaves read data in the crossing that neither outcome of the access can give.
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before a main reset");
     fork
       reg_access(write, REG_CONTROL, 32'd0, data, completed);
       begin
         while (!reg_req) @(posedge reg_clk);
         repeat (offset) @(posedge reg_clk);
+        repeat (delay) @(posedge clk);
         fall_reg_cycle = reg_cycle;
         main_reset(40, 1'b1);
       end
@@ -1195,9 +1198,16 @@ module qm_tb;
     /* verilator unroll_disable */
     for (int offset = 0; offset < 10; offset++) begin
       wait_cycles(80);
-      access_under_main_reset(1'b1, offset);
+      access_under_main_reset(1'b1, offset, 0);
       wait_cycles(80);
-      access_under_main_reset(1'b0, offset);
+      access_under_main_reset(1'b0, offset, 0);
+    end
+
+    // a read cut at each clk cycle of one reg_clk period, so that one reset meets its access
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 8; delay++) begin
+      wait_cycles(80);
+      access_under_main_reset(1'b0, 1, delay);
     end
     stop_senders();
     wait_drain(6000, "main reset");
