@@ -94,6 +94,13 @@ Results
      - 12 of 12 bench runs pass with a check bound to each of the top's 68 gates
      - every run
      - PASS
+   * - Equivalent mutants (added after the closure run)
+     - 12 of 12 bench runs pass with the checks of the top's two surviving
+       mutants bound in beside the gate checks (``tb/qm_mutant_checks.sv``);
+       the shadows differ from the design in ``mainreset`` (``main_rdata``,
+       287 cycles) and in the BIST runs (``drain_count`` in all 24 engines)
+     - every run, and each shadow differing in some run
+     - PASS
    * - Bench starts (added after the closure run)
      - 13 of 13 runs pass: three each on the RTL from zero and on the routed netlists from
        unknown, zero and random starts, and ``failure`` from a random start of the RTL (run
@@ -178,5 +185,9 @@ no chain any more. It now ties one register's scan input low by instance
 name, and the check fails on it (``closure_1_1.rst``). The clock-gate
 checks were each seen to fail on a scratch copy of the RTL with that gate's
 enable narrowed, which is not kept in the repository because it is a copy
-of the design (``rtl_freeze.rst``). The bench-starts check fails with the
-pointer macros' model as it was before it gave unwritten rows a value.
+of the design (``rtl_freeze.rst``). The mutant checks were each seen to
+fail on a scratch copy of the check with its shadow changed, and the
+target fails when a shadow never differs from the design in any run (run
+record "RTL freeze", section "Tests of the hardest logic"). The
+bench-starts check fails with the pointer macros' model as it was before it
+gave unwritten rows a value.

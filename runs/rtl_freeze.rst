@@ -86,7 +86,7 @@ sign-off command's own mutated netlist: ``qm_ingress_ctrl`` line 80 (port
 queue, or twice). Line 117 is killed by two errors in one window of the
 near-full phase, the thinnest of the four. The other two are equivalent:
 
-- ``qm_regs`` line 251, the main reset of ``access_done`` removed.
+- ``qm_regs`` line 251 (285 in the present RTL), the main reset of ``access_done`` removed.
   ``access_done`` then follows ``access`` at the first edge of a main reset
   when an access was issued in the cycle before. Its only loads are in the
   register-port crossing, whose ``main_ready`` falls one edge earlier and
@@ -95,7 +95,23 @@ near-full phase, the thinnest of the four. The other two are equivalent:
   the request. Every later acknowledge comes with a real ``access_done``,
   which reloads the read data at the same edge. No sequence at the ports,
   resets of any length included, tells the two apart.
-- ``qm_march`` line 157 (slice 0, bank 2), bit 1 of ``drain_count``
+
+  ``make check-gates`` binds a check into the crossing that runs the
+  mutant's ``access_done`` beside the design's, with the registers that
+  load it (``main_busy``, ``main_ack``, ``main_rdata``, the acknowledge
+  synchronizer and ``ack_seen_low``). It asserts in every cycle that
+  ``main_busy`` and ``main_ack`` differ only with ``main_ready`` low, the
+  synchronizer and ``ack_seen_low`` only with ``ready_sync`` low, and
+  ``main_rdata`` only with the design's ``main_ack`` low and the mutant's
+  low or held off by ``main_ready``, and that every ``pass_end`` takes the
+  same read data. The ``mainreset`` run reads ``ID`` before each
+  access that a reset cuts, so that the cut access leaves other data, and
+  cuts a read at each ``clk`` cycle of one ``reg_clk`` period. Three of its
+  resets meet an access, and ``main_rdata`` then differs in 287 of 21,446
+  cycles. ``main_busy`` and ``main_ack`` would differ only after a main
+  reset of one cycle, which the specification does not allow and the bench
+  does not apply, so those assertions are never active.
+- ``qm_march`` line 157 (149 in the present RTL; slice 0, bank 2), bit 1 of ``drain_count``
   inverted on the hold input at the last step of the solid pass. There the
   register is 0 in the design, because it is loaded only at the end of the
   checkerboard pass and reaches 0 before the engine goes idle, so the
@@ -103,6 +119,20 @@ near-full phase, the thinnest of the four. The other two are equivalent:
   compare with 1 that ends the test, and the end of the checkerboard pass
   loads 4 from the other input, so ``done``, ``active`` and every later
   state are unchanged.
+
+  The check bound into every engine runs the mutant's ``drain_count``
+  beside the design's and asserts that where the two differ the engine is
+  running and neither is 1. They differ in all 24 engines in
+  ``bistreport`` (302,080 engine cycles), and in a few engines in
+  ``bistrules`` and ``collisions``.
+
+Each assertion was seen to fail on a scratch copy of the check with the
+shadow changed: ``drain_count`` with bit 0 inverted instead of bit 1,
+``main_ack`` that never falls, ``ack_seen_low`` that is never set, and
+``main_rdata`` that skips its reload after a cut access. The last gives
+``read data taken as 00000001, the mutant's is 00000000``, the reset
+value of ``CONTROL`` against the data of the cut read. ``check-gates``
+also fails when a shadow never differs in any run.
 
 Four branches cannot be reached from the ports, and are listed as such:
 
@@ -128,7 +158,8 @@ These stand as they are and are listed, not mended:
 
 - The link check cannot see a corrupted ``next`` that lands on a cell whose
   stale ``prev`` names it (review finding M1).
-- The two equivalent mutants and the four unreachable branches above.
+- The two mutants shown equivalent by assertion and the four unreachable
+  branches above.
 - Three mutants of the slice's own run survive (``qm_march`` lines 133 and
   152, ``qm_slice`` line 120), listed in ``closure.rst``; no test aimed at
   them yet.
