@@ -110,7 +110,11 @@ near-full phase, the thinnest of the four. The other two are equivalent:
   resets meet an access, and ``main_rdata`` then differs in 287 of 21,446
   cycles. ``main_busy`` and ``main_ack`` would differ only after a main
   reset of one cycle, which the specification does not allow and the bench
-  does not apply, so those assertions are never active.
+  does not apply, so those assertions are never active there. A scratch
+  bench of the crossing alone, not kept, cut reads with main resets of one
+  to four cycles at 40 offsets each. ``main_ack`` differed in 20 cycles and
+  the synchronizer in 3, always with the register side held off, and no
+  assertion failed.
 - ``qm_march`` line 157 (149 in the present RTL; slice 0, bank 2), bit 1 of ``drain_count``
   inverted on the hold input at the last step of the solid pass. There the
   register is 0 in the design, because it is loaded only at the end of the
