@@ -560,7 +560,7 @@ check-gates: check-cells
 # level and start must have run at least once. STARTS_EVERY=1 runs every run in every pair.
 STARTS := $(CHECKS)/bench_starts
 STARTS_MODELS ?= $(MACRO_MODELS)
-STARTS_RANDOM_RTL ?= +test=failure
+STARTS_RANDOM_RTL ?= +test=failure +and=latency
 STARTS_RESULT ?= $(CHECKS)/bench_starts.txt
 
 # starts_runs LEVEL START LABEL SELECTION
