@@ -277,8 +277,8 @@ IR drop
 Static IR drop may take 3% of the supply on each rail over both levels together. The slice's
 share is 0.8%. The top's own cells see only the top's drop, limited to 3.0%; a cell of a slice sees
 the top's drop at the slice's power pins plus the slice's own, which the project's check ``ir_sum``
-holds to 3.0%. Figures are at the workload of record (below), from the release 1.1 closure run
-(``runs/closure_1_1.rst``).
+holds to 3.0%. Figures are at the workload of record (below), from the release 1.2 closure run
+(``runs/closure_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -287,44 +287,39 @@ holds to 3.0%. Figures are at the workload of record (below), from the release 1
      - limit
      - VDD
      - VSS
-     - release 1.0 (workload ``workload``)
+     - release 1.1 (``fullbuffer`` with ``allrows``)
    * - inside ``qm_slice``
      - 0.8%
-     - 0.59% (4.1 mV)
+     - 0.56% (3.9 mV)
      - 0.46% (3.2 mV)
-     - 0.55% / 0.45%
+     - 0.59% / 0.46%
    * - ``qm_top``, worst anywhere
      - 3.0%
-     - 2.33% (16.3 mV), at pointer bank 0
+     - 2.42% (16.9 mV), at pointer bank 0
      - 1.88% (13.1 mV), at ``u_slice1``
-     - 2.07% / 1.88%, at the slices
+     - 2.33% / 1.88%
    * - ``qm_top`` at the slices' power pins
      - 
-     - 2.09% (``u_slice2``)
+     - 2.10% (``u_slice2``)
      - 1.88% (``u_slice1``)
-     - 2.07% / 1.88%
+     - 2.10% / 1.88%
    * - a cell of a slice (``ir_sum``)
      - 3.0%
-     - 2.68%
+     - 2.66%
      - 2.34%
-     - 2.62% / 2.33%
+     - 2.68% / 2.34%
 
-The workload of record is the window of the bench run ``fullbuffer`` with ``allrows`` from 20.7
-to 21.99 us. Every row of the buffer is in use and every cell goes through a standing queue, so
-each enqueue writes and each dequeue reads the pointer register files, which are clocked in 35 to
-42% of cycles; the buffer banks are accessed in 23 to 24% of cycles for reads and for writes
-alike, and the free lists are idle. The heaviest traffic that can last, every input at line rate
-with queues standing at every output, would clock the pointer register files in about 42% of
-cycles, the banks in 21% and the free lists in about 3%; no run of the bench brings it, and the
-window of record is the nearest (``runs/qm_top_power.rst``). The chip's own IR run must assume at
-least that load: standing queues, the pointer register files read and written in about 42% of
-cycles each, the buffer banks in 25%, and 214.8 mW for the block at TT on the macro models, of
-which each slice draws 43.56 mW and the top's own cells 20.56 mW. At release 1.0's workload, at
-which no queue holds more than one cell, the register files draw 1.66 mW of Liberty power in all
-against 8.87 mW at the workload of record, and the top's worst VDD drop moves from the slices to
-the pointer banks in the north strip. With a bump of each rail every 50 um, the register files
-clocked in every cycle read 2.01% and 1.35% at the top (a scratch configuration of release 1.0,
-not a run of record).
+The workload of record is the bench run ``sustained`` from the time its queues stand to the end of
+its held traffic (1.40 to 21.65 us), the heaviest traffic that can last: every input at line rate
+with a queue standing at every output. The buffer banks are then accessed in 20.8% of cycles, the
+pointer register files in 41.7% and the free lists in 2.6%, for reads and writes alike
+(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 216.0 mW
+for the block at TT on the macro models, of which each slice draws 43.54 mW and the top's own
+cells 21.86 mW. At release 1.0's workload, at which no queue holds more than one cell, the
+register files draw 1.66 mW of Liberty power in all against 10.07 mW at the workload of record,
+and the top's worst VDD drop moves from the slices to the pointer banks in the north strip. With a
+bump of each rail every 50 um, the register files clocked in every cycle read 2.01% and 1.35% at
+the top (a scratch configuration of release 1.0, not a run of record).
 
 The slice is fed along its 31 M6 supply straps of each rail, 0.288 um wide at a 5.4 um pitch, which
 the top's M7 straps cross every 5.4 um for each rail.
@@ -369,10 +364,10 @@ file two. Sign-off adds the specification's 6, 3 and 2 mW to each instance on to
 
 The Liberty figures are those of each instance clocked in every cycle. The register files' read
 and write clocks pass through clock gates enabled by their enables, so at the workload of record
-they draw 8.87 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
+they draw 10.07 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
 for each pointer bank and 2 mW for each free list) stand for most of their power. The block draws
-214.8 mW at the workload of record at TT, the four slices 43.56 mW each of it
-(``runs/closure_1_1.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following figures rest on the macro models
+216.0 mW at the workload of record at TT, the four slices 43.54 mW each of it
+(``runs/closure_1_2.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following figures rest on the macro models
 and are estimates:
 
 - the power of both levels;
@@ -483,14 +478,14 @@ Each view is written from the final database of its level.
 The manifest's notes carry the caveats that each view has. The top's timing views leave out
 exceptions given with ``-to``, such as the reset pins' bound to their synchronizers, so the chip
 must apply that bound itself. The GDS holds the three macros as cells without layout, which the
-chip fills with the real macros. The hand-off of the layout of record has no run record in
-``runs/`` yet.
+chip fills with the real macros. The hand-off of release 1.2 was written from the databases of
+its closure run (``runs/closure_1_2.rst``).
 
 What integration must confirm
 -----------------------------
 
 - The bump pitch over the block. At a 100 um pitch the top is within its 3.0% at the workload of
-  record (2.33%), with 0.67 points to spare; the chip's own IR run must use its real bumps.
+  record (2.42%), with 0.58 points to spare; the chip's own IR run must use its real bumps.
 - The bump phase and the 16 um pad, which are our assumptions.
 - The placement of the block in its own orientation, or else the bump sources and the IR check
   run again.

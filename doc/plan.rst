@@ -820,23 +820,23 @@ routed clean but took up to 89 ps of setup at the pointer banks, so neither was 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the block's 214.8 mW at the workload of record, 307 mA
-flow through it, or 31 mA a VDD bump and 20 mA a VSS bump.
+Chip integration must keep that phase. At the block's 216.0 mW at the workload of record, 309 mA
+flow through it, or 31 mA a VDD bump and 21 mA a VSS bump.
 
-Power and drop are signed off at the workload of record: the window of the bench run
-``fullbuffer`` with ``allrows`` from 20.7 to 21.99 us, in which every row of the buffer is in use,
-every cell goes through a standing queue, and each enqueue writes and each dequeue reads the pointer
-register files (35 to 42% of cycles for each). It is the bench's nearest run to every input at line
-rate with queues standing at the outputs, the heaviest traffic that can last
-(``runs/qm_top_power.rst``). Both levels take the same window. Up to release 1.0 the workload was
-the bench run ``workload``, at which the pointer register files are never accessed.
+Power and drop are signed off at the workload of record: the bench run ``sustained`` from the time
+its queues stand to the end of its held traffic, in which every input sends at line rate with a
+queue standing at every output, the heaviest traffic that can last. The banks are accessed in
+20.8% of cycles, the pointer register files in 41.7% and the free lists in 2.6%
+(``runs/qm_top_power.rst``). Both levels take the same window. Release 1.1 took a window of
+``fullbuffer`` with ``allrows``, and release 1.0 the bench run ``workload``, at which the pointer
+register files are never accessed.
 
 Before the register files' clocks were gated, the top dropped 4.61% on VDD and 2.78% on VSS, at
 the register files in the middle of the north strip, which with the queue manager around them drew
 about 56 mW in a band 120 um wide. The register files' whole power is their clock pins' internal
 power, so their read and write clocks are now gated by their enables, and the top's idle
-registers with them. At the workload of record the slice drops 0.59% on VDD and 0.46% on VSS, the
-top 2.33% on VDD (at pointer bank 0) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
-is 2.68% and 2.34% (release 1.1 closure run, ``runs/closure_1_1.rst``). Spreading the register files
+registers with them. At the workload of record the slice drops 0.56% on VDD and 0.46% on VSS, the
+top 2.42% on VDD (at pointer bank 0) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
+is 2.66% and 2.34% (release 1.2 closure run, ``runs/closure_1_2.rst``). Spreading the register files
 along the strip and a denser M7 were tried first, and both cost more setup than the design has
 (``runs/qm_top_power.rst``).

@@ -198,6 +198,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
      - n/a
+   * - `closure run, release 1.2 <closure_1_2.rst>`_
+     - both levels from a fresh clone, whole sign-off of each at the bench run ``sustained``, own checks, release runs, hand-off
+     - +40.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - n/a
+     - 0
+     - n/a
+   * - `power workload, release 1.2 <qm_top_power.rst>`_
+     - power and ir checks alone on the routed databases of the release 1.2 closure run, at release 1.1's window (the other, of record, is the closure run itself)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `CI checks <ci_checks.rst>`_
      - global placement; the steps of CI and their run time
      - n/a
@@ -213,5 +229,8 @@ sign-off command's ir check alone; their slacks are the flow's. The RTL
 freeze and the routed outlines are recorded in `rtl_freeze.rst
 <rtl_freeze.rst>`_, the top's grid and bumps in `qm_top_power.rst
 <qm_top_power.rst>`_, the own checks in `own_checks.rst
-<own_checks.rst>`_, and the bank enable check with its bad inputs in
-`bank_enable.rst <bank_enable.rst>`_.
+<own_checks.rst>`_, the bank enable check with its bad inputs in
+`bank_enable.rst <bank_enable.rst>`_, the march order on the register files
+in `bist_two_port.rst <bist_two_port.rst>`_, the bench's failures from
+unknown starts in `unknown_starts.rst <unknown_starts.rst>`_ and the bench
+run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_.

@@ -129,6 +129,33 @@ slice lane about 400 s and the function lane about 250 s, so ``make ci``
 should take about seven and a half minutes at 15 threads. This is an
 estimate, not a measurement.
 
+The merged tree of release 1.2 (commit ``2e91046``, with the bench run
+``sustained``, the new BIST rounds, the bank enable check, the own checks
+from unknown starts and the mutant checks) ran ``make ci`` from a fresh clone
+with an empty ``build/`` and an empty ``HOME``, with the lanes cut to six
+threads (``CI_MUTANT_JOBS=3 CI_FUNCTION_JOBS=1 CI_FLOW_THREADS=2
+CI_EARLY_THREADS=1``), while the top's sign-off of the release 1.2 closure run
+held eight threads. All ten steps passed in 944 s:
+
+.. code-block:: text
+
+   flow passed 24 s
+   equivalence passed 43 s
+   function passed 375 s
+   floorplan_cases passed 0 s
+   model passed 2 s
+   bist_registers passed 0 s
+   gates passed 83 s
+   early_top passed 633 s
+   early_slice passed 653 s
+   mutants passed 944 s
+
+``gates`` now runs the bench from unknown starts with the mutant checks bound
+in, which takes about twice its time of release 1.1. The bench's runs are
+longer too (``sustained``, the BIST rounds with faults together, the main
+reset test's cut accesses), so the mutant lane at seven threads will take
+somewhat over the 430 s estimated above.
+
 Bad inputs
 ----------
 

@@ -20,8 +20,87 @@ bench run ``workload``, in which input p sends only to output p. Every
 queue then holds at most one cell, so the pointer register files are never
 accessed and the free lists in about 3% of cycles. In service, traffic to
 several outputs builds queues, and every enqueue then writes a link and
-every dequeue reads one. Release 1.1 takes the workload at the heaviest
-sustained traffic that the bench's runs bring, on both levels.
+every dequeue reads one. Release 1.1 took the workload at the heaviest
+sustained traffic that the bench's runs then brought, a window of
+``fullbuffer`` with ``allrows``, on both levels. Release 1.2 takes the new
+bench run ``sustained``, which is the heaviest traffic that can last.
+
+Release 1.2: the bench run ``sustained``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sustained`` holds every input at line rate with a queue standing at every
+output for 20.3 us (``sustained_traffic.rst``). Its window runs from the
+time its queues stand to the end of the held traffic, both printed by the
+run as figures (``sustained_stood_ns`` and ``sustained_end_ns``, 1,398 and
+21,652 ns), which the power configuration names. Over it the banks are
+accessed in 20.8% of cycles, the pointer register files in 41.7% and the
+free lists in 2.6%, for reads and writes alike: the heaviest case, which no
+run had brought before.
+
+Both windows were judged on the routed databases of the release 1.2
+closure run (``closure_1_2.rst``). ``sustained`` is the closure run itself.
+The window of release 1.1 was run with the power and ir checks alone on the
+same databases (``signoff run --only power,ir``, its own ``--out``, and a
+scratch configuration that names the window), with the slices at the
+closure run's 43.54 mW. The slice's own run of that window was made on a
+layout built from the same commit, whose slice is byte for byte the
+closure run's.
+
+.. list-table:: Release 1.2, the two sustained cases (TT)
+   :header-rows: 1
+
+   * - Figure
+     - ``sustained``, 1.40 to 21.65 us (of record)
+     - ``fullbuffer`` with ``allrows``, 20.7 to 21.99 us
+   * - register files clocked, pointer / free list (% of cycles)
+     - 41.6 to 41.7 / 2.6
+     - 34.6 to 41.6 / 0
+   * - top's own cells (register files' Liberty)
+     - 21.86 mW (10.07)
+     - 20.90 mW (8.86)
+   * - slice
+     - 43.54 mW
+     - 43.56 mW
+   * - block
+     - 216.0 mW
+     - 215.2 mW
+   * - top, worst VDD / VSS
+     - 2.42% / 1.88% (pointer bank 0 / ``u_slice1``)
+     - 2.33% / 1.87%
+   * - top at the slices' pins, worst VDD / VSS
+     - 2.10% / 1.88%
+     - 2.10% / 1.87%
+   * - inside the slice, VDD / VSS
+     - 0.56% / 0.46%
+     - 0.59% / 0.46%
+   * - sum at the slices (``ir_sum``), VDD / VSS
+     - 2.66% / 2.34%
+     - 2.68% / 2.34%
+
+``sustained`` is the heavier case, and it is the workload of record on both
+levels. The top's own cells draw 0.96 mW more than in release 1.1's window,
+1.2 mW of it in the register files, because the free lists give and take a
+row with every cell and the lower pointer banks are clocked in 41.7% of
+cycles instead of 35%. The block draws 0.8 mW more, and the top's worst
+drop on VDD, at pointer bank 0, is 2.42% against 2.33%. The slice is a
+little lighter, since its banks are accessed in 20.8% of cycles instead of
+23 to 24%: 0.01 mW less and 0.03 point less drop inside it. The drop at the
+slices' pins is the same in both, because the top's extra power lies in the
+north strip, so the sum at the slices is 2.66% on VDD against 2.68%.
+Every drop is within its limit (3.0%, and 0.8% inside the slice), so no
+change to the design, the grid or the bumps was needed, and the
+head-pointer loop and every macro path keep their margin (closure run's
+own macro-path check, ``closure_1_2.rst``).
+
+.. figure:: qm_top_ir_record.png
+
+   Power density of the top's own cells (0 to 10 W/mm2, top), and static
+   drop on VDD and VSS (0 to 5%, blue to red), at the workload of record,
+   from the release 1.2 closure run (bench run ``sustained``). Slices are black; their own drop is
+   in their own run. Drawn by ``flow/ir_map.py``.
+
+Release 1.1 candidates
+~~~~~~~~~~~~~~~~~~~~~~
 
 The candidates were judged on the routed top and slice of the release 1.1
 closure run (``runs/closure.rst``), whose layout inputs are those of
@@ -176,8 +255,8 @@ release 1.1 closure run itself, with matched slice power. In the strip,
 VDD is worst at a free list in every candidate but the last two, and at
 pointer bank 0 in those; VSS at pointer bank 2.
 
-Why this window
-~~~~~~~~~~~~~~~
+Why release 1.1's window
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The heaviest traffic that can last is every input at line rate, 8 x
 50 Gb/s of 64-byte cells, 0.833 cells a cycle at 937.5 MHz, with queues
@@ -189,7 +268,7 @@ files: about 41.7% of cycles for each, for reads and writes alike. The
 free lists give and take a row with every cell, about 2.6% of cycles for
 each.
 
-No run of the bench is that case. ``linerate`` brings every input at line
+Up to release 1.1 no run of the bench was that case. ``linerate`` brings every input at line
 rate to random outputs, but the receivers' buffers of 16 cells absorb most
 of the contention and the block's queues stay short: the pointer register
 files are clocked in 7 to 10% of cycles, whatever the seed. The window of
@@ -218,16 +297,9 @@ workload (it fails otherwise). The throughput figure stays on the
 ``bench_cells_per_kcycle`` is 1,000 (at least 998), and only that run's
 log gives it.
 
-At the workload of record the top reads 2.33% on VDD and 1.88% on VSS, the
+At release 1.1's workload of record the top read 2.33% on VDD and 1.88% on VSS, the
 slice 0.59% and 0.46%, and the sum at the slices 2.68% and 2.34%, all
 within 3.0%, so no change to the design was needed for release 1.1.
-
-.. figure:: qm_top_ir_record.png
-
-   Power density of the top's own cells (0 to 10 W/mm2, top), and static
-   drop on VDD and VSS (0 to 5%, blue to red), at the workload of record,
-   from the release 1.1 closure run. Slices are black; their own drop is
-   in their own run. Drawn by ``flow/ir_map.py``.
 
 Static drop at closure
 ----------------------

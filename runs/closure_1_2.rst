@@ -1,0 +1,218 @@
+Closure run, release 1.2
+========================
+
+Release 1.2 closes the verification items that release 1.1 left open and signs off power and
+static IR drop at the heaviest traffic that can last. One change to the design was needed: the
+register files' march engines now read and write a row in two cycles, because the pipelined
+order missed coupling faults between adjacent rows (``bist_two_port.rst``). The constraints and
+the layout flow are those of release 1.1.
+
+The closure run is ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record THREADS=8`` from a fresh
+clone of commit ``642d293`` with an empty ``build/``: both levels from RTL to GDS, the ECO stage
+included, then the sign-off command on each level (``signoff run -j 8 --record``) and the
+project's own checks on those runs' databases. The layout of both levels took 8 minutes, the
+slice's sign-off 21 minutes and the top's 61 minutes, while the release 1.1 window was
+judged on the same databases and a CI run shared the machine.
+
+What changed from release 1.1
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+     - Record
+   * - March order on the register files
+     - Every read/write element reads a row in one cycle and writes it in the next, on the
+       register files as on the banks. The pipelined order missed 252 of the 48,384
+       idempotent coupling faults of a 64-row macro.
+     - ``bist_two_port.rst``
+   * - BIST rounds with faults present together
+     - The macro models hold any number of stuck bits and coupling faults at once. The bench's
+       BIST report runs rounds with two faults in one macro, faults in two banks of a slice, one
+       bank and bit in two slices, a bank with a pointer macro and a free list, an
+       order-dependent coupling fault in each macro class, and adjacent-row coupling faults.
+     - ``doc/plan.rst``, "BIST verification"
+   * - The slice's three surviving mutants
+     - ``qm_march`` line 133 is caught by the descending-order coupling round, line 152 by a
+       second start that lands in the last cycles of a bank's test, and ``qm_slice`` line 120 by
+       the bank enable rule, checked at every bank of every slice.
+     - ``bank_enable.rst``
+   * - The top's two surviving mutants
+     - Bound checks in the own gate checks keep each mutant's register beside the design's and
+       assert on every cycle of every run the conditions on which their equivalence rests. The
+       main reset test now cuts register accesses, so that both checks are active.
+     - ``rtl_freeze.rst``
+   * - Unknown starts
+     - The bench's ``repair`` and ``failure`` runs failed from unknown starts because the
+       pointer macros' model left unwritten rows unknown, which silicon powers up at some value.
+       The model now gives them a random value, and the own checks run the bench from unknown,
+       zero and random starts on the RTL and the routed netlists.
+     - ``unknown_starts.rst``
+   * - Heaviest sustained traffic
+     - New bench run ``sustained``, every input at line rate with a queue standing at every
+       output for 20.3 us, and the workload of record on both levels
+     - ``sustained_traffic.rst``, ``qm_top_power.rst``
+   * - CI
+     - The steps run in three lanes side by side
+     - ``ci_checks.rst``
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+   * - ``qm_slice``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - ``qm_top``
+     - SIGNOFF PASS
+     - 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The status lines, with the notes of the power and ir checks, are in
+``excerpts/qm_slice_signoff_1_2.txt`` and ``excerpts/qm_top_signoff_1_2.txt``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qm_slice``
+     - ``qm_top``
+     - release 1.1 (slice, top)
+   * - setup slack, worst mode and corner (ns)
+     - +0.0625
+     - +0.0407
+     - +0.0625, +0.0341
+   * - hold slack, worst mode and corner (ns)
+     - +0.0138
+     - +0.0121
+     - +0.0138, +0.0118
+   * - power, TT, at the workload of record (mW)
+     - 43.54
+     - 216.03
+     - 43.56, 214.78 (``fullbuffer`` with ``allrows``)
+   * - static IR drop, VDD
+     - 0.56% (3.9 mV)
+     - 2.42% (16.9 mV, at pointer bank 0)
+     - 0.59%, 2.33% (at pointer bank 0)
+   * - static IR drop, VSS
+     - 0.46%
+     - 1.88% (13.1 mV, at ``u_slice1``)
+     - 0.46%, 1.88%
+   * - synthesized cells
+     - 14,176
+     - 32,578
+     - 14,176, 32,393
+   * - die area (um2)
+     - 18,441
+     - 104,380
+     - the same
+   * - lines and branches covered (%)
+     - 100.00, 100.00
+     - 99.62, 99.19
+     - 100.00, 100.00; 99.63, 99.20
+   * - mutants caught, all and control (%)
+     - 100, 100
+     - 93, 100
+     - 97, 90; 93, 100
+   * - cells out per 1,000 cycles, ``workload`` and ``sustained``
+     - 1,000 and 833
+     - 1,000 and 833
+     - 1,000 and no such run
+
+The slice's run caught all 50 of its mutants. The top's leaves the same two as every release,
+``qm_regs`` line 285 (``access_done`` without its main reset) and ``qm_march`` line 149
+(``drain_count`` bit 1 at the last solid step), which the own gate checks now show equivalent on
+every run (``rtl_freeze.rst``); the other three it did not catch were proved equivalent by the
+sign-off command itself.
+
+The slice's synthesized netlist and routed DEF are byte for byte those of release 1.1, since its
+engines already ran the order that the register files now take. Its power and drop moved only
+with the workload.
+
+Own checks
+----------
+
+The closure run's own checks, at commit ``642d293``, failed on two of them. The gate checks no
+longer compiled, because they still passed the parameter that the march engine lost, and the
+bench-starts check found no run from the RTL's random start, because it named the ``failure``
+run by its old plusargs, before ``latency`` joined it. Both are faults of the checks, mended in
+commits ``300ba5d`` and ``cc5e20f``. No input of the layout differs between ``642d293`` and the
+commit of record ``8145a09``, which adds those fixes, the mutant checks, documents, the record
+and, in the bench, the cut register accesses of the main reset test that make the mutant checks
+active. That bench change is judged by the release runs, which ran every check again at
+``8145a09`` on the same databases. The own checks then ran at ``8145a09`` in the same clone, on
+the closure run's databases, and all passed:
+
+.. code-block:: text
+
+   PASS flat_timing: setup WNS 53.7 ps, hold WNS 12.1 ps
+   PASS clock_tree: insertion 387.1 ps, skew 76.6 ps, top tree 154.4 ps, slice tree 211.2 ps
+   PASS macro_paths: macro setup slack 66.7 ps
+   PASS slvt_share: qm_slice 0.0%, qm_top 0.0%
+   PASS outline: slice height/width 1.490, utilization 54.3%, widest top channel 8.424 um
+   PASS scan_shift: qm_slice 12 of 12 chains shift, qm_top 58 of 58 chains shift
+   PASS scan_complete: flip-flops on chains, qm_slice 100.00%, qm_top 100.00%
+   PASS reset_known: rtl known in 400 cycles; netlist known in 400 cycles
+   PASS gates: 12 of 12 bench runs pass with the gate and mutant checks
+   PASS bench_starts: 13 of 13 runs pass
+   PASS ir_sum: worst 2.663% (at most 3.0)
+
+The macro paths, flat at SS in ``func``:
+
+.. code-block:: text
+
+   slice bank write (address, data, enables): 174.3 ps
+   slice bank read data: 520.0 ps
+   pointer register file read to the list registers: 98.8 ps
+   list registers through the select to the pointer read address: 330.5 ps
+   pointer register file write: 66.7 ps
+   free-list register file write: 352.8 ps
+   free-list register file read data: 390.8 ps
+
+The drop inside the slices:
+
+.. code-block:: text
+
+   workload: top +test=sustained (1398 to 21652 ns), slice +test=sustained (1398 to 21652 ns)
+   VDD: pass 2.663% (at most 3.0): top 2.101% at u_slice2 (296.2, 87.3) + slice 0.562% at FILLER_605_658 (36.9, 164.4)
+   VSS: pass 2.337% (at most 3.0): top 1.877% at u_slice1 (176.6, 86.9) + slice 0.459% at clkbuf_bank_u_bank0_u_macro (19.7, 164.2)
+
+The mutant checks were active in these runs (cycles in which the mutant's register differs from
+the design's): ``access_done`` 3 and ``main_rdata`` 287 in ``mainreset``, ``drain_count``
+302,080 in ``bistreport``, 5,468 in ``bistrules`` and 640 in ``collisions``.
+
+The clock skew grew from 54.0 to 76.6 ps with the top's new layout, within the 100 ps limit.
+
+``make check-bench-starts STARTS_EVERY=1``, every bench run from every start, was started at
+commit ``2e91046`` on the closure run's routed netlists, and had not finished when this record
+was written.
+
+
+Record and release
+------------------
+
+The closure run rewrote ``runs/signoff.csv`` with ``--record``; that file is commit ``8145a09``.
+Both levels are then run with ``signoff run -j 8 --release`` at that commit, on the same
+databases, one level after the other, each with its own ``--out``.
+
+The release runs had not finished when this record was written.
+
+Hand-off
+--------
+
+``make handoff`` ran at ``8145a09`` in the same clone and wrote ``build/handoff`` from the closure
+run's databases: GDS, LEF and Liberty (SS, TT, FF) of each level, SPEF of each level at SS and FF,
+resolved SDC of each level for ``func``, ``scan_shift`` and ``mbist``, the slice budgets as SDC and
+the flat netlist. The flat netlist proved equivalent to the two final netlists, all eight written
+SDC files read back with no error or warning, and the manifest gives the commit as ``8145a09``
+and records that each level's DEF and GDS match the hashes of its sign-off run
+(``excerpts/handoff_1_2.txt``).
