@@ -128,11 +128,11 @@ Figures
      - 1,000 and 833
      - 1,000 and no such run
 
-The slice's run caught all 50 of its mutants. The top's leaves the same two as every release,
+The slice's run caught all 50 of its mutants. The top's leaves the same two as releases 1.0 and 1.1,
 ``qm_regs`` line 285 (``access_done`` without its main reset) and ``qm_march`` line 149
 (``drain_count`` bit 1 at the last solid step), which the own gate checks now show equivalent on
-every run (``rtl_freeze.rst``); the other three it did not catch were proved equivalent by the
-sign-off command itself.
+every run (``rtl_freeze.rst``). Three more of its draw were proved equivalent by the sign-off
+command, which replaced them.
 
 The slice's synthesized netlist and routed DEF are byte for byte those of release 1.1, since its
 engines already ran the order that the register files now take. Its power and drop moved only
