@@ -192,9 +192,18 @@ the design's): ``access_done`` 3 and ``main_rdata`` 287 in ``mainreset``, ``drai
 
 The clock skew grew from 54.0 to 76.6 ps with the top's new layout, within the 100 ps limit.
 
-``make check-bench-starts STARTS_EVERY=1``, every bench run from every start, was started at
-commit ``2e91046`` on the closure run's routed netlists, and had not finished when this record
-was written.
+``make check-bench-starts STARTS_EVERY=1``, every bench run from every start, ran at commit
+``2e91046`` (whose bench is that of ``8145a09``) on the closure run's routed netlists, in 20
+minutes at three threads:
+
+.. code-block:: text
+
+   PASS bench_starts: 60 of 60 runs pass
+
+That is each of the twelve runs on the RTL from zero and from a random start, and on the routed
+slice and top netlists from unknown, zero and random starts. With the gate checks' run from
+unknown starts, every bench run passes from all three starts on the RTL and on the routed
+netlists.
 
 
 Record and release
