@@ -210,10 +210,20 @@ Record and release
 ------------------
 
 The closure run rewrote ``runs/signoff.csv`` with ``--record``; that file is commit ``8145a09``.
-Both levels are then run with ``signoff run -j 8 --release`` at that commit, on the same
+Both levels were then run with ``signoff run -j 8 --release`` at that commit, on the same
 databases, one level after the other, each with its own ``--out``.
 
-The release runs had not finished when this record was written.
+Their verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed in both (19 and 20 items): the figures repeat those of the closure run.
+The bench, coverage, mutant and gate-level checks ran again at ``8145a09``, with the main reset
+test's cut accesses, and passed. The slice took 21 minutes and the top 57. With both passing,
+release 1.2 is commit ``8145a09``.
 
 Hand-off
 --------
