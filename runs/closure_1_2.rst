@@ -223,7 +223,8 @@ Their verdicts:
 The record check passed in both (19 and 20 items): the figures repeat those of the closure run.
 The bench, coverage, mutant and gate-level checks ran again at ``8145a09``, with the main reset
 test's cut accesses, and passed. The slice took 21 minutes and the top 57. With both passing,
-release 1.2 is commit ``8145a09``.
+release 1.2 is commit ``8145a09``. The status lines are in ``excerpts/qm_slice_release_1_2.txt``
+and ``excerpts/qm_top_release_1_2.txt``.
 
 Hand-off
 --------
