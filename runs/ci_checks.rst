@@ -156,6 +156,70 @@ longer too (``sustained``, the BIST rounds with faults together, the main
 reset test's cut accesses), so the mutant lane at seven threads will take
 somewhat over the 430 s estimated above.
 
+Both settings alone on the machine
+----------------------------------
+
+The build machine was replaced after the runs above, with the same versions
+of the synthesis, layout, simulation and equivalence tools. On it, ``.ci/run``
+was run from fresh clones with an empty ``build/`` and an empty ``HOME``,
+one at a time and with nothing else on the machine: release 1.1's commit
+``2c687a1`` (steps one after the other) and commit ``74a29a9`` (release 1.2's
+design and checks, three lanes at 15 threads). These are the figures to
+compare; the tables above ran on the earlier machine under load and are
+slower throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before, ``2c687a1`` (s)
+     - After, ``74a29a9``, 15 threads (s)
+   * - function
+     - 432 (mutants included)
+     - 96
+   * - mutants
+     - in function
+     - 308
+   * - flow
+     - 6
+     - 7
+   * - equivalence
+     - 8
+     - 8
+   * - early_slice
+     - 124
+     - 166
+   * - early_top
+     - 117
+     - 162
+   * - floorplan_cases
+     - 0
+     - 0
+   * - model
+     - 1
+     - 0
+   * - bist_registers
+     - 0
+     - 1
+   * - gates
+     - 15
+     - 24
+   * - whole ``make ci``
+     - 703, the sum of its steps
+     - 308
+   * - whole ``.ci/run``, packages included
+     - 706
+     - 312
+
+Both runs passed every step (9 at ``2c687a1``, which had no separate mutant
+step, and 10 at ``74a29a9``). At 15 threads the mutant lane sets the wall
+time and the slice lane ends 142 s before it. The run at ``74a29a9`` does
+more than the one at ``2c687a1``: the bench has the ``sustained`` run and the
+BIST rounds with faults together, and ``gates`` runs the bench from unknown
+starts with the mutant checks bound in. CI now takes about five minutes on
+this machine, well inside the 20 minutes asked of it, and the 1.1 sequence
+took about twelve.
+
 Bad inputs
 ----------
 
