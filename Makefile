@@ -553,12 +553,14 @@ check-gates: check-cells
 	  cat $(CHECKS)/gates.txt; [ $$verdict = PASS ]
 
 # BENCH STARTS
-# check-gates runs the bench on the RTL from unknown registers. Here each run is repeated once
-# more, by its place in the list, on the RTL from zero or on the routed netlists of the slice
-# and the top from unknown, zero or random starts. The RTL's random start runs in two states at
-# over ten times the cost of four, so only the runs in STARTS_RANDOM_RTL take it. Every pair of
-# level and start must have run at least once. STARTS_EVERY=1 runs every run in every pair.
+# check-gates runs the bench on the RTL from unknown registers. Here every run is repeated on
+# the RTL from zero and from a random start, and on the routed netlists of the slice and the
+# top from unknown, zero and random starts. With STARTS_EVERY empty, each run is repeated only
+# once more, by its place in the list, and the RTL's random start, which runs in two states at
+# over ten times the cost of four, only for the runs in STARTS_RANDOM_RTL; the bad input of
+# own-check-cases runs so. Every pair of level and start must have run at least once.
 STARTS := $(CHECKS)/bench_starts
+STARTS_EVERY ?= 1
 STARTS_MODELS ?= $(MACRO_MODELS)
 STARTS_RANDOM_RTL ?= +test=failure +and=latency
 STARTS_RESULT ?= $(CHECKS)/bench_starts.txt
@@ -656,7 +658,7 @@ own-check-cases: check-cells
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
 	expect_fail reset_known; \
 	sed -f tests/cases/bench_starts_unknown_rows.sed tb/models/fakeregfile_128x64.sv > $(CASES)/fakeregfile_128x64.sv; \
-	$(MAKE) --no-print-directory check-bench-starts STARTS=$(CASES)/bench_starts STARTS_RESULT=$(CASES)/bench_starts.txt \
+	$(MAKE) --no-print-directory check-bench-starts STARTS_EVERY= STARTS=$(CASES)/bench_starts STARTS_RESULT=$(CASES)/bench_starts.txt \
 	  STARTS_MODELS="$(subst tb/models/fakeregfile_128x64.sv,$(CASES)/fakeregfile_128x64.sv,$(MACRO_MODELS))" \
 	  > /dev/null 2>&1; expect_fail bench_starts; \
 	sed -f tests/cases/scan_complete_lost_chain.sed $(TOP_CHAINS) > $(CASES)/scan_chains.rpt; \
