@@ -199,7 +199,7 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
    * - `closure run, release 1.2 <closure_1_2.rst>`_
-     - both levels from a fresh clone, whole sign-off of each at the bench run ``sustained``, own checks, release runs, hand-off
+     - both levels from a fresh clone, whole sign-off of each at the bench run ``sustained``, own checks, release runs, hand-off; the run and the release runs repeated on the replaced build machine with the same figures
      - +40.7 (sign-off)
      - 0
      - +12.1 (sign-off)

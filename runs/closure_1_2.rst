@@ -236,3 +236,51 @@ the flat netlist. The flat netlist proved equivalent to the two final netlists, 
 SDC files read back with no error or warning, and the manifest gives the commit as ``8145a09``
 and records that each level's DEF and GDS match the hashes of its sign-off run
 (``excerpts/handoff_1_2.txt``).
+
+Repeated on the replaced build machine
+--------------------------------------
+
+The build machine was replaced after the release runs, with an empty ``/var/cache`` and the
+same versions of the synthesis, layout, simulation and equivalence tools; the sign-off command
+reports version 1.6d. Its guide to flow traps now says that a partition's timing views must be
+written one corner a session and from constraints without ``set_driving_cell``. The flow already
+does both (``flow/views.tcl``, and the views' SDC that the Makefile writes without that
+command). In the slice's views of the run below, the smallest clock-to-output of any arc is
+280.2 ps at SS, 207.0 ps at TT and 164.6 ps at FF, so the fast view does not carry the slow
+delays.
+
+The whole release sequence ran again, one step at a time with nothing else on the machine but
+the last step named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone of
+       ``74a29a9`` with an empty ``build/`` (the design, constraints, flow and bench of
+       ``8145a09``; only documents differ)
+     - SIGNOFF PASS on both levels (28 and 29 checks); every own check passes with the figures
+       of the own checks above; ``runs/signoff.csv`` rewritten byte for byte as committed
+     - 45 min (layout of both levels 3 min, slice 9 min, top 32 min, own checks 2 min)
+   * - ``signoff run -j 8 --release`` on each level, own ``--out``, same clone and databases
+     - SIGNOFF PASS on both levels (29 and 30 checks), record check 19 of 19 and 20 of 20
+     - 10 min and 34 min
+   * - ``make check-bench-starts STARTS_EVERY=1`` on that run's netlists, beside the top's
+       release run
+     - PASS bench_starts: 60 of 60 runs pass
+     - 8 min
+   * - ``make own-checks`` and ``make own-check-cases`` at ``2c9ae0c``, where the bench-starts
+       check gives every run every start by default
+     - all 11 own checks pass (``bench_starts``: 60 of 60 runs pass); all 10 bad inputs fail
+       as they must
+     - 10 min and 2 min
+
+With the same thread count the layout repeats exactly: every figure of the record, the slacks,
+power, drop, cell counts and bench figures, came out as in the release 1.2 closure run. The
+status lines of the release runs are in ``excerpts/release_1_2_repeat.txt``.
+
+The twelve runs of the top's bench, started one after the other from their command files in
+that clone's sign-off folder (the sign-off command's Verilator build) with nothing else on the
+machine, took 21.3 s together; ``bistreport`` is the longest at 5.5 s.

@@ -104,7 +104,8 @@ Results
    * - Bench starts (added after the closure run)
      - 13 of 13 runs pass: three each on the RTL from zero and on the routed netlists from
        unknown, zero and random starts, and ``failure`` from a random start of the RTL (run
-       record "Bench runs from unknown starts")
+       record "Bench runs from unknown starts"). Since commit ``2c9ae0c`` the check gives every
+       run every start, and 60 of 60 pass (run record "Closure run, release 1.2")
      - every run
      - PASS
    * - Static drop seen inside a slice (IR sum), VDD
