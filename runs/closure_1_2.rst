@@ -276,6 +276,10 @@ the last step named:
      - all 11 own checks pass (``bench_starts``: 60 of 60 runs pass); all 10 bad inputs fail
        as they must
      - 10 min and 2 min
+   * - ``make handoff THREADS=8`` at ``46ccbb3``, same clone and databases
+     - manifest at ``46ccbb3``; each level's DEF and GDS match its sign-off run; flat netlist
+       equivalent to the two final netlists; all eight SDC files read back with no error
+     - 1 min
 
 With the same thread count the layout repeats exactly: every figure of the record, the slacks,
 power, drop, cell counts and bench figures, came out as in the release 1.2 closure run. The
