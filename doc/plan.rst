@@ -246,6 +246,15 @@ output reads in the next cycle among them. Its data are never loaded. The bank m
 both rules on every bank in every testbench run, except while the testbench has a link fault
 armed.
 
+A third rule binds the slice to its command ports, and holds under link faults too: every
+access at a data bank's pins is the command that its slice took at ``cmd_wr_*`` or ``cmd_rd_*``
+at the edge before, with its write strobe and row, every such command reaches its bank at the
+next edge, and no command writes and reads one bank at the same edge. It does not bind a bank
+from its ``cmd_bist_start`` until four edges after its ``sts_bist_busy`` falls, while its March
+engine drives it. The testbench checks it on every bank of every slice in every run, in
+functional operation from the sixteenth edge of the run (``bank_access_check`` beside the bank
+model), so that a spurious read of a written row and a spurious write are seen too.
+
 Queue table and link repair
 ---------------------------
 

@@ -33,6 +33,7 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (ce_in) begin
       qm_fault_pkg::note_access(index);
+      qm_fault_pkg::note_pins(index, we_in, int'(addr_in));
     end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;

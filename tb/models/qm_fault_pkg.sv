@@ -59,6 +59,20 @@ package qm_fault_pkg;
     last_access[index] = $realtime;
   endfunction
 
+  // BANK PINS
+  // The time, write strobe and row of each data bank's last access at its pins, for the bench's
+  // bank access check. Indices as for macro_index.
+  realtime pins_time [16] = '{default: -1.0};
+  bit      pins_we [16];
+  int      pins_row [16];
+
+  function automatic void note_pins(int index, bit we, int row);
+    if (index < 0 || index > 15) return;
+    pins_time[index] = $realtime;
+    pins_we[index] = we;
+    pins_row[index] = row;
+  endfunction
+
   // LINK FAULT
   int link_kind = 0;                       // 0 none, 1 next, 2 prev
   int link_victim = 0;                     // ordinal of the corrupted entry write, from 1
