@@ -119,61 +119,20 @@ module qm_tb;
 
   // BANK ACCESS CHECK
   // Every access at a data bank's pins is the command that its slice took at its ports at the
-  // edge before, and every command reaches its bank (bank_access_check in the bank models).
-  bank_access_check #(.SLICE(0)) u_access_check0 (
+  // edge before, and every command reaches its bank (bank_access_check in the bank models). The
+  // check is bound into every slice, so that it finds the slice in every view of the design.
+  bind qm_slice bank_access_check u_access_check (
     .clk        (clk),
-    .rst_n      (dut.u_slice0.rst_n),
-    .scan_en    (dut.u_slice0.scan_en),
-    .wr_en      (dut.u_slice0.cmd_wr_en),
-    .wr_bank    (dut.u_slice0.cmd_wr_bank),
-    .wr_row     (dut.u_slice0.cmd_wr_row),
-    .rd_en      (dut.u_slice0.cmd_rd_en),
-    .rd_bank    (dut.u_slice0.cmd_rd_bank),
-    .rd_row     (dut.u_slice0.cmd_rd_row),
-    .bist_start (dut.u_slice0.cmd_bist_start),
-    .bist_busy  (dut.u_slice0.sts_bist_busy)
-  );
-
-  bank_access_check #(.SLICE(1)) u_access_check1 (
-    .clk        (clk),
-    .rst_n      (dut.u_slice1.rst_n),
-    .scan_en    (dut.u_slice1.scan_en),
-    .wr_en      (dut.u_slice1.cmd_wr_en),
-    .wr_bank    (dut.u_slice1.cmd_wr_bank),
-    .wr_row     (dut.u_slice1.cmd_wr_row),
-    .rd_en      (dut.u_slice1.cmd_rd_en),
-    .rd_bank    (dut.u_slice1.cmd_rd_bank),
-    .rd_row     (dut.u_slice1.cmd_rd_row),
-    .bist_start (dut.u_slice1.cmd_bist_start),
-    .bist_busy  (dut.u_slice1.sts_bist_busy)
-  );
-
-  bank_access_check #(.SLICE(2)) u_access_check2 (
-    .clk        (clk),
-    .rst_n      (dut.u_slice2.rst_n),
-    .scan_en    (dut.u_slice2.scan_en),
-    .wr_en      (dut.u_slice2.cmd_wr_en),
-    .wr_bank    (dut.u_slice2.cmd_wr_bank),
-    .wr_row     (dut.u_slice2.cmd_wr_row),
-    .rd_en      (dut.u_slice2.cmd_rd_en),
-    .rd_bank    (dut.u_slice2.cmd_rd_bank),
-    .rd_row     (dut.u_slice2.cmd_rd_row),
-    .bist_start (dut.u_slice2.cmd_bist_start),
-    .bist_busy  (dut.u_slice2.sts_bist_busy)
-  );
-
-  bank_access_check #(.SLICE(3)) u_access_check3 (
-    .clk        (clk),
-    .rst_n      (dut.u_slice3.rst_n),
-    .scan_en    (dut.u_slice3.scan_en),
-    .wr_en      (dut.u_slice3.cmd_wr_en),
-    .wr_bank    (dut.u_slice3.cmd_wr_bank),
-    .wr_row     (dut.u_slice3.cmd_wr_row),
-    .rd_en      (dut.u_slice3.cmd_rd_en),
-    .rd_bank    (dut.u_slice3.cmd_rd_bank),
-    .rd_row     (dut.u_slice3.cmd_rd_row),
-    .bist_start (dut.u_slice3.cmd_bist_start),
-    .bist_busy  (dut.u_slice3.sts_bist_busy)
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .wr_en      (cmd_wr_en),
+    .wr_bank    (cmd_wr_bank),
+    .wr_row     (cmd_wr_row),
+    .rd_en      (cmd_rd_en),
+    .rd_bank    (cmd_rd_bank),
+    .rd_row     (cmd_rd_row),
+    .bist_start (cmd_bist_start),
+    .bist_busy  (sts_bist_busy)
   );
 
   // CYCLE COUNTERS

@@ -52,16 +52,16 @@ module bank_enable_check #(
 
 endmodule
 
-// Bank access check of one slice. Every access at a data bank's pins must be the command that the
-// slice took at its ports at the edge before, with its write strobe and row, and every command
-// must reach its bank (specification, Bank access). The slice takes its commands at an edge,
-// and its banks take the access at the next. The banks' models note each access at their pins
-// in qm_fault_pkg, and the check compares them half a cycle after the edge. A bank is not judged
-// from its BIST start until four edges after its busy status falls, nor at all with
-// +bank_enable_off, nor for the first edges of a run, before the main reset reaches the slice.
-module bank_access_check #(
-  parameter int SLICE = 0
-) (
+// Bank access check of one slice, bound into it by the bench. Every access at a data bank's pins
+// must be the command that the slice took at its ports at the edge before, with its write strobe
+// and row, and every command must reach its bank (specification, Bank access). The slice takes
+// its commands at an edge, and its banks take the access at the next. The banks' models note each
+// access at their pins in qm_fault_pkg, and the check compares them half a cycle after the edge,
+// on the slice's own clock. The slice number comes from the instance path, as for the models. A
+// bank is not judged from its BIST start until four edges after its busy status falls, nor at
+// all with +bank_enable_off, nor for the first edges of a run, before the main reset reaches the
+// slice.
+module bank_access_check (
   input logic       clk,
   input logic       rst_n,
   input logic       scan_en,
@@ -93,8 +93,14 @@ module bank_access_check #(
   bit      bist_seen [4];
   int      bist_wait [4];
 
+  int      slice;
+
   initial begin
     active = !$test$plusargs("bank_enable_off");
+    slice = qm_fault_pkg::number_after($sformatf("%m"), "u_slice");
+    if (slice < 0 || slice > 3) begin
+      $error("bank access check: no slice number in the path %m");
+    end
     for (int b = 0; b < 4; b++) begin
       next_ce[b] = 1'b0;
       in_bist[b] = 1'b0;
@@ -112,10 +118,10 @@ module bank_access_check #(
     if (judged && (rst_n === 1'b1) && ($isunknown(wr_en) || $isunknown(rd_en)
                                        || (wr_en && $isunknown({wr_bank, wr_row}))
                                        || (rd_en && $isunknown({rd_bank, rd_row})))) begin
-      $error("slice %0d: unknown bank command", SLICE);
+      $error("slice %0d: unknown bank command", slice);
     end
     if (judged && rst_n === 1'b1 && wr_en === 1'b1 && rd_en === 1'b1 && wr_bank == rd_bank) begin
-      $error("slice %0d: bank %0d written and read in one cycle", SLICE, wr_bank);
+      $error("slice %0d: bank %0d written and read in one cycle", slice, wr_bank);
     end
     for (int b = 0; b < 4; b++) begin
       next_ce[b] = 1'b0;
@@ -160,20 +166,20 @@ module bank_access_check #(
     bit  accessed;
     if (judged) begin
       for (int b = 0; b < 4; b++) begin
-        index = 4 * SLICE + b;
+        index = 4 * slice + b;
         accessed = qm_fault_pkg::pins_time[index] == edge_time;
         if (in_bist[b]) begin
           continue;
         end
         if (accessed && !due_ce[b]) begin
-          $error("slice %0d bank %0d: %s of row %0d at its pins with no command", SLICE, b,
+          $error("slice %0d bank %0d: %s of row %0d at its pins with no command", slice, b,
                  kind(qm_fault_pkg::pins_we[index]), qm_fault_pkg::pins_row[index]);
         end else if (!accessed && due_ce[b]) begin
-          $error("slice %0d bank %0d: %s command of row %0d did not reach the bank", SLICE, b,
+          $error("slice %0d bank %0d: %s command of row %0d did not reach the bank", slice, b,
                  kind(due_we[b]), due_row[b]);
         end else if (accessed && (qm_fault_pkg::pins_we[index] != due_we[b]
                                   || qm_fault_pkg::pins_row[index] != due_row[b])) begin
-          $error("slice %0d bank %0d: %s of row %0d at its pins for a %s command of row %0d", SLICE, b,
+          $error("slice %0d bank %0d: %s of row %0d at its pins for a %s command of row %0d", slice, b,
                  kind(qm_fault_pkg::pins_we[index]), qm_fault_pkg::pins_row[index],
                  kind(due_we[b]), due_row[b]);
         end
