@@ -62,3 +62,63 @@ Bad inputs
 Not run: the gate-level runs (gatesim, the scan-shift and netlist reset checks), since this build
 has no netlists, and the top's mutant check. The own reset check on the RTL and one own run of
 ``test=latency`` with the gate checks passed in the simulator.
+
+Bank access check
+-----------------
+
+The two rules above cannot see a spurious read of a row that was written, at a new row each
+cycle, nor a spurious write, nor a command that reaches the wrong row or none. A third rule, in
+the specification's section Bank access, binds each slice's data banks to its command ports:
+every access at a bank's pins is the command that the slice took at ``cmd_wr_*`` or ``cmd_rd_*``
+at the edge before, with its strobe and row, and every such command reaches its bank. The module
+``bank_access_check`` (``tb/models/bank_enable_check.sv``) is bound by the bench into every
+instance of ``qm_slice``, so that it finds the slice's ports in the RTL, in the routed netlists
+and in the sign-off command's flattened gate-level and mutant views, which rename the slice
+instances. The bank models note each access at their pins, and the check compares them half a
+cycle after the edge. Unlike the first two rules, it stays on while a link fault is armed,
+since a cancelled pick's read is still a command. A bank is not judged from its BIST start until
+four edges after its busy status falls.
+
+A first version named the slices through the top's hierarchy (``dut.u_slice0``). It built for the
+RTL and the routed netlists, but not for the sign-off command's gate-level and mutant benches of
+the top, whose slice instances are renamed (``\u_u_slice0``); binding it into the module serves
+every view.
+
+Bad inputs, each a scratch edit of ``rtl/qm_slice.sv`` (reverted, never committed), run with
+``signoff run signoff/qm_top.toml --only bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - result
+   * - bank 1 read at the read row whenever bank 0 is read (the first two rules switched off in
+       the same scratch copy)
+     - 12 of 12 runs fail: "slice 0 bank 1: read of row 0 at its pins with no command" (rows 1
+       and 2 in three runs)
+   * - bank 3 written with bank 2's row and data whenever bank 2 is written
+     - 12 of 12 runs fail: "slice 0 bank 3: write of row 0 at its pins with no command"
+   * - bank 2's write of row 5 sent to row 4
+     - 12 of 12 runs fail: "slice 0 bank 2: write of row 4 at its pins for a write command of
+       row 5"
+   * - bank 0's reads of row 3 dropped
+     - 12 of 12 runs fail: "slice 0 bank 0: read command of row 3 did not reach the bank"
+
+The last two were run again with the bound version, with the same result. In the four-state
+simulator, a scratch bank model that notes each access of slice 1's bank 2 one row too high
+(``make check-bench-starts STARTS_EVERY=`` with that model) failed all 13 runs, on the RTL and on
+the routed netlists of both levels, each in ``qm_tb.dut.u_slice1.u_access_check``. Not run: a
+bad input through the sign-off command's own gate-level runs.
+
+With the check, on the databases of the repeat of the release 1.2 run (``closure_1_2.rst``) at
+commit ``0eb45ba``:
+
+.. code-block:: text
+
+   signoff run signoff/qm_top.toml   --only bench,coverage,mutants,gatesim -j 8
+     PASS bench 16 of 16, coverage 4 of 4, gatesim 24 of 24, mutants 2 of 2 (survivors 5 and 31,
+     as before)
+   signoff run signoff/qm_slice.toml --only bench,coverage,mutants,gatesim -j 8
+     PASS bench 15 of 15, coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2
+   make check-gates                  PASS gates: 12 of 12 bench runs pass
+   make check-bench-starts           PASS bench_starts: 60 of 60 runs pass
