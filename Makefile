@@ -514,13 +514,16 @@ check-ir-sum:
 	  --power VDD --ground VSS --supply $(SUPPLY_V) --limit $(IR_SUM_LIMIT) --out $(CHECKS)/ir_sum.txt > /dev/null
 
 # CLOCK GATES
-# Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv and the
-# mutant checks of tb/qm_mutant_checks.sv bound into the design, which the sign-off bench may
-# not reach into. A run passes when the simulator ends cleanly after BENCH PASS. The workload's
+# Every run of the bench is repeated with the gate checks of tb/qm_gate_checks.sv, the
+# mutant checks of tb/qm_mutant_checks.sv and the bank access check of ACCESS_CHECKS bound
+# into the design, which the sign-off bench may not reach into. A run passes when the simulator ends cleanly after BENCH PASS. The workload's
 # run also gives the share of cycles in which each class of gate is enabled. The registers
 # start unknown. Each mutant check's shadow registers must differ from the design's in some
 # cycle of some run, or its assertions have shown nothing and the target fails.
 GATES := $(CHECKS)/gates
+# Every access at a data bank's pins against its slice's command ports, bound into each slice;
+# the bench-starts check binds it too.
+ACCESS_CHECKS := tb/qm_access_checks.sv
 MUTANT_SHADOWS := access_done main_rdata drain_count
 
 check-gates: check-cells
@@ -528,7 +531,7 @@ check-gates: check-cells
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(GATES)/runs.txt
 	@while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv tb/qm_mutant_checks.sv \
+	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv tb/qm_mutant_checks.sv $(ACCESS_CHECKS) \
 	    $$plusargs +gate_duty; \
 	    do echo $$file; done) > $(GATES)/$$name.f; \
 	  if timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(GATES)/$$name.f,qm_tb,$(GATES)/$$name.log) \
@@ -545,7 +548,7 @@ check-gates: check-cells
 	  idle=$$(for name in $(MUTANT_SHADOWS); do \
 	    awk -v name=$$name '$$1 == name {sum += $$3} END {if (sum == 0) print name}' $(GATES)/shadow.txt; done); \
 	  if [ $$runs -gt 0 ] && [ $$passed -eq $$runs ] && [ -z "$$idle" ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate and mutant checks"; grep "^fail" $(GATES)/results.txt; \
+	  (echo "$$verdict gates: $$passed of $$runs bench runs pass with the gate, mutant and bank access checks"; grep "^fail" $(GATES)/results.txt; \
 	   for name in $$idle; do echo "never differs: $$name"; done; \
 	   echo "workload duty:"; cat $(GATES)/duty.txt; \
 	   echo "mutant shadows, cycles that differ:"; \
@@ -558,7 +561,8 @@ check-gates: check-cells
 # top from unknown, zero and random starts. With STARTS_EVERY empty, each run is repeated only
 # once more, by its place in the list, and the RTL's random start, which runs in two states at
 # over ten times the cost of four, only for the runs in STARTS_RANDOM_RTL; the bad input of
-# own-check-cases runs so. Every pair of level and start must have run at least once.
+# own-check-cases runs so. Every pair of level and start must have run at least once. The bank
+# access check is bound into every slice in each run.
 STARTS := $(CHECKS)/bench_starts
 STARTS_EVERY ?= 1
 STARTS_MODELS ?= $(MACRO_MODELS)
@@ -581,8 +585,8 @@ endef
 check-bench-starts: check-cells
 	@rm -rf $(STARTS) && mkdir -p $(STARTS) && touch $(STARTS)/results.txt
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(STARTS)/runs.txt
-	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(RESET_RTL) tb/qm_tb.sv; do echo $$file; done) > $(STARTS)/rtl.f
-	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(RTL_PACKAGE) tb/qm_tb.sv; \
+	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(RESET_RTL) tb/qm_tb.sv $(ACCESS_CHECKS); do echo $$file; done) > $(STARTS)/rtl.f
+	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(RTL_PACKAGE) tb/qm_tb.sv $(ACCESS_CHECKS); \
 	  do echo $$file; done) > $(STARTS)/netlist.f
 	$(call starts_runs,rtl,zero,zero,[ $$((position % 4)) -eq 2 ])
 	$(call starts_runs,rtl,random:1,random,[ "$$plusargs" = "$(STARTS_RANDOM_RTL)" ])

@@ -117,24 +117,6 @@ module qm_tb;
     .scan_out  (scan_out)
   );
 
-  // BANK ACCESS CHECK
-  // Every access at a data bank's pins is the command that its slice took at its ports at the
-  // edge before, and every command reaches its bank (bank_access_check in the bank models). The
-  // check is bound into every slice, so that it finds the slice in every view of the design.
-  bind qm_slice bank_access_check u_access_check (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .wr_en      (cmd_wr_en),
-    .wr_bank    (cmd_wr_bank),
-    .wr_row     (cmd_wr_row),
-    .rd_en      (cmd_rd_en),
-    .rd_bank    (cmd_rd_bank),
-    .rd_row     (cmd_rd_row),
-    .bist_start (cmd_bist_start),
-    .bist_busy  (sts_bist_busy)
-  );
-
   // CYCLE COUNTERS
   // Every monitor reads the count before the edge updates it, so an event seen at an edge and
   // the count read by a test task resumed at that edge agree.
