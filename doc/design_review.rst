@@ -225,9 +225,10 @@ Found by the tests
      - The specification states when a bank's enable may be high, as two rules at the bank's
        pins: no row read before its first write, and no row read in two cycles running, and a
        third that binds every access at a bank's pins to a command at its slice's ports.
-     - checker in the bank model and access check bound into every slice, on every bank of
-       every slice in every bench run; passes, and fails on the held enable, a spurious read
-       and write, a wrong row and a lost read
+     - checker in the bank model, on every bank of every slice in every bench run, and access
+       check bound into every slice by the own checks, in every run from every start on the
+       RTL and the routed netlists; both pass, and fail on the held enable, a spurious read and
+       write, a wrong row and a lost read
    * - T3
      - A corrupted ``next`` that names a row of the pointer macros that no write has reached is
        checked against that row's power-up value. If it equals the head's address (1 in 1,024),

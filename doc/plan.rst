@@ -251,9 +251,11 @@ access at a data bank's pins is the command that its slice took at ``cmd_wr_*`` 
 at the edge before, with its write strobe and row, every such command reaches its bank at the
 next edge, and no command writes and reads one bank at the same edge. It does not bind a bank
 from its ``cmd_bist_start`` until four edges after its ``sts_bist_busy`` falls, while its March
-engine drives it. The testbench checks it on every bank of every slice in every run, in
-functional operation from the sixteenth edge of the run (``bank_access_check`` beside the bank
-model), so that a spurious read of a written row and a spurious write are seen too.
+engine drives it. The own checks bind a check of it (``bank_access_check``) into every slice in
+every testbench run, from every start, on the RTL and the routed netlists, in functional
+operation from the sixteenth edge of the run, so that a spurious read of a written row and a
+spurious write are seen too. The sign-off testbench does not carry it, since it may not reach
+inside the design.
 
 Queue table and link repair
 ---------------------------

@@ -71,21 +71,30 @@ cycle, nor a spurious write, nor a command that reaches the wrong row or none. A
 the specification's section Bank access, binds each slice's data banks to its command ports:
 every access at a bank's pins is the command that the slice took at ``cmd_wr_*`` or ``cmd_rd_*``
 at the edge before, with its strobe and row, and every such command reaches its bank. The module
-``bank_access_check`` (``tb/models/bank_enable_check.sv``) is bound by the bench into every
-instance of ``qm_slice``, so that it finds the slice's ports in the RTL, in the routed netlists
-and in the sign-off command's flattened gate-level and mutant views, which rename the slice
-instances. The bank models note each access at their pins, and the check compares them half a
-cycle after the edge. Unlike the first two rules, it stays on while a link fault is armed,
-since a cancelled pick's read is still a command. A bank is not judged from its BIST start until
-four edges after its busy status falls.
+``bank_access_check`` (``tb/qm_access_checks.sv``) is bound into every instance of ``qm_slice``.
+The bank models note each access at their pins, and the check compares them half a cycle after
+the edge. Unlike the first two rules, it stays on while a link fault is armed, since a cancelled
+pick's read is still a command. A bank is not judged from its BIST start until four edges after
+its busy status falls.
 
-A first version named the slices through the top's hierarchy (``dut.u_slice0``). It built for the
-RTL and the routed netlists, but not for the sign-off command's gate-level and mutant benches of
-the top, whose slice instances are renamed (``\u_u_slice0``); binding it into the module serves
-every view.
+The check runs in the own checks, not in the sign-off bench. ``make check-gates`` binds it into
+every run of the bench on the RTL from unknown starts, and ``make check-bench-starts`` into every
+run on the RTL from zero and random starts and on the routed netlists from unknown, zero and
+random starts. It was first put in the sign-off bench: named through the top's hierarchy
+(``dut.u_slice0``), it did not build in the sign-off command's gate-level and mutant benches of
+the top, which rename the slice instances (``\u_u_slice0``); bound into the module from the bench
+(commit ``0eb45ba``), the sign-off command's bench, gate-level and mutant runs of both levels
+passed with it, but its design check then failed the whole run at ``e2aaa78``::
 
-Bad inputs, each a scratch edit of ``rtl/qm_slice.sv`` (reverted, never committed), run with
-``signoff run signoff/qm_top.toml --only bench``:
+    FAIL  design       13 of 14 items passed, 45 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/qm_tb.sv:124 bind qm_slice
+
+The sign-off bench may not reach inside the design, as for the gate and mutant checks, so the
+check moved to the own checks at ``2d0e309``, and the sign-off bench is again that of release 1.2.
+
+Bad inputs, each a scratch edit of ``rtl/qm_slice.sv`` (reverted, never committed). The first
+four were run with the check in the sign-off bench (``signoff run signoff/qm_top.toml --only
+bench``), the last with the own checks:
 
 .. list-table::
    :header-rows: 1
@@ -103,22 +112,18 @@ Bad inputs, each a scratch edit of ``rtl/qm_slice.sv`` (reverted, never committe
        row 5"
    * - bank 0's reads of row 3 dropped
      - 12 of 12 runs fail: "slice 0 bank 0: read command of row 3 did not reach the bank"
+   * - bank 0's reads of row 3 dropped, ``make check-gates`` at ``2d0e309``
+     - ``FAIL gates: 0 of 12 bench runs pass``, each run with "read command of row 3 did not
+       reach the bank" in ``qm_tb.dut.u_slice0.u_access_check``
 
-The last two were run again with the bound version, with the same result. In the four-state
-simulator, a scratch bank model that notes each access of slice 1's bank 2 one row too high
-(``make check-bench-starts STARTS_EVERY=`` with that model) failed all 13 runs, on the RTL and on
-the routed netlists of both levels, each in ``qm_tb.dut.u_slice1.u_access_check``. Not run: a
-bad input through the sign-off command's own gate-level runs.
+A scratch bank model that notes each access of slice 1's bank 2 one row too high, given to
+``make check-bench-starts STARTS_EVERY=`` at ``2d0e309``, failed all 13 runs, on the RTL and on
+the routed netlists of both levels, each in ``qm_tb.dut.u_slice1.u_access_check``.
 
-With the check, on the databases of the repeat of the release 1.2 run (``closure_1_2.rst``) at
-commit ``0eb45ba``:
+On the databases of the repeat of the release 1.2 run (``closure_1_2.rst``), at ``2d0e309``:
 
 .. code-block:: text
 
-   signoff run signoff/qm_top.toml   --only bench,coverage,mutants,gatesim -j 8
-     PASS bench 16 of 16, coverage 4 of 4, gatesim 24 of 24, mutants 2 of 2 (survivors 5 and 31,
-     as before)
-   signoff run signoff/qm_slice.toml --only bench,coverage,mutants,gatesim -j 8
-     PASS bench 15 of 15, coverage 3 of 3, gatesim 24 of 24, mutants 2 of 2
-   make check-gates                  PASS gates: 12 of 12 bench runs pass
-   make check-bench-starts           PASS bench_starts: 60 of 60 runs pass
+   PASS gates: 12 of 12 bench runs pass with the gate, mutant and bank access checks
+
+The whole sign-off of both levels and the own checks at ``2d0e309`` are in ``closure_1_2.rst``.
