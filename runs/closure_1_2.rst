@@ -288,3 +288,26 @@ status lines of the release runs are in ``excerpts/release_1_2_repeat.txt``.
 The twelve runs of the top's bench, started one after the other from their command files in
 that clone's sign-off folder (the sign-off command's Verilator build) with nothing else on the
 machine, took 21.3 s together; ``bistreport`` is the longest at 5.5 s.
+
+After the release
+-----------------
+
+Two own checks grew after release 1.2, and neither touches the design, the constraints, the flow
+or the sign-off bench: the bench-starts check gives every bench run every start (``2c9ae0c``),
+and the own checks bind the bank access check into every slice (``2d0e309``,
+``bank_enable.rst``). The bank models now note each access at their pins for that check, which
+changes no value that they drive. A whole ``make signoff SIGNOFF_JOBS=8 THREADS=8`` at
+``2d0e309``, in the clone of the repeat above and on its databases (no layout stage ran again,
+since no input of one changed), took 63 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS gates: 12 of 12 bench runs pass with the gate, mutant and bank access checks
+   PASS bench_starts: 60 of 60 runs pass
+
+The record check passed on both levels (19 of 19 and 20 of 20), and the other nine own checks
+gave the figures above. The whole run before it, at ``e2aaa78`` with the bank access check in the
+sign-off bench, failed the design check on both levels (``bench/inside``) and passed every other
+check; ``bank_enable.rst`` gives the line.
