@@ -309,5 +309,7 @@ since no input of one changed), took 63 minutes:
 
 The record check passed on both levels (19 of 19 and 20 of 20), and the other nine own checks
 gave the figures above. The whole run before it, at ``e2aaa78`` with the bank access check in the
-sign-off bench, failed the design check on both levels (``bench/inside``) and passed every other
-check; ``bank_enable.rst`` gives the line.
+sign-off bench, failed the design check on both levels (``bench/inside``), and with it the top's
+levels check, which reads the slice's verdict, and the own ``ir_sum`` check, which ended "not
+judged"; every other check passed. ``bank_enable.rst`` gives the design check's line. The status lines are in
+``excerpts/signoff_2d0e309.txt``.
