@@ -220,6 +220,10 @@ starts with the mutant checks bound in. CI now takes about five minutes on
 this machine, well inside the 20 minutes asked of it, and the 1.1 sequence
 took about twelve.
 
+``.ci/run`` ran once more the same way at commit ``0aea01d``, whose ``gates`` step binds the
+bank access check, alone on the machine: all ten steps passed, ``make ci`` in 371 s and
+``.ci/run`` in 376 s (function 118 s, gates 31 s, early runs 195 and 196 s, mutants 371 s).
+
 Bad inputs
 ----------
 
