@@ -14,6 +14,7 @@
     "rtl/qm_sync.sv",
     "rtl/qm_reset_sync.sv",
     "rtl/qm_reg_cdc.sv",
+    "rtl/qm_revision.sv",
     "rtl/qm_regs.sv",
     "rtl/qm_rf_128x64.sv",
     "rtl/qm_rf_64x64.sv",

@@ -232,6 +232,11 @@ module qm_regs
   // READ
   logic [31:0] status_word;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  qm_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     status_word = '0;
@@ -252,7 +257,7 @@ module qm_regs
       case (access_addr[15:7])
         9'h000: begin
           case (access_addr[6:0])
-            REG_ID[6:0]:           read_value = ID_VALUE;
+            REG_ID[6:0]:           read_value = {ID_VALUE[31:8], revision};
             REG_CONTROL[6:0]:      read_value = {31'd0, traffic_enable};
             REG_STATUS[6:0]:       read_value = status_word;
             REG_QUEUE_FAILED[6:0]: read_value = queue_failed;
