@@ -35,6 +35,14 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# REVISION TIE CELLS
+# Both cells of each revision bit stay as they are, so that a metal change
+# can move the bit from one to the other.
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 # The constraints source the sign-off helper for their port references.
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 
