@@ -259,7 +259,7 @@ Registers
      - ``ID``
      - RO
      - 0x4B514D01
-     - block identifier
+     - bits 31:8 block identifier 0x4B514D, bits 7:0 ``REVISION``
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -315,6 +315,9 @@ Registers
      - RO
      - 0
      - credits held for output ``o``, 0 to 63
+
+``REVISION`` is 0x01 in this release. Each of its bits is driven by one of a pair of tie cells,
+so that a change in metal alone can set any revision (Kavieng-QM specification, "Spare cells").
 
 ``STATUS`` bits:
 
