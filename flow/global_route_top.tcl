@@ -2,6 +2,15 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
 load_corner_stage $build/9_cts.odb
 
+# SPARE FLOPS
+# The spare flops are held from here on, like the other spare cells since
+# placement. Held before the clock tree, they stop the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 file mkdir $build/reports

@@ -56,6 +56,48 @@ array set strap_pitch {M5 5.400 M6 5.400 M7 5.400 M8 6.000 M9 6.000}
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# The same clusters as in the slice.
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_mix {
+  SDFHx1_ASAP7_75t_R sdfh 2
+  NAND2x1_ASAP7_75t_R nand2 1
+  NOR2x1_ASAP7_75t_R nor2 1
+  AND2x2_ASAP7_75t_R and2 1
+  XOR2x1_ASAP7_75t_R xor2 1
+  XNOR2x1_ASAP7_75t_R xnor2 1
+  AO22x1_ASAP7_75t_R ao22 1
+  AOI22x1_ASAP7_75t_R aoi22 1
+  NAND3x1_ASAP7_75t_R nand3 1
+  INVx1_ASAP7_75t_R inv 1
+  BUFx4_ASAP7_75t_R buf 1
+}
+set spare_cluster_rows 4
+# Two grid rows in the strip, at a quarter and three quarters of its 48.7 um,
+# and eleven columns, so that no cell of the strip lies farther than 22 um
+# across and 12.2 um along from a grid point (25.2 um). The row below the
+# slices moves 10 um down into the port band. Every other point falls on a
+# slice and is dropped.
+set spare_pitch {44.0 24.35}
+set spare_offset {22.0 11.3}
+set spare_move 12.5
+set spare_spacing 20.0
+# The gaps between slices and between register file pairs are channels.
+# The first global route of release 1.2 overflowed only at the north mouth of
+# a slice channel (151 gcells, y 162 to 170 um) and nowhere inside the
+# channels, so no cluster stands within 25 um of a channel's ends. The
+# register file channels, 3 um of rows between the pairs' pin edges, are
+# shorter than both mouths and get one cluster in their middle, which the
+# cells at their closed north end need.
+set spare_row_min 10.0
+set spare_channel_mouth 25.0
+set spare_channel_pitch 40.0
+# List engine with its repair, register port and BIST controllers
+set spare_dense {u_core.u_list.* u_regs.* u_core.g_free*.u_march.* u_cmd*.bist_* u_cmd*.slice_bist_*}
+set spare_dense_min 100
+set spare_dense_spacing 12.0
+
 # SCAN
 set scan_chains 10
 set scan_port_first 48

@@ -7,10 +7,12 @@ set dbu [$block getDefUnits]
 
 # FLOPS BY CLOCK
 # Every scan flop joins the chains of the clock that reaches its clock pin.
-# A flop that no clock reaches is an error, as it could never shift.
+# A flop that no clock reaches is an error, as it could never shift. Spare
+# flops stay off the chains with their pins on the tie, until an ECO stitches
+# one in.
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
