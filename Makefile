@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -140,6 +140,30 @@ ci-flow: $(S)/ci_check.odb
 
 check-floorplan: $(S)/7_place.odb
 	python3 flow/check_floorplan.py --settings flow/qm_slice.tcl --def $(S)/7_place.def --chains $(S)/scan_chains.rpt
+
+# SPARE CELLS BY STAGE
+# Each stage's database from global placement on is read for its spare cells,
+# which must keep their masters, places and holds, and stand clear of every
+# other cell once the placement is legal.
+SPARE_STAGES := 5_gpl 6_stitch 7_place 9_cts 10_grt 11_route 12_eco 13_final
+SPARE_LEVELS ?= qm_slice qm_top
+
+# spare_census LEVEL STAGE
+define spare_census
+$(BUILD)/$(1)/spares/$(2).txt: $(BUILD)/$(1)/$(2).odb flow/spare_census.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) BUILD=$(BUILD)/$(1) DB=$(BUILD)/$(1)/$(2).odb OUT=$$@ \
+	  $$(call run_pnr,flow/spare_census.tcl,$$(@:.txt=.log)) || (tail -20 $$(@:.txt=.log); exit 1)
+	@$$(call check_log,$$(@:.txt=.log))
+endef
+
+$(foreach level,qm_slice qm_top,$(foreach stage,$(SPARE_STAGES),$(eval $(call spare_census,$(level),$(stage)))))
+
+spare-stages: $(foreach level,$(SPARE_LEVELS),$(foreach stage,$(SPARE_STAGES),$(BUILD)/$(level)/spares/$(stage).txt))
+	@status=0; for level in $(SPARE_LEVELS); do \
+	  python3 flow/spare_stages.py --level $$level $(foreach stage,$(SPARE_STAGES),--stage $(stage) $(BUILD)/$$level/spares/$(stage).txt) \
+	    --out $(BUILD)/$$level/spares/stages.txt || status=1; \
+	done; exit $$status
 
 # PICTURES
 # picture LEVEL STAGE OUTPUT MICRONS_PER_PIXEL
