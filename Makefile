@@ -407,6 +407,7 @@ SLICE_CHAINS ?= $(S)/scan_chains.rpt
 TOP_CHAINS ?= $(T)/scan_chains.rpt
 SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+SPARE_PREFIX := $(shell awk '$$2 == "spare_prefix" {print $$3}' flow/qm_slice.tcl)
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
 OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates bench_starts ir_sum
@@ -521,10 +522,11 @@ check-reset-known: check-cells
 	  --out $(CHECKS)/reset_known.txt
 
 # SCAN COMPLETENESS
-# Flip-flops on the chains against all flip-flops of each routed netlist.
+# Flip-flops on the chains against all flip-flops of each routed netlist. The
+# spare flops are named and left out.
 check-scan-complete:
 	@python3 signoff/checks/scan_complete.py --level qm_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
-	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) --out $(CHECKS)/scan_complete.txt > /dev/null
+	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) --spare-prefix $(SPARE_PREFIX) --out $(CHECKS)/scan_complete.txt > /dev/null
 
 # STATIC DROP INSIDE THE SLICES
 # A slice's cells see the top's drop at the slice's power pins plus the
@@ -691,7 +693,10 @@ own-check-cases: check-cells
 	  > /dev/null 2>&1; expect_fail bench_starts; \
 	sed -f tests/cases/scan_complete_lost_chain.sed $(TOP_CHAINS) > $(CASES)/scan_chains.rpt; \
 	python3 signoff/checks/scan_complete.py --level qm_top $(TOP_NETLIST) $(CASES)/scan_chains.rpt \
-	  --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; \
+	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/scan_complete.txt > /dev/null; expect_fail scan_complete; \
+	sed -f tests/cases/scan_complete_spare_name.sed $(TOP_NETLIST) > $(CASES)/spare_name.v; \
+	python3 signoff/checks/scan_complete.py --level qm_top $(CASES)/spare_name.v $(TOP_CHAINS) \
+	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/scan_complete_spare.txt > /dev/null; expect_fail scan_complete_spare; \
 	mkdir -p $(CASES)/ir_top/ir && cp $(TOP_SIGNOFF)/report.json $(CASES)/ir_top/; \
 	sed -f tests/cases/ir_sum_lost_slice.sed $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(CASES)/ir_top/ir/VDD.voltage.csv; \
 	cp $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(CASES)/ir_top/ir/; \

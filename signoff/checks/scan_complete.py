@@ -9,24 +9,43 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DHL|DLL)")
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 class CheckError(Exception):
     pass
 
 
+# Cells of the top module as (master, instance, {pin: net}).
 def cells(netlist, top):
     text = netlist.read_text()
     match = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
     if not match:
         raise CheckError(f"no module {top} in {netlist}")
     found = []
-    for master, name in re.findall(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(",
-                                   match.group(1), re.M):
-        found.append((master, name.lstrip("\\")))
+    for master, name, body in re.findall(
+            r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*?)\);", match.group(1), re.M | re.S):
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        found.append((master, name.lstrip("\\"), pins))
     if not found:
         raise CheckError(f"no cells in {top} of {netlist}")
     return found
+
+
+# SPARE FLOPS
+# A spare flop has every input on its cluster's tie net and its output open.
+# One that is wired otherwise is a functional flop under a spare's name.
+def spare_wiring(prefix, instance, pins):
+    match = re.match(rf"{re.escape(prefix)}(c\d+)_", instance)
+    if not match:
+        return "not named like a spare (PREFIXcNN_KIND_INDEX)"
+    tie = f"{prefix}{match.group(1)}_tie"
+    wrong = [f"{pin} on {net or 'no net'}" for pin, net in sorted(pins.items())
+             if (pin == "QN" and net) or (pin != "QN" and net != tie)]
+    for pin in SPARE_INPUTS:
+        if pin not in pins:
+            wrong.append(f"{pin} open")
+    return ", ".join(wrong)
 
 
 def chained(report):
@@ -34,29 +53,42 @@ def chained(report):
         raise CheckError(f"{report} is missing")
     total = 0
     chains = 0
+    ends = []
     for line in report.read_text().splitlines():
-        match = re.match(r"^chain \d+ clock \S+ length (\d+)\b", line)
+        match = re.match(r"^chain (\d+) clock \S+ length (\d+) first (\S+) last (\S+)$", line)
         if not match:
             raise CheckError(f"{report}: unread line '{line[:80]}'")
-        total += int(match.group(1))
+        total += int(match.group(2))
         chains += 1
+        ends += [(match.group(1), "starts", match.group(3)), (match.group(1), "ends", match.group(4))]
     if chains == 0:
         raise CheckError(f"{report} lists no chain")
-    return chains, total
+    return chains, total, ends
 
 
 def level(args, name, netlist, report):
     instances = cells(Path(netlist), name)
-    scan = [cell for cell in instances if SCAN_FLOP.match(cell[0])]
+    scan = [cell for cell in instances if SCAN_FLOP.match(cell[0]) and not cell[1].startswith(args.spare_prefix)]
+    spares = [cell for cell in instances if SCAN_FLOP.match(cell[0]) and cell[1].startswith(args.spare_prefix)]
     plain = [cell for cell in instances if PLAIN_FLOP.match(cell[0])]
     latches = [cell for cell in instances if LATCH.match(cell[0])]
-    chains, on_chains = chained(Path(report))
+    chains, on_chains, ends = chained(Path(report))
     flops = len(scan) + len(plain)
-    lines = [f"{name}: {on_chains} of {flops} flip-flops on {chains} chains"]
+    lines = [f"{name}: {on_chains} of {flops} flip-flops on {chains} chains, {len(spares)} spare flops left out"]
     failures = []
-    for master, instance in plain:
+    for master, instance, _ in plain:
         lines.append(f"{name}: left off {instance} ({master}): no scan twin")
-    for master, instance in latches:
+    for master, instance, pins in spares:
+        wrong = spare_wiring(args.spare_prefix, instance, pins)
+        if wrong:
+            failures.append(f"{name}: {instance} ({master}) carries the spare prefix but is wired as a functional flop: {wrong}")
+        else:
+            lines.append(f"{name}: left off {instance} ({master}): spare, every input on its tie and the output open "
+                         "until an ECO clocks it and stitches it into a chain")
+    for chain, where, instance in ends:
+        if instance.replace("\\", "").startswith(args.spare_prefix):
+            failures.append(f"{name}: chain {chain} {where} at {instance}, which carries the spare prefix")
+    for master, instance, _ in latches:
         lines.append(f"{name}: latch {instance} ({master}), not counted")
     if on_chains > len(scan):
         failures.append(f"{name}: the chains list {on_chains} flops, the netlist has {len(scan)} scan flops")
@@ -71,6 +103,7 @@ def level(args, name, netlist, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "NETLIST", "CHAINS"), required=True)
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     figures, lines, failures = [], [], []
