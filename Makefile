@@ -461,7 +461,7 @@ CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef as
 check-outline:
 	@python3 signoff/checks/outline.py --slice-def $(SLICE_DEF) --lef $(CELL_LEFS) --top-def $(TOP_DEF) \
 	  --slice-lef $(SLICE_LEF) --ratio 1.5 --ratio-tolerance 0.05 --utilization 54 --utilization-tolerance 3 \
-	  --channel 12 --out $(CHECKS)/outline.txt
+	  --channel 12 --spare-prefix $(SPARE_PREFIX) --out $(CHECKS)/outline.txt
 
 # SCAN SHIFT
 # A pattern is shifted through every chain of the slice alone and of the top
@@ -671,7 +671,7 @@ own-check-cases: check-cells
 	  --out $(CASES)/slvt_share.txt > /dev/null; expect_fail slvt_share; \
 	python3 signoff/checks/outline.py --slice-def tests/cases/outline_square_slice.def --lef $(CELL_LEFS) \
 	  --top-def tests/cases/outline_wide_channels.def --slice-lef tests/cases/outline_slice.lef \
-	  --out $(CASES)/outline.txt > /dev/null; expect_fail outline; \
+	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/outline.txt > /dev/null; expect_fail outline; \
 	mkdir -p $(CASES)/broken && sed -f tests/cases/scan_broken_chain.sed $(SLICE_NETLIST) > $(CASES)/broken/final.v; \
 	python3 signoff/checks/scan_shift.py bench --level qm_slice --work $(CASES)/scan --cells $(CHECK_CELLS) \
 	  --macro-models $(MACRO_MODELS) --top qm_slice --netlist $(CASES)/broken/final.v \

@@ -67,6 +67,8 @@ def slice_outline(args, lines, failures):
     core_height = heights[-1] + row_height - heights[0]
     core_area = core_width * core_height
     used = 0.0
+    spare = 0.0
+    spares = 0
     for name, master, *_ in components:
         if master.startswith(PHYSICAL_ONLY):
             continue
@@ -74,17 +76,24 @@ def slice_outline(args, lines, failures):
             raise CheckError(f"no LEF size for {master} ({name})")
         width, height = sizes[master]
         used += width * height
+        if name.startswith(args.spare_prefix):
+            spare += width * height
+            spares += 1
     width, height = die[2] - die[0], die[3] - die[1]
     args.slice_size = (width, height)
     ratio = height / width
     utilization = 100 * used / core_area
+    without = 100 * (used - spare) / core_area
     lines.append(f"slice die {width:.3f} x {height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
-                 f"cells and macros {used:.1f} um2")
+                 f"cells and macros {used:.1f} um2, of which {spares} spare cells {spare:.1f} um2")
+    lines.append(f"slice utilization {utilization:.2f}% with the spare cells, {without:.2f}% without, "
+                 f"target {args.utilization:g}%")
     if abs(ratio - args.ratio) > args.ratio_tolerance:
         failures.append(f"height/width {ratio:.3f} outside {args.ratio:g} +- {args.ratio_tolerance:g}")
     if abs(utilization - args.utilization) > args.utilization_tolerance:
         failures.append(f"utilization {utilization:.1f}% outside {args.utilization:g} +- {args.utilization_tolerance:g}")
-    return f"slice height/width {ratio:.3f}, utilization {utilization:.1f}%"
+    return (f"slice height/width {ratio:.3f}, utilization {utilization:.1f}% with spares "
+            f"({without:.1f}% without, target {args.utilization:g}%)")
 
 
 # TOP CHANNELS
@@ -127,6 +136,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=54)
     parser.add_argument("--utilization-tolerance", type=float, default=3)
     parser.add_argument("--channel", type=float, default=12)
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     lines, failures, figures = [], [], []
