@@ -410,7 +410,7 @@ SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 SPARE_PREFIX := $(shell awk '$$2 == "spare_prefix" {print $$3}' flow/qm_slice.tcl)
 TIMING_MODES := func scan_shift mbist
 CHECK_TIMEOUT := 1800
-OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline scan_shift scan_complete reset_known gates bench_starts ir_sum
+OWN_CHECKS := flat_timing clock_tree macro_paths slvt_share outline spare_distance scan_shift scan_complete reset_known gates bench_starts ir_sum
 
 .PHONY: workload-probe own-checks own-check-cases check-sessions check-cells check-gates $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -462,6 +462,20 @@ check-outline:
 	@python3 signoff/checks/outline.py --slice-def $(SLICE_DEF) --lef $(CELL_LEFS) --top-def $(TOP_DEF) \
 	  --slice-lef $(SLICE_LEF) --ratio 1.5 --ratio-tolerance 0.05 --utilization 54 --utilization-tolerance 3 \
 	  --channel 12 --spare-prefix $(SPARE_PREFIX) --out $(CHECKS)/outline.txt
+
+# SPARE CELLS
+# Every functional cell lies within the level's distance of a cluster of
+# spare cells. Each cluster holds the mix of the level's settings, ties every
+# input and leaves every output open, and stands clear of the macros' halos
+# and the channels' mouths.
+SPARE_DISTANCE_qm_slice := 20
+SPARE_DISTANCE_qm_top := 30
+SPARE_LEFS := $(CELL_LEFS) $(REGISTER_FILE_LEFS) $(SLICE_LEF)
+
+check-spare-distance:
+	@python3 signoff/checks/spare_distance.py --level qm_slice $(SLICE_DEF) flow/qm_slice.tcl $(SPARE_DISTANCE_qm_slice) \
+	  --level qm_top $(TOP_DEF) flow/qm_top.tcl $(SPARE_DISTANCE_qm_top) --lef $(SPARE_LEFS) \
+	  --out $(CHECKS)/spare_distance.txt > /dev/null
 
 # SCAN SHIFT
 # A pattern is shifted through every chain of the slice alone and of the top
@@ -672,6 +686,9 @@ own-check-cases: check-cells
 	python3 signoff/checks/outline.py --slice-def tests/cases/outline_square_slice.def --lef $(CELL_LEFS) \
 	  --top-def tests/cases/outline_wide_channels.def --slice-lef tests/cases/outline_slice.lef \
 	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/outline.txt > /dev/null; expect_fail outline; \
+	sed -f tests/cases/spare_distance_lost_clusters.sed $(SLICE_DEF) > $(CASES)/spare_lost_clusters.def; \
+	python3 signoff/checks/spare_distance.py --level qm_slice $(CASES)/spare_lost_clusters.def flow/qm_slice.tcl \
+	  $(SPARE_DISTANCE_qm_slice) --lef $(SPARE_LEFS) --out $(CASES)/spare_distance.txt > /dev/null; expect_fail spare_distance; \
 	mkdir -p $(CASES)/broken && sed -f tests/cases/scan_broken_chain.sed $(SLICE_NETLIST) > $(CASES)/broken/final.v; \
 	python3 signoff/checks/scan_shift.py bench --level qm_slice --work $(CASES)/scan --cells $(CHECK_CELLS) \
 	  --macro-models $(MACRO_MODELS) --top qm_slice --netlist $(CASES)/broken/final.v \
