@@ -155,6 +155,8 @@ def level(name, def_path, settings_path, limit, masters):
     failures, lines = [], []
 
     # MIX, TIES AND OPEN OUTPUTS
+    # A cluster that an ECO has drawn on holds less than the mix, which is
+    # only listed. More than the mix, or no tie cell, fails.
     mix = settings["spare_mix"]
     expected = Counter({words[1]: int(words[2]) for words in zip(mix[0::3], mix[1::3], mix[2::3])})
     expected["tielo"] = 1
@@ -162,8 +164,10 @@ def level(name, def_path, settings_path, limit, masters):
     for cluster, cells in sorted(clusters.items()):
         found = Counter(kind for _, _, kind, _ in cells)
         kinds.update(found)
-        if found != expected:
-            failures.append(f"{name}: cluster {cluster} holds {dict(found)}, not the mix")
+        if found - expected or not found["tielo"]:
+            failures.append(f"{name}: cluster {cluster} holds {dict(found)}, not the mix and its tie cell")
+        elif expected - found:
+            lines.append(f"{name}: cluster {cluster} lacks {dict(expected - found)}")
         tie = f"{prefix}c{cluster}_tie"
         for instance, master, kind, _ in cells:
             for pin, direction in masters[master]["pins"].items():
