@@ -1,8 +1,3 @@
-[files]
-synth = "build/qm_slice/1_synth.v"
-def = "build/qm_slice/13_final.def"
-gds = "build/qm_slice/13_final.gds"
-
 # MODES
 [[mode]]
 name = "func"

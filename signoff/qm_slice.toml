@@ -1,14 +1,10 @@
-include = ["signoff/qm_slice.limits.toml", "signoff/qm_slice.layout.toml"]
+include = ["signoff/qm_slice.limits.toml", "signoff/qm_slice.common.toml", "signoff/qm_slice.layout.toml"]
 design = "designs/qm_slice.json"
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/qm_fault_pkg.sv", "tb/models/bank_enable_check.sv", "tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/qm_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
+# RELEASE BUILD
+# An ECO's configuration includes the same files and names its own build
+# here.
+[files]
+synth = "build/qm_slice/1_synth.v"
+def = "build/qm_slice/13_final.def"
+gds = "build/qm_slice/13_final.gds"

@@ -46,25 +46,16 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
 # SLICE
-# The slices are timed through the views of the routed slice.
-[vars]
-slice_views = "build/qm_slice/views"
-top_layout = "build/qm_top"
-
+# The slices are timed through the views of the routed slice. The folders
+# are given by the configuration that includes this file.
 [[macro]]
 name = "qm_slice"
 # The top was laid out with its own copy of the abstract, which opens a
 # window in front of each pin.
 lef = "$top_layout/qm_slice.lef"
-gds = "build/qm_slice/13_final.gds"
+gds = "$slice_layout/13_final.gds"
 lib = { slow = "$slice_views/qm_slice_ss.lib", typical = "$slice_views/qm_slice_tt.lib", fast = "$slice_views/qm_slice_ff.lib" }
-report = "build/signoff/qm_slice/report.json"
-
-# LAYOUT
-[files]
-synth = "$top_layout/1_synth.v"
-def = "$top_layout/13_final.def"
-gds = "$top_layout/13_final.gds"
+report = "$slice_report"
 
 # POWER
 # The top is fed at its bump sites alone. Each rail has a bump every 100 um
