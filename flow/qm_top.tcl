@@ -55,6 +55,7 @@ array set strap_pitch {M5 5.400 M6 5.400 M7 5.400 M8 6.000 M9 6.000}
 
 # PLACEMENT
 set place_density 0.60
+set paired_ties {u_regs.u_revision.g_bit*}
 
 # SPARE CELLS
 # The same clusters as in the slice.
