@@ -90,6 +90,19 @@ foreach slice $slices {
 }
 set strip_bottom [expr {$slice_y + $slice_height + $block_halo}]
 
+# CHANNEL MOUTHS
+# The wires of the channels between the slices turn into the strip at the
+# slices' north edge, where the router left shorts beside cells with many
+# pins. Placement keeps its cells out of the top of each channel. The
+# blockage is soft, because the end caps of the channel's rows lie under it.
+for {set index 1} {$index < [llength $slices]} {incr index} {
+  set west [[$block findInst [lindex $slices [expr {$index - 1}]]] getBBox]
+  set east [[$block findInst [lindex $slices $index]] getBBox]
+  set mouth [odb::dbBlockage_create $block [$west xMax] [expr {int(($strip_bottom - $block_halo - $channel_mouth) * $dbu)}] \
+    [$east xMin] [expr {int($strip_bottom * $dbu)}]]
+  $mouth setSoft
+}
+
 # POINTER AND FREE-LIST MACROS
 # One row in the middle of the strip against its north edge, in facing
 # pairs (MY, then R0) so that each pair shares a channel for its M4 pins.
