@@ -943,3 +943,133 @@ handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
 	then caught bist_registers "$$(grep -m1 'out of date' $(HANDOFF_CASES)/bist_registers.txt)"; \
 	else echo "case bist_registers failed without its message"; status=1; fi; \
 	exit $$status
+
+# METAL-ONLY ECOS
+# An ECO patches a copy of the RTL and the release's routed databases of the
+# levels that it touches, as "Metal-only ECOs" describes, and each level has
+# its own sign-off configuration, signoff/LEVEL_NAME.toml. The trial is
+# recorded and not released, so make signoff leaves it out.
+ECO := $(BUILD)/eco
+ECO_NAMES := trial
+ECO_LEVELS_trial := qm_top
+ECO_SIGNOFF_JOBS ?= 4
+ECO_SIGNOFF_ARGS ?=
+ECO_STAGE := flow/eco_metal.tcl flow/eco_splice.py flow/eco_final.tcl
+
+.PHONY: $(foreach name,$(ECO_NAMES),eco-$(name) eco-$(name)-rtl eco-$(name)-synth $(addprefix eco-$(name)-,$(ECO_LEVELS_$(name))))
+
+# The top of an ECO that touches the slice too is built and judged with the
+# ECO's slice.
+eco_slice = $(if $(filter qm_slice,$(ECO_LEVELS_$(1))),$(ECO)/$(1)/qm_slice,$(S))
+ECO_VIEWS_qm_slice =
+ECO_VIEWS_qm_top = BLOCK_LEFS=$(CURDIR)/$(T)/qm_slice.lef BLOCK_LIBS=$(CURDIR)/$(call eco_slice,$(1))/views/qm_slice_ss.lib
+ECO_INPUTS_qm_slice =
+ECO_INPUTS_qm_top = $(T)/qm_slice.lef $(call eco_slice,$(1))/views/qm_slice_ss.lib $(call eco_slice,$(1))/views/qm_slice_ff.lib
+ECO_GDS_qm_slice = --lef $(SLICE_LEFS) --gds $(SLICE_GDS) --allow-empty 'fakeram_*'
+ECO_GDS_qm_top = --lef $(TOP_LEFS) --gds $(SLICE_GDS) $(call eco_slice,$(1))/13_final.gds --allow-empty 'fake*' --prefix-vias
+
+# eco_sources NAME
+define eco_sources
+$(ECO)/$(1)/rtl.stamp: $(sort $(wildcard rtl/*.sv)) eco/$(1)/rtl.patch FORCE
+	$$(content_stamp)
+
+# The copy of rtl/ is made anew and patched, and the patch is kept beside it.
+$(ECO)/$(1)/applied.patch: $(ECO)/$(1)/rtl.stamp
+	@echo "[eco $(1)] rtl"
+	@rm -rf $(ECO)/$(1)/rtl && cp -r rtl $(ECO)/$(1)/rtl
+	@patch -p1 -d $(ECO)/$(1) --fuzz=0 --no-backup-if-mismatch --quiet < eco/$(1)/rtl.patch
+	@cp eco/$(1)/rtl.patch $$@
+
+$(ECO)/$(1)/design.json: $(ECO)/$(1)/applied.patch design.json flow/eco_design.py
+	@python3 flow/eco_design.py --design design.json --rtl $(ECO)/$(1)/rtl --out $$@
+
+$(ECO)/$(1)/qm_slice.json: $(ECO)/$(1)/applied.patch designs/qm_slice.json flow/eco_design.py
+	@python3 flow/eco_design.py --design designs/qm_slice.json --rtl $(ECO)/$(1)/rtl --out $$@
+
+eco-$(1)-rtl: $(ECO)/$(1)/applied.patch $(ECO)/$(1)/design.json $(ECO)/$(1)/qm_slice.json
+eco-$(1)-synth: $(foreach level,$(ECO_LEVELS_$(1)),$(ECO)/$(1)/$(level)/1_synth.v)
+
+eco-$(1): eco-$(1)-rtl eco-$(1)-synth $(addprefix eco-$(1)-,$(ECO_LEVELS_$(1)))
+	@status=0; for level in $(ECO_LEVELS_$(1)); do \
+	  signoff run -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) signoff/$$$${level}_$(1).toml || status=1; \
+	done; exit $$$$status
+endef
+
+# The ECO's reference netlist is its copy of the RTL, synthesized as the
+# release's.
+# eco_synth NAME LEVEL
+define eco_synth
+$(ECO)/$(1)/$(2)/1_synth.stamp: $(ECO)/$(1)/applied.patch $(RTL_$(2)) $(SYNTH_SCRIPT) $(FLOW_COMMON) flow/$(2).tcl \
+  $(SDC_FILES_$(2)) $(if $(filter qm_top,$(2)),$(SLICE_VIEWS)) FORCE
+	$$(content_stamp)
+
+$(ECO)/$(1)/$(2)/1_synth.v: $(ECO)/$(1)/$(2)/1_synth.stamp
+	@echo "[eco $(1)] $(2) synthesis"
+	@TOP=$(2) OUT_DIR=$$(@D) THREADS=$(THREADS) SDC=$(SDC_$(2)) RTL_FILES="$(patsubst rtl/%,$(ECO)/$(1)/rtl/%,$(RTL_$(2)))" \
+	  $(VIEWS_$(2)) $$(call run_synth,$$(@D)/1_synth.log) || (tail -20 $$(@D)/1_synth.log; exit 1)
+	@$$(call synth_summary,$$(@D)/1_synth.log)
+endef
+
+# The stage reconnects the release's routed database by the level's patch
+# file and routes the patch's nets alone, the splice puts their wiring into
+# the patched DEF, and the final session writes the ECO's database, netlist
+# and reports from that DEF. The masks report compares the GDS with the
+# release's, layer by layer, and fails on any change to a held layer or to a
+# cell.
+# eco_level NAME LEVEL
+define eco_level
+$(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) $(BUILD)/$(2)/13_final.odb $(FLOW_COMMON) flow/$(2).tcl \
+  flow/corners.tcl flow/report_timing.tcl $(SDC_FILES_$(2)) $(call ECO_INPUTS_$(2),$(1)) FORCE
+	$$(content_stamp)
+
+$(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp
+	@echo "[eco $(1)] $(2) metal change"
+	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco \
+	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
+	@$$(call check_log,$$(@D)/eco_metal.log)
+	@python3 flow/eco_splice.py --patched $$(@D)/patched.def --routed $$(@D)/routed.def --changes $$(@D)/changes.txt \
+	  --out $$(@D)/13_final.def
+	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) SDC=$(SDC_$(2)) $(call ECO_VIEWS_$(2),$(1)) \
+	  $$(call run_pnr,flow/eco_final.tcl,$$(@D)/eco_final.log) || (tail -30 $$(@D)/eco_final.log; exit 1)
+	@$$(call check_log,$$(@D)/eco_final.log)
+	@grep -E "^eco: [0-9]+ nets" $$(@D)/eco_metal.log
+
+$(ECO)/$(1)/$(2)/13_final.gds: $(ECO)/$(1)/$(2)/13_final.odb flow/merge_gds.py $(if $(filter qm_top,$(2)),$(call eco_slice,$(1))/13_final.gds)
+	@echo "[eco $(1)] $(2) gds"
+	@mkdir -p $$(@D)/klayout && cp $$(@D)/13_final.def $$(@D)/klayout/13_final.def
+	@$(PYTHON) flow/merge_gds.py --def $$(@D)/klayout/13_final.def $(call ECO_GDS_$(2),$(1)) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $$(@D)/klayout --out $$@ \
+	  > $$(@D)/13_final.gds.log 2>&1 || (tail -20 $$(@D)/13_final.gds.log; exit 1)
+
+$(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_masks.py
+	@$(PYTHON) flow/eco_masks.py --base-def $(BUILD)/$(2)/13_final.def --eco-def $$(@D)/13_final.def \
+	  --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) --changes $$(@D)/changes.txt \
+	  --out $$@ || (cat $$@; exit 1)
+
+eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/qm_slice_,ss.lib tt.lib ff.lib qm_slice.lef))
+endef
+
+# The slice's views are written from the ECO's database as slice_view does
+# from the release's.
+# eco_slice_view NAME CORNER SUFFIX
+define eco_slice_view
+$(ECO)/$(1)/qm_slice/views/qm_slice_$(3).lib: $(ECO)/$(1)/qm_slice/13_final.odb flow/views.tcl $(FLOW_COMMON) flow/qm_slice.tcl \
+  flow/corners.tcl $(S)/abstract_sdc/flow.sdc
+	@echo "[eco $(1)] qm_slice view $(3)"
+	@LEVEL=qm_slice BUILD=$(ECO)/$(1)/qm_slice CORNER=$(2) SDC=$(S)/abstract_sdc/views.sdc \
+	  $$(call run_pnr,flow/views.tcl,$(ECO)/$(1)/qm_slice/views_$(3).log) || (tail -30 $(ECO)/$(1)/qm_slice/views_$(3).log; exit 1)
+	@$$(call check_log,$(ECO)/$(1)/qm_slice/views_$(3).log)
+endef
+
+# eco_slice_views NAME
+define eco_slice_views
+$(call eco_slice_view,$(1),SS,ss)
+$(call eco_slice_view,$(1),TT,tt)
+$(call eco_slice_view,$(1),FF,ff)
+$(ECO)/$(1)/qm_slice/views/qm_slice.lef: $(ECO)/$(1)/qm_slice/views/qm_slice_ss.lib ;
+endef
+
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_sources,$(name))))
+$(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_synth,$(name),$(level)))))
+$(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_level,$(name),$(level)))))
+$(foreach name,$(ECO_NAMES),$(if $(filter qm_slice,$(ECO_LEVELS_$(name))),$(eval $(call eco_slice_views,$(name)))))
