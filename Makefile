@@ -1046,7 +1046,7 @@ $(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final
 	  --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) --changes $$(@D)/changes.txt \
 	  --out $$@ || (cat $$@; exit 1)
 
-eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/qm_slice_,ss.lib tt.lib ff.lib qm_slice.lef))
+eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/,qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib qm_slice.lef))
 endef
 
 # The slice's views are written from the ECO's database as slice_view does
