@@ -222,6 +222,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - n/a
      - n/a
+   * - `qm_top, revision tie cells and clear channel mouths <eco_trial.rst>`_
+     - final database and GDS, sign-off slack alone
+     - 0 (+33.4 sign-off)
+     - 0
+     - +11.1 (+8.3 sign-off)
+     - 95 edges
+     - 0
+     - 81,860
+   * - `trial ECO, revision 0x02 <eco_trial.rst>`_
+     - metal-only ECO on that top's database, sign-off frozen, routing, equiv, structure, slack, design and bench
+     - 0 (+33.4 sign-off)
+     - 0
+     - +11.1 (+8.3 sign-off)
+     - n/a
+     - 0
+     - 81,860
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the
@@ -232,5 +248,6 @@ freeze and the routed outlines are recorded in `rtl_freeze.rst
 <own_checks.rst>`_, the bank enable check with its bad inputs in
 `bank_enable.rst <bank_enable.rst>`_, the march order on the register files
 in `bist_two_port.rst <bist_two_port.rst>`_, the bench's failures from
-unknown starts in `unknown_starts.rst <unknown_starts.rst>`_ and the bench
-run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_.
+unknown starts in `unknown_starts.rst <unknown_starts.rst>`_, the bench
+run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_ and the
+first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_.

@@ -1,0 +1,226 @@
+Trial ECO: revision 0x02
+========================
+
+The first use of the metal-only ECO stage sets the revision byte of ID to 0x02 on the top's
+routed database, by moving revision bits 0 and 1 between the tie cells of their pairs. It needs
+no spare cell. The stage, the patch format and the mask policy are those of "Metal-only ECOs".
+The trial is recorded and not released.
+
+What was run
+------------
+
+- ``make top-route THREADS=6`` on the RTL with the revision tie cells, after the two flow
+  changes below. The slice's database is that of the earlier build.
+- ``make eco-trial-rtl``, ``make eco-trial-synth`` and ``make eco-trial-qm_top THREADS=6``.
+- ``signoff run -j 4 signoff/qm_top_trial.toml --only frozen,routing,equiv,structure,slack``,
+  then ``--only design,bench`` on the same configuration, each with an output folder of its
+  own under ``build/``.
+- ``signoff run -j 4 signoff/qm_top.toml --only slack`` on the rebuilt release top, for the
+  slack that the ECO moved.
+
+Not run: the whole sign-off of either configuration, gate-level simulation, the RTL and
+crossings checks, DRC and LVS of the ECO's GDS, power and drop, and the own checks. No slice
+ECO was made, so ``qm_slice_trial.toml`` does not exist yet.
+
+The release top with the revision tie cells
+-------------------------------------------
+
+Two faults of the layout flow showed on the first build of the new RTL, and were mended in the
+flow before the ECO.
+
+- Repair at detailed placement served the nets of four revision bits from other tie cells and
+  removed their low ties (``Removed 3 tie cells whose loads a neighbour serves``), and the open
+  tie of each pair was placed wherever global placement left it, up to 250 um from its partner
+  (bit 0's low tie stood at (234, 50) um and its high tie at (337, 197) um). Detailed placement
+  now keeps both cells of each pair and the bit's net out of repair and places the open cell
+  beside the one in use. All 16 ties stand in the routed top, each pair within 0.8 um.
+- The router did not close. Global routing ended 857 gcell edges over its reserve with the
+  tightest spot at the mouth of the channel between the third and fourth slice (137%), and the
+  router stopped after 28 minutes and 19 rounds with 36 shorts and spacing faults there. A
+  second call of the router on that database left 33. The same build without the placement of
+  the open ties beside their partners had the same tightest spot at 137% at global route, so the
+  fault came with the new RTL. The top's floorplan now keeps cells out of the top 5 um of each
+  channel (a soft placement blockage, because the channels' end caps lie under it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Global route overflow
+     - Tightest spot
+     - Router
+     - Hold at FF (flow)
+   * - New RTL, as the flow stood
+     - 857 edges
+     - 137%, channel mouth at (355, 168) um
+     - 36 violations after 1,706 s
+     - not reached
+   * - Tie pairs kept, channel mouths clear
+     - 95 edges
+     - 110%, (195, 212) um
+     - 0 violations after 51 s
+     - +11.1 ps
+
+``make top-route`` then took 3 minutes from the floorplan to the GDS.
+
+The ECO
+-------
+
+The patch (``eco/trial/qm_top.eco``) cuts both outputs of each pair and joins the bit's net to
+the other tie, whose open net goes to the tie that now stands open. The stage reported:
+
+::
+
+    eco: change 1: revision bit 0 reads 0: the bit's net moves from its high tie to its low tie, ...
+    eco:   cut u_regs.u_revision.g_bit[0].u_high/H from _24306_
+    eco:   cut u_regs.u_revision.g_bit[0].u_low/L from _33553_
+    eco:   join u_regs.u_revision.g_bit[0].u_low/L to _24306_
+    eco:   join u_regs.u_revision.g_bit[0].u_high/H to _33553_
+    ...
+    eco: 2 nets routed again: _24306_ _24430_
+    eco: 0 nets removed
+    eco: 45273 nets held
+    PASS eco_masks: layers changed M2 M3 V1 V2; cells added 0, removed 0, resized 0, moved 0
+
+The ECO's DEF differs from the release's in the entries of the four nets alone. Bit 0's new
+wire is about 0.7 um of M2 and M3, and bit 1's 0.2 um of M2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Content stamp of the inputs
+     - 2 s
+   * - Patch, held nets, routing of the two nets (router 8.4 s of it)
+     - 10.6 s
+   * - Splice
+     - 2.3 s
+   * - Final database, netlist, extraction and timing reports
+     - 5 s
+   * - GDS merge
+     - 33 s
+   * - Masks compare
+     - 151 s
+   * - ``make eco-trial-qm_top`` in all
+     - 204 s
+
+Masks
+~~~~~
+
+Of every layer of the GDS, only these differ from the release's, the cells' own shapes included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes that differ
+     - Area (um2)
+   * - M2
+     - 18
+     - 0.271
+   * - V1
+     - 6
+     - 0.031
+   * - V2
+     - 6
+     - 0.031
+   * - M3
+     - 9
+     - 0.092
+
+M1 did not change: the landing pads of the new vias lie inside the tie cells' pins.
+
+Sign-off
+--------
+
+::
+
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  frozen       20 of 20 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 187 s
+            note: compared only with scan_en = 0
+    PASS  slack        54 of 54 items passed, 463 s
+    PASS  routing      6 of 6 items passed, 540 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2 router_violations=0
+    SIGNOFF PARTIAL qm_top-trial (not signed off): 5 passed
+
+    PASS  design       14 of 14 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 83 s
+
+The bench ran on the trial's copy of the RTL, and the register reads of ID returned 4b514d02.
+``equiv`` proved the ECO's routed netlist equal to the synthesized copy. The slack did not
+move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release top, rebuilt
+     - Trial
+   * - Setup at SS
+     - +33.4 ps
+     - +33.4 ps
+   * - Setup at FF
+     - +101.8 ps
+     - +101.8 ps
+   * - Hold at FF
+     - +8.3 ps
+     - +8.3 ps
+   * - Hold at SS
+     - +24.6 ps
+     - +24.6 ps
+
+Hold at FF on the rebuilt top is 3.8 ps below release 1.2's +12.1 ps, and is a figure of the new
+RTL's layout, not of the ECO.
+
+A first version of the patch left the replaced tie's output without a net. ``frozen`` then passed
+with ``cells_removed=2``: sign-off counts a cell whose output has lost its net as removed. The
+stage now refuses a cut pin that is left open, and the ties trade nets.
+
+Bad inputs
+----------
+
+Each of these made the stage or the masks compare fail, as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Message
+   * - Output cut and left open
+     - ``u_regs.u_revision.g_bit\[0\].u_high/H is cut and left open``
+   * - Pin joined while still on a net
+     - ``u_regs.u_revision.g_bit[0].u_low/L is on _33553_: cut it first``
+   * - Second driver joined to a net
+     - ``net _24306_ has 2 drivers``
+   * - A tie cell taken as a spare
+     - ``u_regs.u_revision.g_bit\[0\].u_low is not a spare cell``
+   * - Slice patch given to the top's stage
+     - ``patch for qm_slice, stage for qm_top``
+   * - Slice scratch patch on a net with M4 wire
+     - ``net _00001_ has wire on M4, which the patch holds``
+   * - Same patch routed on M2 to M4, compared under the default masks
+     - ``FAIL eco_masks: layers changed M2 M3 M4 V1 V2 V3; held layers changed M4 V3``
+   * - One cell moved by 0.054 um in the ECO's DEF
+     - ``FAIL eco_masks: ... moved 1``
+
+A scratch ECO of both levels (the slice patch on M2 to M4 and the revision change at the top),
+not committed, ran through ``make`` with the slice's stage and views and then the top's stage on
+those views. The top's masks compare failed on M4 and V3, which the slice's change had moved, so
+the top's compare covers the slices inside it.
+
+A net that gains a pin
+----------------------
+
+A spare flip-flop's clock pin must join a leaf net of the clock tree, whose wiring starts on M4,
+and such a net would be routed again whole. A scratch run on the slice kept a net's wiring and
+routed only its new pin:
+
+- with the router's top layer at M3, it routed the net anew and kept 2 of its 15 shapes,
+  removing its M4 wire;
+- with the top layer at M7, it kept 14 of 15 shapes, split one M4 segment in two over the same
+  extent and tapped it with a new V3 via, M3 and M2.
+
+Neither keeps V3 and M4 as they were. This was not put into the stage.
