@@ -232,8 +232,8 @@ Limits
 ------
 
 - A net that the patch touches is routed again whole, so its release wiring must lie on the
-  patch's layers. A net that only gains a pin, such as a clock leaf that a spare flip-flop
-  joins, loses its release wiring too.
+  patch's layers. That holds for a net that only gains a pin too, so the stage refuses a clock
+  leaf that a spare flip-flop joins, whose wiring starts on M4.
 - A spare flip-flop's ``CLK`` is joined to a leaf net of the clock tree. That adds a sink to the
   tree, which ``[frozen]`` ``clock_tree`` reports, so the configuration lists the flip-flop under
   ``except`` with its reason.
