@@ -24,7 +24,9 @@ set macro_lefs [lmap lef $macro_lefs {
 set core_margin 1.08
 set block_master qm_slice
 set slice_channel 8.0
-set channel_mouth 5.0
+# With the spare cells and the revision ties together, a 5 um mouth left the
+# third channel's top at 139% of its tracks and global routing stopped.
+set channel_mouth 20.0
 set strip_utilization 0.50
 set macro_masters_top {fakeregfile_128x64 fakeregfile_64x64}
 set macro_halo 1.5
