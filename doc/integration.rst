@@ -394,7 +394,8 @@ clock for it.
 Scan
 ----
 
-Every flip-flop of both levels is on a chain. In ``scan_shift`` both clocks run at 10 ns and
+Every functional flip-flop of both levels is on a chain. The spare flip-flops are not (section
+Spare cells and metal-only ECOs). In ``scan_shift`` both clocks run at 10 ns and
 ``scan_en`` is 1. Everywhere else ``scan_en`` must be held at 0. Clock gates take ``scan_en`` as
 their test enable, so they pass the clock while shifting. Each chain holds the flip-flops of one
 clock, and no chain ends on the first stage of a synchronizer.
@@ -441,6 +442,52 @@ reports, ``build/qm_slice/scan_chains.rpt`` and ``build/qm_top/scan_chains.rpt``
 polarities from that check's output (``build/checks/scan_shift.txt``). The chain order is in those
 reports only. The hand-off views do not carry it, so a pattern generator must read the chain
 reports with the flat netlist.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry spare cells for fixes in metal alone, in clusters of twelve spares and one
+tie-low cell (Kavieng-QM specification, "Spare cells"). Every cluster holds two ``SDFHx1`` and one
+each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``, ``AOI22x1``,
+``NAND3x1``, ``INVx1`` and ``BUFx4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - spare flip-flops
+     - where
+   * - ``qm_slice``, each of four
+     - 25
+     - 300
+     - 50
+     - five columns of three below the banks, three in each bank channel, and four more at the
+       BIST, read, capture and send logic
+   * - ``qm_top``
+     - 53
+     - 636
+     - 106
+     - two rows in the strip, one in the port band, four in each slice channel away from its
+       ends, one in each register-file pin channel, and six more at the list engine, the register
+       port and repair, and the free lists' BIST
+
+Spares are named ``spare_cNN_KIND_I``, and their inputs are on their cluster's net
+``spare_cNN_tie``. They are in the netlist, the DEF and the GDS of each level, and not in the
+abstracts or the timing views, because they have no port and no timing arc. Spare flip-flops have
+their clock tied low and are on no chain, so a pattern generator must treat them as unscanned
+and constant. The low byte of ``ID`` (the revision) comes from a pair of tie cells for each bit
+(``u_regs.u_revision.g_bit[N].u_high`` and ``.u_low``), placed side by side, so that a metal
+change can set any revision.
+
+A metal-only ECO of a level is a patch file that reconnects spares and tie cells in the level's
+routed database, an RTL patch applied to a copy of the RTL, and a sign-off configuration of its
+own (``eco/README.rst``). ``make eco-NAME`` runs it: the patched RTL is synthesized as the
+reference netlist, the stage reroutes only the patch's nets on M2 and M3 and holds every other
+wire, and the result is compared with the release mask by mask. An ECO that holds to the rule
+changes only the M1, V1, M2, V2 and M3 masks. A slice ECO gives new slice views, which a top ECO
+reads.
 
 Hand-off views
 --------------

@@ -583,7 +583,8 @@ engines and runs only in the latter.
 Scan
 ----
 
-All flip-flops are scanned. Flip-flops are swapped to their scan twins after the floorplan and
+All functional flip-flops are scanned, and the spare flip-flops are not (see Spare cells).
+Flip-flops are swapped to their scan twins after the floorplan and
 stitched by placement after a first global placement, with at most 800 flip-flops a chain, one
 clock domain a chain, and no chain ending on a synchronizer's first stage. A chain takes one
 vertical stripe of its clock's flip-flops, up the west half and back down the east half, and
@@ -722,6 +723,106 @@ and M8 and M9 carry only power.
 The strip's height is set by the register files and the command regions, not by its cells. That
 leaves room in it, but it also puts the register files and the queue manager's busiest logic in
 one band at the middle of the north edge, which decides the IR drop below.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the base layers are made can be made in
+metal alone. Spares stand in clusters of twelve cells and one tie-low cell. Each cluster holds
+what the usual metal fixes of this design take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - the fix they serve
+   * - ``SDFHx1``
+     - 2
+     - a register or counter bit. The scan twin, so that an ECO can also put it on a chain
+   * - ``NAND3x1``, ``AND2x2``
+     - 1 each
+     - the address decode of a register bit, and a gate on an enable
+   * - ``XOR2x1``
+     - 1
+     - the increment of a counter bit, or one bit of a compare
+   * - ``XNOR2x1``, ``NOR2x1``, ``NAND2x1``
+     - 1 each
+     - a compare of a few bits
+   * - ``AO22x1``, ``AOI22x1``, ``INVx1``
+     - 1 each
+     - a select on a read path, or the hold of a register bit
+   * - ``BUFx4``
+     - 1
+     - a wide load behind a changed enable
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster
+
+The kit has no multiplexer, so a select is an ``AO22`` or ``AOI22`` with the inverter. An OR is a
+``NOR2`` and the inverter, and an ``AO21`` is an ``AO22`` with one pair joined. All spares are of
+the regular threshold voltage. Two flip-flops a cluster cover a new register bit and a new counter
+bit, or a registered enable, in the same place.
+
+Spares are named ``spare_cNN_KIND_I`` (cluster ``NN``, for example ``spare_c07_nand2_0``), and
+each cluster's tie cell ``spare_cNN_tielo`` drives net ``spare_cNN_tie``. Every input of a spare is
+on that net, the flip-flops' ``CLK``, ``D``, ``SE`` and ``SI`` included, and no output has a net.
+They are made after the first global placement and placed ``FIRM``, so that legalization and
+repair move around them. Gates and tie cells are held from then on, and flip-flops from global
+routing on, because a held flip-flop stops the tree builder. Spare flip-flops are therefore off
+the clock tree, and the scan stitch leaves them off the chains. ``make spare-stages`` counts the
+spares by master in every stage's database from global placement to the final layout, and fails
+if one is removed, resized, moved, covered or untied.
+
+An ECO clocks a spare flip-flop by moving its ``CLK`` from the tie net to the nearest leaf net of
+the clock tree (or to the gated clock of the register it joins), and scans it by cutting a chain
+between two neighbouring flip-flops: the spare's ``SI`` takes the first one's output, the second
+one's ``SI`` takes the spare's ``QN``, ``SE`` joins the nearest ``scan_en`` net, and the chain
+report grows by one. ``SDFHx1`` has only ``QN``, so the chain inverts once more past the spare.
+
+Clusters stand on a regular grid over each level's cell rows, at a pitch chosen so that no cell is
+farther from a cluster than the limit, with extra clusters where a fix is likeliest. No cluster
+stands in a macro's halo. Gaps between macro halos narrower than 20 um in the slice and 10 um at
+the top are channels, which get one column of clusters on their centre line instead of grid
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - grid pitch, x by y
+     - 21.8 x 26.0 um
+     - 44.0 x 24.35 um
+   * - grid clusters
+     - 15, five columns of three below the banks
+     - 20 in the strip in two rows, 11 in the port band
+   * - channel clusters
+     - 3 in each bank channel
+     - 4 in each slice channel, none within 25 um of its ends, and 1 in each register-file pin
+       channel
+   * - extra clusters
+     - 4, at the BIST, read, ingress capture and egress send logic
+     - 6, at the list engine (4), the register port and repair, and the free lists' BIST
+   * - clusters, spares (flip-flops)
+     - 25, 300 (50)
+     - 53, 636 (106)
+   * - share of functional cells
+     - 1.57% of 19,134
+     - 1.51% of 42,204
+   * - distance to the nearest cluster, maximum and 95th percentile
+     - 17.0 and 14.4 um (at most 20)
+     - 25.1 and 19.8 um (at most 30)
+
+The slice is hardened once, so its four instances carry the same 300 spares. The top's routes
+run through the slice channels, and the first global route of release 1.2 overflowed only at a
+channel's north mouth, so the channel clusters keep 25 um from its ends. The register files' pin
+channels hold their input buffers, whose farthest cells lie about 34 um from any row outside, so
+the 30 um distance needs one cluster in each, at mid-height, where routing was seen to close. The
+slice's utilization is 54.2% with its spares and 53.9% without, against the mission's 54%, and
+both die areas are unchanged. Figures are from the layouts of this release's closure run and the
+own spare distance and outline checks.
 
 Clock and power
 ---------------
