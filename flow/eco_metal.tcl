@@ -197,10 +197,15 @@ while {[gets $patch text] >= 0} {
 }
 close $patch
 
-# Every spare that the patch wires must say what it takes.
+# Every spare that the patch wires must say what it takes. A spare's pins on
+# its own cluster's tie net are at rest, and the tie net changes whenever a
+# neighbour is taken.
 dict for {name net} $changed {
   foreach iterm [$net getITerms] {
     set inst [[$iterm getInst] getName]
+    if {[regexp {^(spare_c[0-9]+)_} $inst -> cluster] && $name eq "${cluster}_tie"} {
+      continue
+    }
     if {[string match spare_* $inst] && ![string match spare_*_tie* $inst] && ![dict exists $spares $inst]} {
       error "eco: $inst is wired without a spare line"
     }
