@@ -224,3 +224,124 @@ routed only its new pin:
   extent and tapped it with a new V3 via, M3 and M2.
 
 Neither keeps V3 and M4 as they were. This was not put into the stage.
+
+Spare changes at both levels
+----------------------------
+
+The second part of the trial adds the user changes of the trial's RTL to the release 1.3
+databases, with spare cells: ``DROP_SEEN`` in ``STATUS`` bit 9 at the top and the early end of a
+failing bank test in each of the four bank engines of the slice. The patches are
+``eco/trial/qm_slice.eco`` and the spare changes of ``eco/trial/qm_top.eco``.
+
+The slice patch takes, for each engine, a spare ``SDFHx1`` as ``stop`` with a ``NOR2`` of the
+inverted outputs of ``fail`` and ``running`` at its D and an ``INV`` for its true output. Six D
+nets are forced to 1 through an ``AO22`` with each pair on one net, a ``NOR2`` and ``INV``, or an
+``AOI22`` and a ``NAND2`` with both inputs on one net, and two are forced to 0 through an ``AND2``
+with the flop's inverted output. Each forced flop's D pin is cut from its net and joined to the
+gate's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - ``stop`` (SDFHx1, NOR2, INV)
+     - Clock leaf
+     - Clusters of the forcing gates
+   * - 0
+     - ``spare_c03``
+     - ``clknet_leaf_69_clk``
+     - c03, c05, c06
+   * - 1
+     - ``spare_c05``
+     - ``clknet_leaf_72_clk``
+     - c05, c14, c20, c21
+   * - 2
+     - ``spare_c21``
+     - ``clknet_leaf_92_clk``
+     - c19, c20, c21
+   * - 3
+     - ``spare_c18``
+     - ``clknet_leaf_83_clk``
+     - c13, c17, c18, c19
+
+At the top, ``spare_c32_sdfh_0`` becomes ``drop_seen`` on the leaf ``clknet_leaf_0__06626_`` of
+``drop_clk``, with D on ``_12198_`` (``rst_n & ~reinit_complete``). ``spare_c32_ao22_0`` forms
+``!status_read | !drop_seen`` from ``_24225_`` and the flag's inverted output, and
+``spare_c32_and2_0`` puts that term into bit 9's read product ``_24489_`` ahead of
+``_51188_`` B.
+
+Masks and clock joins
+~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop's clock joins a leaf whose release wire lies on M2 and M3 alone, so the stage's
+refusal of a leaf that starts on M4 did not arise. The routing of a new branch alone was not put
+into the stage. The data nets did not allow M2 and M3, though. Seven D nets that the slice must
+force have release wire on M4, and the flag's D net at the top has wire on M5. The slice patch
+therefore routes on M2 to M4, which adds the V3 and M4 masks, and the top patch on M2 to M5,
+which adds V3, M4, V4 and M5. The top's compare holds the slices inside it, so it needs at least
+the slice's layers. The ``[frozen]`` layers of both configurations follow.
+
+The stage refused the first slice patch with ``spare_c03_sdfh_1 is wired without a spare line``,
+because every cell of a cluster sits on the cluster's tie net. The stage now skips pins at rest
+on their own cluster's tie.
+
+The new flops keep the spare cells' scan pins, ``SE`` and ``SI`` on the cluster's tie net. They
+are not stitched into a chain.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets routed again
+     - Masks changed
+     - Cells added, removed, moved, resized
+     - ``make`` wall time
+   * - ``qm_slice``
+     - 112
+     - M2, M3, M4, V1, V2, V3
+     - 0, 0, 0, 0
+     - 81 s, views included
+   * - ``qm_top``
+     - 10
+     - not yet compared
+     - 
+     - 
+
+The slice's routing session ended with 0 violations. Its timing report on extracted wires
+misses setup at SS by 211.9 ps, against a met release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage's reports)
+     - Release
+     - Trial
+   * - Slice setup at SS
+     - 0.00 ps (met)
+     - -211.91 ps
+   * - Slice hold at FF
+     - +13.90 ps
+     - +12.70 ps
+   * - Top setup at SS
+     - 0.00 ps (met)
+     - -4.51 ps
+   * - Top hold at FF
+     - +14.00 ps
+     - +12.82 ps
+
+The worst slice path runs from ``rst_n`` through the engine's step logic into
+``u_bist.g_bank[3].u_march.step[6]``, and the AOI22 and NAND2 of ``spare_c13``, 70 um below the
+engine, add 264 ps on 278 ps and 247 ps slews. The spare clusters stand about 27 um apart, and
+the 24 forcing gates of the four engines, which stand together near the top edge, were spread
+over ten clusters, some of them 40 to 70 um away. The top's miss is the slice's ``rst_n`` input
+in its new views (``u_cmd2.slice_rst_n`` into ``u_slice2``). The fix needs the forcing gates
+beside their flops, with the single-gate AO22 form on the ``rst_n`` paths, and the spare plan
+does not leave enough cells near the engines for that.
+
+Sign-off of the slice variant was started with
+``--only design,bench,frozen,equiv,structure,routing,slack,electrical,goals``. Design, structure
+and frozen passed (``clock_tree: frozen.except allows 4 changes``); the rest had not ended when
+this record was written. The top variant's partial run, and both whole runs, were not made.

@@ -4,12 +4,13 @@ design = "build/eco/trial/design.json"
 
 # TRIAL BUILD
 # The trial's copy of the RTL, its reference netlist and its metal change of
-# the release's top (make eco-trial-qm_top). The slices and the top's copies
-# of the macro abstracts are the release's.
+# the release's top (make eco-trial-qm_top). The slices are the trial's, with
+# their own views, GDS and sign-off report. The top's copies of the macro
+# abstracts are the release's.
 [vars]
-slice_views = "build/qm_slice/views"
-slice_layout = "build/qm_slice"
-slice_report = "build/signoff/qm_slice/report.json"
+slice_views = "build/eco/trial/qm_slice/views"
+slice_layout = "build/eco/trial/qm_slice"
+slice_report = "build/signoff/qm_slice-trial/report.json"
 top_layout = "build/qm_top"
 
 [files]
@@ -19,13 +20,15 @@ gds = "build/eco/trial/qm_top/13_final.gds"
 
 # FROZEN
 # Everything but the wiring of the patch's nets is the release's. The layers
-# listed are held wire by wire. M1 to M3 with V1 and V2 may change, as
-# "Metal-only ECOs" allows.
+# listed are held wire by wire. The slices' change reaches M4 and V3, and the
+# D net of the new flag has release wire on M5, so the trial routes on M2 to
+# M5 and V3, M4, V4 and M5 may change as well.
 [frozen]
 start = "build/qm_top/13_final.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "a metal-only ECO: the patch reconnects tie cells and spares and reroutes their nets on M2 and M3"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+except = ["spare_c32_sdfh_0"]
+reason = "a metal-only ECO: the patch reconnects tie cells and spares and reroutes their nets on M2 to M5; the spare flip-flop that becomes drop_seen joins a leaf of drop_clk as a new sink"
 
 [[goal]]
 figure = "cells_added"
@@ -43,13 +46,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The two revision bits' nets.
+# The two revision bits' nets, and for the flag its D net, the leaf of
+# drop_clk, bit 9's read product and the STATUS read net, three new nets
+# and the cluster tie.
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 10
 
 # The trial's own bench, which fails on the release.
-# [[extra_bench]]
-# top = "qm_trial_tb"
-# files = ["eco/trial/qm_trial_tb.sv"]
-# plusargs = ["+test=trial"]
+[[extra_bench]]
+top = "qm_trial_tb"
+files = ["eco/trial/qm_trial_tb.sv"]
+plusargs = ["+test=trial"]

@@ -173,6 +173,19 @@ four flops and 40 gates a slice.
 The new flops must keep the scan connections of the spare cells they replace, because the scan
 completeness check counts every flip-flop of the routed netlist.
 
+Layout
+~~~~~~
+
+The layout patches are ``qm_slice.eco`` and ``qm_top.eco`` beside this note. Each engine's
+``stop`` is a spare ``SDFHx1`` with a ``NOR2`` at its D and an ``INV`` for its true output, and
+the forcing gates are ``AO22`` with each pair on one net, ``NOR2`` and ``INV``, or ``AOI22`` and a
+``NAND2`` with its inputs on one net for an OR, and ``AND2`` with the flop's inverted output for an
+AND. The top takes ``spare_c32_sdfh_0``, ``spare_c32_ao22_0`` and ``spare_c32_and2_0``. The new
+flops keep ``SE`` and ``SI`` on their cluster's tie net and stay off the scan chains. The forced D
+nets and the flag's D net have release wire on M4 and M5, so the slice routes on M2 to M4 and the
+top on M2 to M5. The run and its results are in "Trial ECO: revision 0x02", section "Spare
+changes at both levels".
+
 Synthesis of the patched RTL
 ----------------------------
 
