@@ -341,7 +341,34 @@ in its new views (``u_cmd2.slice_rst_n`` into ``u_slice2``). The fix needs the f
 beside their flops, with the single-gate AO22 form on the ``rst_n`` paths, and the spare plan
 does not leave enough cells near the engines for that.
 
-Sign-off of the slice variant was started with
-``--only design,bench,frozen,equiv,structure,routing,slack,electrical,goals``. Design, structure
-and frozen passed (``clock_tree: frozen.except allows 4 changes``); the rest had not ended when
-this record was written. The top variant's partial run, and both whole runs, were not made.
+Sign-off of the slice variant ran as
+``signoff run -j 4 signoff/qm_slice_trial.toml --only design,bench,frozen,equiv,structure,routing,slack,electrical,goals``
+with an output folder of its own:
+
+::
+
+    PASS  structure    6 of 6 items passed, 27 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  frozen       19 of 19 items passed, 56 s
+            note: clock_tree: frozen.except allows 4 changes
+    FAIL  electrical   13 of 19 items passed, 210 s
+            fail slew/func/SS: 12 pins over; worst spare_c20_ao22_0/B2 0.4914 ns (at most 0.32), ...
+    FAIL  slack        52 of 54 items passed, 211 s
+            fail setup/func/SS: -0.15993 ns (at least 0), rst_n to u_bist.g_bank[3].u_march.step[6]$_SDFFE_PP0P_/D; 11 of 15345 endpoints miss, ...
+    PASS  routing      6 of 6 items passed, 231 s
+    PASS  bench        15 of 15 items passed, 238 s
+    PASS  equiv        6 of 6 items passed, 242 s
+    ERROR goals        5 of 6 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    figures: cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=112, setup_slack_ns=-0.15993 hold_slack_ns=0.012498
+
+``equiv`` paired the four spare flip-flops with the patched RTL's ``stop`` registers. Slack and
+slew fail for the cause above: the stop nets and forcing gates run to far clusters (the worst slew
+is the stop net of engine 1 at ``spare_c20``). The goals error is the locked die area goal, whose
+figure comes from a check outside the ``--only`` list. Whether the trial's own bench ran beside
+the slice bench was not confirmed from the report.
+
+The top's stage routed 10 nets (``_12198_``, ``_24225_``, ``_24489_``, the leaf of
+``drop_clk``, the two revision nets, the cluster tie and three new nets). Its GDS merge and masks
+compare had not ended when this record was written, and its partial sign-off was not run. No
+whole sign-off run was made.
