@@ -306,9 +306,9 @@ Results
      - 81 s, views included
    * - ``qm_top``
      - 10
-     - not yet compared
-     - 
-     - 
+     - M2, M3, M4, M5, V1, V2, V3, V4
+     - 0, 0, 0, 0
+     - 307 s, with 2 threads beside a sign-off run
 
 The slice's routing session ended with 0 violations. Its timing report on extracted wires
 misses setup at SS by 211.9 ps, against a met release:
@@ -369,6 +369,7 @@ figure comes from a check outside the ``--only`` list. Whether the trial's own b
 the slice bench was not confirmed from the report.
 
 The top's stage routed 10 nets (``_12198_``, ``_24225_``, ``_24489_``, the leaf of
-``drop_clk``, the two revision nets, the cluster tie and three new nets). Its GDS merge and masks
-compare had not ended when this record was written, and its partial sign-off was not run. No
+``drop_clk``, the two revision nets, the cluster tie and three new nets). Its masks compare passed
+(``layers changed M2 M3 M4 M5 V1 V2 V3 V4; cells added 0, removed 0, resized 0, moved 0``), and
+its partial sign-off was not run. No
 whole sign-off run was made.
