@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/../tools/tree_hooks.tcl
 read_corner_libraries {SS FF}
 read_db $build/7_place.odb
 read_sdc $::env(SDC)
@@ -90,15 +91,18 @@ puts "clock tree: $held port buffers held"
 detailed_placement
 
 # REGISTER FILE CLOCK PINS
-# The register files come off the clock before the tree is built, so that
-# the tree builder gives them no macro tree of their own, and go back on the
-# register tree below. A register file clock behind its own clock gate comes
-# off at the gate's clock pin, so that the gate is not left at the end of a
-# leaf, a gate and a buffer later than the registers. The slices stay on,
-# and the tree is balanced to the clock insertion that their timing view
-# carries.
+# A register file clocked straight from clk comes off the clock before the
+# tree is built, so that the tree builder gives it no macro tree of its own,
+# and goes back on the register tree below. A register file behind its own
+# clock gate stays on, and the gate is named to the tree builder as a leaf,
+# so that the gate's clock pin is balanced with the registers and its load
+# is counted. Gates hung on the built tree afterwards slowed the branch that
+# took them: in release 1.2 four gates on one BUFx6f net made the 379 sinks
+# behind it about 17 ps late. The slices stay on, and the tree is balanced
+# to the clock insertion that their timing view carries.
 set register_file_pins {}
 set register_file_feeds {}
+set register_file_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $register_file_masters} {
     continue
@@ -126,11 +130,11 @@ foreach inst [$block getInsts] {
     }
     $net setSigType CLOCK
     $gate swapMaster [[ord::get_db] findMaster $register_file_clock_gate]
-    lappend register_file_feeds $gate_clock
-    $gate_clock disconnect
+    lappend register_file_gates [$gate getName]
   }
 }
-puts "clock tree: [llength $register_file_feeds] register file clock feeds taken off clk"
+puts "clock tree: [llength $register_file_feeds] register file clock pins off clk, [llength $register_file_gates] gates kept as leaves"
+tree_leaf_gates $register_file_gates
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -189,12 +193,6 @@ foreach pin $register_file_feeds {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
   set target "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  if {[[$pin getMTerm] getName] eq "CLK"} {
-    # A clock gate stands in for the register file's own buffer.
-    $pin connect $feed
-    puts "clock tree: $target on [$feed getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
-    continue
-  }
   # The instance name holds escaped brackets, and a backslash left in a net
   # name breaks the SPEF that sign-off writes.
   set name clkbuf_rf_[string map {\\ {} . _ [ _ ] _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
