@@ -208,7 +208,7 @@ $(eval $(call picture,qm_top,7_place,$(T)/7_place.png,0.2))
 $(eval $(call picture,qm_top,7_place,runs/qm_top_place.png,0.6))
 
 # TOP BACK END
-$(eval $(call pnr_stage,qm_top,9_cts,flow/clock_tree_top.tcl,$(T)/7_place.odb,flow/corners.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,qm_top,9_cts,flow/clock_tree_top.tcl,$(T)/7_place.odb,flow/corners.tcl flow/report_timing.tcl tools/tree_hooks.tcl))
 $(eval $(call pnr_stage,qm_top,10_grt,flow/global_route_top.tcl,$(T)/9_cts.odb,flow/corners.tcl flow/report_timing.tcl))
 $(eval $(call pnr_stage,qm_top,11_route,flow/detail_route.tcl,$(T)/10_grt.odb,flow/corners.tcl))
 $(eval $(call pnr_stage,qm_top,12_eco,flow/eco.tcl,$(T)/11_route.odb,flow/corners.tcl))
