@@ -35,6 +35,50 @@ if {[info exists eco_clock_delays]} {
     incr index
   }
 }
+
+# SLEW ON EXTRACTED WIRES
+# A driver whose pin or load is over the target slew on the routed wires takes
+# the next drive strength of its cell. The target keeps a margin under the
+# limit, because the rerouted nets come out a few ps either way. A repair of slew and load here buffers
+# hundreds of long nets and leaves the router with shorts.
+if {[info exists eco_slew_upsize] && $eco_slew_upsize} {
+  set slew_report $build/reports/eco_slew.rpt
+  set_max_transition $eco_slew_target [current_design]
+  report_check_types -max_slew -violators > $slew_report
+  set drivers [dict create]
+  set file [open $slew_report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    dict set drivers [get_name [get_cells -of_objects $pin]] 1
+  }
+  close $file
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger NULL
+    foreach strength {x2 x3 x4} {
+      if {[regsub {x[0-9p]+_ASAP7} $master "${strength}_ASAP7" candidate] && $candidate ne $master} {
+        set stronger [[ord::get_db] findMaster $candidate]
+        if {$stronger ne "NULL"} {
+          break
+        }
+      }
+    }
+    if {$stronger eq "NULL"} {
+      puts "eco: $name ($master) has no stronger cell and keeps its slew"
+      continue
+    }
+    $inst swapMaster $stronger
+    puts "eco: $name $master to [$stronger getName] for slew"
+  }
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

@@ -132,6 +132,11 @@ set hold_margin 15
 # against the mean, and its own paths keep over 290 ps of setup, so a
 # buffer delays its clock pin.
 set eco_hold_margin 6
+# The register files' write data pins, driven by small AO21 cells, came out
+# up to 31 ps over the 320 ps slew limit on extracted wires, so their drivers
+# are sized up once routed.
+set eco_slew_upsize 1
+set eco_slew_target 300
 set eco_clock_delays {{u_core.g_ingress[7].u_ingress.cell_allowed$_SDFF_PP1_/CLK} BUFx2_ASAP7_75t_L}
 
 # GLOBAL ROUTE
