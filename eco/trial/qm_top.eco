@@ -24,7 +24,7 @@ spare spare_c32_and2_0 bit 9's read product with the STATUS term
 net  drop_clk_leaf    u_regs.drop_count[0]$_SDFFE_PP0P_ CLK
 net  seen_d           _38906_ Y
 net  status_read_n    _50929_ Y
-net  read9_product    remap8070 Y
+net  read9_product    _51188_ B
 new  drop_seen_n
 new  status_term9
 new  read9_term
