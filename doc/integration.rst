@@ -172,32 +172,32 @@ any phase between them.
      - limit
      - record
    * - insertion delay, latest sink, flat at SS
-     - 369.4 ps
+     - 381.0 ps
      - 595 ps
-     - ``runs/own_checks.rst``
+     - ``runs/closure_1_3.rst``
    * - skew over 34,968 sinks, flat
-     - 54.0 ps at SS, 45.0 ps at FF
+     - 52.7 ps at SS, 42.2 ps at FF
      - 100 ps
-     - ``runs/own_checks.rst``
+     - ``runs/closure_1_3.rst``
    * - top tree, ``clk`` pin to the slice clock pins
-     - 156.8 ps
+     - 156.6 ps
      - 300 ps
-     - ``runs/own_checks.rst``
+     - ``runs/closure_1_3.rst``
    * - slice tree
-     - 212.6 ps
+     - 212.3 ps
      - 250 ps
-     - ``runs/own_checks.rst``
-   * - mean arrival at the top's registers, ``clk``
-     - 341.8 ps at SS, 201.7 ps at FF
+     - ``runs/closure_1_3.rst``
+   * - mean arrival at the top's port registers, ``clk``
+     - 359.7 ps at SS, 217.3 ps at FF
      -
-     - top sign-off report
-   * - mean arrival at the top's registers, ``reg_clk``
-     - 56.2 ps at SS
+     - top sign-off report, release 1.3
+   * - mean arrival at the top's port registers, ``reg_clk``
+     - 56.9 ps at SS
      -
-     - top sign-off report
+     - top sign-off report, release 1.3
 
 Because every port delay counts from the mean register arrival, the chip's registers on the other
-side of the ports must be clocked with the same insertion, about 342 ps at SS and 202 ps at FF
+side of the ports must be clocked with the same insertion, about 360 ps at SS and 217 ps at FF
 after the block's ``clk`` pin, or the difference must be taken out of the port budgets. The
 595 ps limit and every figure above count from the block's ``clk`` pin, so the chip's own tree up
 to the pin is not part of them.

@@ -810,7 +810,7 @@ points.
      - 53, 636 (106)
    * - share of functional cells
      - 1.57% of 19,134
-     - 1.51% of 42,204
+     - 1.45% of 43,912
    * - distance to the nearest cluster, maximum and 95th percentile
      - 17.0 and 14.4 um (at most 20)
      - 25.1 and 19.8 um (at most 30)
@@ -821,8 +821,8 @@ channel's north mouth, so the channel clusters keep 25 um from its ends. The reg
 channels hold their input buffers, whose farthest cells lie about 34 um from any row outside, so
 the 30 um distance needs one cluster in each, at mid-height, where routing was seen to close. The
 slice's utilization is 54.2% with its spares and 53.9% without, against the mission's 54%, and
-both die areas are unchanged. Figures are from the layouts of this release's closure run and the
-own spare distance and outline checks.
+both die areas are unchanged. Figures are from the own spare distance and outline checks on the
+databases of the release 1.3 closure run (``runs/closure_1_3.rst``).
 
 Clock and power
 ---------------
@@ -856,30 +856,31 @@ carries. The ECO stage delays the clock of one ingress flag (``cell_allowed`` of
      - margin
    * - insertion, flat, SS
      - 595 ps
-     - 369.4 ps (156.8 ps of top tree and 212.6 ps of slice tree)
-     - 225.6 ps
+     - 381.0 ps (latest top register; 156.6 ps of top tree and 212.3 ps of slice tree)
+     - 214.0 ps
    * - skew, flat
      - 100 ps
-     - 54.0 ps at SS, 45.0 ps at FF
-     - 46.0 ps
+     - 52.7 ps at SS, 42.2 ps at FF
+     - 47.3 ps
    * - top tree to the slice clock pins
      - 300 ps
-     - 156.8 ps
-     - 143.2 ps
+     - 156.6 ps
+     - 143.4 ps
    * - slice tree, in the top
      - 250 ps
-     - 212.6 ps
-     - 37.4 ps
+     - 212.3 ps
+     - 37.7 ps
    * - slice alone, insertion and skew at SS
      - 250 ps
      - 216 ps, 25.8 ps
      - 34 ps
 
-The flat figures come from the own checks of the closure run (``runs/closure.rst``), and the
-slice's own from its sign-off run (``runs/qm_slice_route.rst``). The register files' clock gates
-hang one level above the nearest leaf of the register tree, where each register file's own buffer
-stood before the gates, so that the macro pins are not clocked later than the registers that
-launch into them.
+The flat figures come from the own checks of the release 1.3 closure run
+(``runs/closure_1_3.rst``), and the slice's own from its sign-off run (``runs/qm_slice_route.rst``).
+The register files' clock gates are leaves of the top's tree, so that the tree builder balances
+their clock pins with the registers and sees their load. Hung on the built tree, as up to
+release 1.2, four of them slowed one branch of the list engine by about 17 ps
+(``runs/clock_skew_1_2.rst``).
 
 Power grid
 ~~~~~~~~~~
