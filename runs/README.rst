@@ -238,6 +238,14 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - 81,860
+   * - `closure run, release 1.3 <closure_1_3.rst>`_
+     - whole sign-off of both levels from a fresh clone, spares in, SIGNOFF PASS
+     - 0 (slice +112.9, top +19.2 sign-off)
+     - 0
+     - slice +13.4, top +13.6 sign-off
+     - top 115% at the worst spot
+     - 0
+     - slice 9,606, top 81,873
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the

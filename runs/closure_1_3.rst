@@ -180,3 +180,21 @@ Hand-off
 match both sign-off runs, the flat netlist is equivalent to the two final netlists, and the eight
 SDC files read back (``excerpts/handoff_1_3.txt``). The flat netlist, the DEFs and the GDS carry
 the spares. The abstracts and timing views do not, because spares have no port and no arc.
+
+Release runs
+------------
+
+``signoff run -j 8 --release`` ran on both levels at ``5b7634f`` in the same clone, on the closure
+run's databases, each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared 19 and 20 figures with ``runs/signoff.csv`` as the closure run wrote
+it, and all lay within 2%. The slice took 11 minutes and the top 36. The status lines are in
+``excerpts/qm_slice_release_1_3.txt`` and ``excerpts/qm_top_release_1_3.txt``.
+
+What was not run: the CI sequence at the commit of record (its steps ran one by one on the
+working build, ``ci-flow`` and both early runs passing), and the hand-off's bad-input cases.
