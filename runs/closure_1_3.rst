@@ -196,5 +196,7 @@ The record check compared 19 and 20 figures with ``runs/signoff.csv`` as the clo
 it, and all lay within 2%. The slice took 11 minutes and the top 36. The status lines are in
 ``excerpts/qm_slice_release_1_3.txt`` and ``excerpts/qm_top_release_1_3.txt``.
 
-What was not run: the CI sequence at the commit of record (its steps ran one by one on the
-working build, ``ci-flow`` and both early runs passing), and the hand-off's bad-input cases.
+What was not run: ``make ci`` as a whole at the commit of record. Its steps ran one by one on the
+working build of the same inputs (``ci-flow``, ``ci-equiv``, both early runs, the floorplan
+cases, the model's tests and the BIST register table passing), and the closure run covers its
+sign-off and gate steps. The hand-off's bad-input cases were not run again.
