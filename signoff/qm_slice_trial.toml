@@ -46,7 +46,33 @@ max = 112
 
 # The trial's own bench, which fails on the release. It swaps the slice
 # instance dut.u_slice0 as the slice's bench does.
+# The slice's bench is the top's, so the trial bench brings the trial's top
+# RTL and the register file models, which the slice's own files lack.
 [[extra_bench]]
 top = "qm_trial_tb"
-files = ["eco/trial/qm_trial_tb.sv"]
+files = [
+  "build/eco/trial/rtl/qm_sync.sv",
+  "build/eco/trial/rtl/qm_reset_sync.sv",
+  "build/eco/trial/rtl/qm_reg_cdc.sv",
+  "build/eco/trial/rtl/qm_revision.sv",
+  "build/eco/trial/rtl/qm_regs.sv",
+  "build/eco/trial/rtl/qm_rf_128x64.sv",
+  "build/eco/trial/rtl/qm_rf_64x64.sv",
+  "build/eco/trial/rtl/qm_pointer_bank.sv",
+  "build/eco/trial/rtl/qm_free_list.sv",
+  "build/eco/trial/rtl/qm_queue_table.sv",
+  "build/eco/trial/rtl/qm_scheduler.sv",
+  "build/eco/trial/rtl/qm_repair.sv",
+  "build/eco/trial/rtl/qm_list.sv",
+  "build/eco/trial/rtl/qm_reserve.sv",
+  "build/eco/trial/rtl/qm_write_arb.sv",
+  "build/eco/trial/rtl/qm_ingress_ctrl.sv",
+  "build/eco/trial/rtl/qm_egress_ctrl.sv",
+  "build/eco/trial/rtl/qm_core.sv",
+  "build/eco/trial/rtl/qm_slice_cmd.sv",
+  "build/eco/trial/rtl/qm_top.sv",
+  "tb/models/fakeregfile_128x64.sv",
+  "tb/models/fakeregfile_64x64.sv",
+  "eco/trial/qm_trial_tb.sv",
+]
 plusargs = ["+test=trial"]
