@@ -246,6 +246,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - top 115% at the worst spot
      - 0
      - slice 9,606, top 81,873
+   * - `trial ECO with spares, slice <eco_trial.rst>`_
+     - metal-only ECO on release 1.3's slice, whole sign-off, SIGNOFF FAIL
+     - -159.9 (11 ends)
+     - 0.901
+     - +12.5
+     - n/a
+     - 0
+     - 9,606
+   * - `trial ECO with spares, top <eco_trial.rst>`_
+     - metal-only ECO on release 1.3's top with the trial slices, whole sign-off, SIGNOFF FAIL
+     - +18.9 (top's paths; the trial slice's view -53.7)
+     - 0
+     - +10.9
+     - n/a
+     - 0
+     - 81,873
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the

@@ -6,6 +6,75 @@ routed database, by moving revision bits 0 and 1 between the tie cells of their 
 no spare cell. The stage, the patch format and the mask policy are those of "Metal-only ECOs".
 The trial is recorded and not released.
 
+On the release 1.3 databases
+----------------------------
+
+The trial's stage ran again on the routed databases of release 1.3, which the closure run rebuilt
+byte for byte (``closure_1_3.rst``), and the sign-off command ran whole on both trial
+configurations, the slice's first, each with ``-j 12``. The sections after this one record how
+the stage and the patches came about, on earlier builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qm_slice-trial``
+     - ``qm_top-trial``
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets routed again
+     - 112
+     - 10
+   * - masks changed
+     - M2, M3, M4, V1, V2, V3
+     - M2, M3, M4, M5, V1, V2, V3, V4
+   * - setup at SS, release and trial
+     - +112.9 and -159.9 ps
+     - +19.2 and +18.9 ps (the top's own paths)
+   * - hold at FF, release and trial
+     - +13.4 and +12.5 ps
+     - +13.6 and +10.9 ps
+   * - power at the workload of record
+     - 43.57 mW
+     - 216.69 mW
+   * - stage time
+     - 81 s, views included
+     - 353 s, GDS merge and masks compare included
+   * - sign-off time
+     - 7 minutes
+     - 23 minutes
+
+Both runs end in SIGNOFF FAIL. What passed and what failed, with the cause of each failure:
+
+- Passed on both: lock, placement, grid, size, structure, frozen (the spare flip-flops that join
+  the clock tree are listed under ``except``), design, bench with the trial's own bench, equiv
+  (the spare flip-flops paired with the patched RTL's new registers), rtl, crossings, macros,
+  lvs, routing, drc, gatesim, power, ir, clocks, sdc, constrained, exceptions and the goals on
+  the frozen figures.
+- slack, slice: 11 ends miss setup at SS, worst -159.9 ps from ``rst_n`` into
+  ``u_bist.g_bank[3].u_march.step[6]``. The clusters beside the four bank engines hold too few
+  gates for a change that forces eight state registers in each, so forcing gates came from
+  clusters up to 70 um away, on data paths that already carry the reset's input budget.
+- electrical, slice: 12 pins over the 320 ps slew limit, worst ``spare_c20_ao22_0/B2`` at
+  491 ps, on the same long nets.
+- slack, top: ``u_slice0/clk`` misses its minimum period by 53.7 ps, which is the trial slice's
+  setup miss carried in its timing view. The top's own paths keep +18.9 ps.
+- levels, top: the trial slice's report says FAIL.
+- coverage and mutants, slice: the trial bench did not build, because the slice variant's extra
+  bench lacked the top's RTL and the register file models, which the slice's own design files do
+  not hold. The configuration now lists them, and this was not run again.
+- coverage and mutants, top: the coverage and mutant builds of the trial bench stop in the C++
+  compile with an undeclared fork variable (``__Vfork_2__sync``), on the bench's
+  ``fork ... join`` blocks under coverage instrumentation. The plain build of the same bench runs
+  and passes. Not mended.
+- record, both: ``runs/signoff.csv`` holds no rows for the trial configurations, which are not
+  released and were not recorded.
+
+The status lines are in ``excerpts/qm_slice_trial_1_3.txt`` and ``excerpts/qm_top_trial_1_3.txt``.
+The trial's spare flip-flops stay off the scan chains, with their scan pins on their cluster's
+tie net.
+
 What was run
 ------------
 
