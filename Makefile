@@ -950,8 +950,9 @@ handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
 # its own sign-off configuration, signoff/LEVEL_NAME.toml. The trial is
 # recorded and not released, so make signoff leaves it out.
 ECO := $(BUILD)/eco
-ECO_NAMES := trial
+ECO_NAMES := trial rev02
 ECO_LEVELS_trial := qm_slice qm_top
+ECO_LEVELS_rev02 := qm_slice qm_top
 ECO_SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_ARGS ?=
 ECO_STAGE := flow/eco_metal.tcl flow/eco_splice.py flow/eco_final.tcl
