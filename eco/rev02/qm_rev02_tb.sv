@@ -1,0 +1,852 @@
+// Half of the 1.0667 ns main clock period is 533.35 ps, so the bench resolves 10 fs.
+`timescale 1ns / 10fs
+
+module qm_rev02_tb;
+  import qm_pkg::*;
+
+  // EXPECTED VALUES
+  localparam logic [31:0] REVISION_ID = 32'h4B51_4D02;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
+  localparam int DROP_SEEN = 9;                      // STATUS bit
+  localparam int DATA_BANKS = SLICES * BANKS;
+  localparam int EARLY_END_CYCLES = 64;              // first mismatching read to DONE, FAIL and not BUSY
+  localparam int DONE_MARGIN = 64;                   // a full test's end to DONE
+
+  // TEST SELECTION
+  string  test_name = "drop";
+  longint watchdog_cycles = 60000;
+
+  // CLOCKS
+  real  clk_period = 1.0667;
+  real  reg_clk_period = 8.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // DUT
+  logic                         rst_n = 1'b0;
+  logic                         reg_rst_n = 1'b0;
+  logic [PORTS-1:0][63:0]       rx_data = '0;
+  logic [PORTS-1:0]             rx_valid = '0;
+  logic [PORTS-1:0]             rx_first = '0;
+  logic [PORTS-1:0][PORT_W-1:0] rx_dest = '0;
+  logic [PORTS-1:0][1:0]        rx_class = '0;
+  logic [PORTS-1:0]             rx_ready;
+  logic [PORTS-1:0][63:0]       tx_data;
+  logic [PORTS-1:0]             tx_valid;
+  logic [PORTS-1:0]             tx_first;
+  logic [PORTS-1:0][1:0]        tx_class;
+  logic [PORTS-1:0]             tx_credit = '0;
+  logic                         reg_req = 1'b0;
+  logic                         reg_write = 1'b0;
+  logic [15:0]                  reg_addr = '0;
+  logic [31:0]                  reg_wdata = '0;
+  logic                         reg_ack;
+  logic [31:0]                  reg_rdata;
+  logic                         scan_en = 1'b0;
+  logic [SCAN_PORTS-1:0]        scan_in = '0;
+  logic [SCAN_PORTS-1:0]        scan_out;
+
+  qm_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rx_data   (rx_data),
+    .rx_valid  (rx_valid),
+    .rx_first  (rx_first),
+    .rx_dest   (rx_dest),
+    .rx_class  (rx_class),
+    .rx_ready  (rx_ready),
+    .tx_data   (tx_data),
+    .tx_valid  (tx_valid),
+    .tx_first  (tx_first),
+    .tx_class  (tx_class),
+    .tx_credit (tx_credit),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // CYCLES AND ERRORS
+  // Monitors run on the falling edge, where cycle is the number of rising edges so far.
+  longint cycle = 0;
+  int     errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void check(input bit ok, input string message);
+    if (!ok) begin
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  function automatic longint cycles_since(input realtime from);
+    return longint'(($realtime - from) / clk_period);
+  endfunction
+
+  // REGISTER PORT
+  realtime request_time = 0.0;                       // last request raised
+  longint  request_cycle = 0;
+  realtime ack_time = 0.0;                           // its acknowledge seen
+
+  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int edges;
+    @(posedge reg_clk);
+    #(reg_clk_period / 4.0);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    request_cycle = cycle;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (!reg_ack && edges < 200);
+    ack_time = $realtime;
+    check(reg_ack, $sformatf("register port: access to %h not acknowledged", address));
+    read_data = reg_rdata;
+    #(reg_clk_period / 4.0);
+    reg_req = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack && edges < 200);
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+    register_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask,
+                                 input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    check((data & mask) == (value & mask),
+          $sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int max_cycles, input string what);
+    logic [31:0] data;
+    realtime started;
+    started = $realtime;
+    do register_read(REG_STATUS, data);
+    while (data[bit_index] != value && cycles_since(started) < max_cycles);
+    check(data[bit_index] == value, $sformatf("%s: STATUS bit %0d not %0d after %0d cycles (%h)",
+                                              what, bit_index, value, max_cycles, data));
+  endtask
+
+  // counter and flag together
+  task automatic expect_drops(input logic [31:0] count, input string what);
+    logic [31:0] data;
+    register_read(REG_DROP_COUNT, data);
+    check(data == count, $sformatf("DROP_COUNT %s: reads %0d, expected %0d", what, data, count));
+    register_read(REG_STATUS, data);
+    check(data[DROP_SEEN] == (count != 0) && data[31:10] == '0,
+          $sformatf("DROP_SEEN %s: STATUS reads %h with DROP_COUNT %0d", what, data, count));
+  endtask
+
+  // RESETS
+  task automatic main_reset();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    tx_credit = '0;
+    repeat (8) @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    wait_cycles(50);
+  endtask
+
+  task automatic register_port_reset();
+    @(posedge reg_clk);
+    #(reg_clk_period / 4.0);
+    reg_rst_n = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #(reg_clk_period / 4.0);
+    reg_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+  endtask
+
+  // CELL SENDERS
+  // Each port sends cells_left cells to one queue. Beats change a quarter period after the
+  // edge, because flip-flops behind a clock gate see the edge a delta later in a zero-delay run.
+  int          cells_left [PORTS];
+  int          cell_dest [PORTS];
+  int          cell_class [PORTS];
+  int          beat [PORTS];
+  int unsigned cell_tag [PORTS];
+  int unsigned next_tag = 0;
+  int          cells_out [QUEUES];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_valid[p] && rx_ready[p]) begin
+        if (beat[p] == BEATS - 1) begin
+          beat[p] = 0;
+          cells_left[p]--;
+          next_tag++;
+          cell_tag[p] = next_tag;
+        end else begin
+          beat[p]++;
+        end
+      end
+    end
+    #(clk_period / 4.0);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_valid[p] = cells_left[p] > 0;
+      rx_first[p] = cells_left[p] > 0 && beat[p] == 0;
+      rx_data[p] = {32'(cell_tag[p]), 29'd0, 3'(beat[p])};
+      rx_dest[p] = 3'(cell_dest[p]);
+      rx_class[p] = 2'(cell_class[p]);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int o = 0; o < PORTS; o++) begin
+      if (rst_n && tx_valid[o] && tx_first[o]) cells_out[4 * o + int'(tx_class[o])]++;
+    end
+  end
+
+  function automatic void send_cells(input int port, input int dest, input int class_index, input int count);
+    cell_dest[port] = dest;
+    cell_class[port] = class_index;
+    cells_left[port] = count;
+  endfunction
+
+  function automatic bit senders_busy();
+    for (int p = 0; p < PORTS; p++) begin
+      if (cells_left[p] > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_senders(input int max_cycles, input string what);
+    realtime started;
+    started = $realtime;
+    while (senders_busy() && cycles_since(started) < max_cycles) @(posedge clk);
+    check(!senders_busy(), $sformatf("%s: cells still waiting at the ingress ports after %0d cycles", what, max_cycles));
+  endtask
+
+  task automatic give_credits(input int output_index, input int count);
+    repeat (count) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      tx_credit[output_index] = 1'b1;
+    end
+    @(posedge clk);
+    #(clk_period / 4.0);
+    tx_credit[output_index] = 1'b0;
+  endtask
+
+  // LINK FAULTS
+  task automatic arm_link_fault(input int kind, input int victim, input logic [9:0] mask);
+    qm_fault_pkg::clear_counters();
+    qm_fault_pkg::link_kind = kind;
+    qm_fault_pkg::link_victim = victim;
+    qm_fault_pkg::link_source = 0;
+    qm_fault_pkg::link_xor = mask;
+  endtask
+
+  task automatic disarm_link_fault();
+    qm_fault_pkg::link_kind = 0;
+    qm_fault_pkg::link_victim = 0;
+  endtask
+
+  // prev fault once the second next entry is written
+  logic prev_fault_pending = 1'b0;
+
+  always @(posedge clk) begin
+    if (prev_fault_pending && qm_fault_pkg::next_writes >= 2) begin
+      qm_fault_pkg::link_kind = 2;
+      qm_fault_pkg::link_victim = 5;
+      prev_fault_pending = 1'b0;
+    end
+  end
+
+  // A queue fails on two link faults, its second next entry and its fifth prev entry. The fault
+  // stays armed until the queue has failed, because a dequeue that follows the bad next entry can
+  // read a buffer row never written, which the bank models accept only while a fault is armed.
+  task automatic fail_queue(input int port, input int dest, input int class_index);
+    logic [31:0] data;
+    realtime started;
+    int q;
+    q = 4 * dest + class_index;
+
+    // eight cells, no credit
+    arm_link_fault(1, 2, 10'h0B3);
+    prev_fault_pending = 1'b1;
+    send_cells(port, dest, class_index, 8);
+    wait_senders(800, "queue failure set-up");
+    wait_cycles(30);
+    check(!prev_fault_pending && qm_fault_pkg::next_writes == 7 && qm_fault_pkg::prev_writes == 7,
+          $sformatf("queue failure set-up: eight cells wrote %0d next and %0d prev entries",
+                    qm_fault_pkg::next_writes, qm_fault_pkg::prev_writes));
+
+    // dequeue until the queue fails
+    give_credits(dest, 16);
+    started = $realtime;
+    do register_read(REG_QUEUE_FAILED, data);
+    while (!data[q] && cycles_since(started) < 3000);
+    check(data == 32'd1 << q, $sformatf("queue failure set-up: QUEUE_FAILED reads %h, expected queue %0d", data, q));
+    disarm_link_fault();
+  endtask
+
+  task automatic drop_cell(input int port, input int dest, input int class_index, input logic [31:0] drops);
+    send_cells(port, dest, class_index, 1);
+    wait_senders(100, "cell to a failed queue");
+    wait_cycles(200);
+    expect_drops(drops, $sformatf("after cell %0d to the failed queue", drops));
+  endtask
+
+  // one link repaired, no drop
+  task automatic repair_link(input int port, input int dest, input int class_index);
+    int q;
+    q = 4 * dest + class_index;
+    arm_link_fault(2, 1, 10'h15A);
+    send_cells(port, dest, class_index, 4);
+    wait_senders(200, "repair set-up");
+    wait_cycles(30);
+    give_credits(dest, 8);
+    wait_cycles(400);
+    disarm_link_fault();
+    check(cells_out[q] == 4, $sformatf("repair set-up: queue %0d sent %0d of its 4 cells", q, cells_out[q]));
+    expect_register(REG_REPAIR_COUNT, 32'd1, 32'hFFFF_FFFF, "REPAIR_COUNT after a repaired link");
+    expect_register(REG_QUEUE_FAILED, 32'd0, 32'hFFFF_FFFF, "QUEUE_FAILED after a repaired link");
+  endtask
+
+  // A reinitialization waits for a repair walk in flight. With a prev fault in the second cell of
+  // a long queue, the first dequeue starts a walk over the whole queue, and the reinitialization
+  // written just after it stays busy for hundreds of cycles, so that STATUS can be read in between.
+  task automatic queue_for_repair(input int dest, input int cells_per_port);
+    arm_link_fault(2, 1, 10'h0B3);
+    for (int p = 4; p < PORTS; p++) send_cells(p, dest, 0, cells_per_port);
+    wait_senders(8 * BEATS * cells_per_port, "long queue");
+    wait_cycles(30);
+  endtask
+
+  task automatic reinitialize(input logic drop_seen_before, input string what, output int busy_reads);
+    logic [31:0] data;
+    realtime started;
+    register_write(REG_COMMAND, 32'd1);
+    started = $realtime;
+    busy_reads = 0;
+    forever begin
+      register_read(REG_STATUS, data);
+      if (!data[ST_REINIT_BUSY] || cycles_since(started) > 4000) break;
+      busy_reads++;
+      check(data[DROP_SEEN] == drop_seen_before,
+            $sformatf("DROP_SEEN %s: STATUS reads %h while the reinitialization is busy, bit 9 expected %0d",
+                      what, data, drop_seen_before));
+    end
+    check(!data[ST_REINIT_BUSY], $sformatf("%s: reinitialization not complete after 4000 cycles", what));
+    disarm_link_fault();
+  endtask
+
+  task automatic enable_traffic();
+    register_write(REG_CONTROL, 32'd1);
+    expect_register(REG_CONTROL, 32'd1, 32'hFFFF_FFFF, "traffic enable after reinitialization");
+  endtask
+
+  task automatic disable_traffic();
+    register_write(REG_CONTROL, 32'd0);
+    wait_status(ST_IDLE, 1'b1, 4000, "idle before BIST");
+  endtask
+
+  // MARCH C- REFERENCE
+  // accesses of a whole test, both backgrounds
+  function automatic int test_cycles(input int rows);
+    return 20 * rows;
+  endfunction
+
+  function automatic int macro_rows(input int macro);
+    if (macro < DATA_BANKS) return ROWS;
+    if (macro < BIST_FREE_0) return 128;
+    return 64;
+  endfunction
+
+  // read of row in element 1 to 5 of the solid background, counted from the test's first access
+  function automatic int read_index(input int element, input int row);
+    case (element)
+      1: return ROWS + 2 * row;
+      2: return 3 * ROWS + 2 * row;
+      3: return 5 * ROWS + 2 * (ROWS - 1 - row);
+      4: return 7 * ROWS + 2 * (ROWS - 1 - row);
+      default: return 9 * ROWS + row;
+    endcase
+  endfunction
+
+  // expected bit, checkerboard in the second background
+  function automatic logic read_value(input int background, input int element, input int row, input int bit_index);
+    return 1'(element % 2 == 0) ^ (1'(background) & (1'(bit_index) ^ 1'(row)));
+  endfunction
+
+  // first read from access from on that sees the stuck bit, -1 for none
+  function automatic int first_mismatch(input int row, input int bit_index, input logic value, input int from);
+    int index;
+    for (int background = 0; background < 2; background++) begin
+      for (int element = 1; element <= 5; element++) begin
+        index = 10 * ROWS * background + read_index(element, row);
+        if (index >= from && read_value(background, element, row, bit_index) != value) return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string element_name(input int index);
+    int offset;
+    offset = index % (10 * ROWS);
+    return $sformatf("element %0d of the %s background", (offset < ROWS) ? 0 : (offset < 9 * ROWS) ? 1 + (offset - ROWS) / (2 * ROWS) : 5,
+                     (index < 10 * ROWS) ? "solid" : "checkerboard");
+  endfunction
+
+  // BANK ACCESS MONITOR
+  // The fault package keeps the time, strobe and row of each data bank's last access. A test
+  // accesses its bank at most once an edge, so a new time at a falling edge is one more access.
+  realtime seen_time [DATA_BANKS];
+  int      accesses [DATA_BANKS];                    // since the monitor was cleared
+  longint  first_cycle [DATA_BANKS];
+  longint  last_cycle [DATA_BANKS];
+  int      plant_index [DATA_BANKS];                 // access from which the late fault acts, -1 none
+  int      plant_row [DATA_BANKS];
+  int      plant_bit [DATA_BANKS];
+  logic    plant_value [DATA_BANKS];
+  int      target_index [DATA_BANKS];                // the first mismatching read, -1 none
+  int      target_row [DATA_BANKS];
+  longint  mismatch_cycle [DATA_BANKS];
+  logic    target_missed [DATA_BANKS];
+  int      late_accesses [DATA_BANKS];
+
+  function automatic void clear_monitor(input int bank);
+    seen_time[bank] = qm_fault_pkg::pins_time[bank];
+    accesses[bank] = 0;
+    first_cycle[bank] = -1;
+    last_cycle[bank] = -1;
+    plant_index[bank] = -1;
+    target_index[bank] = -1;
+    target_row[bank] = 0;
+    mismatch_cycle[bank] = -1;
+    target_missed[bank] = 1'b0;
+    late_accesses[bank] = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    for (int b = 0; b < DATA_BANKS; b++) begin
+      if (qm_fault_pkg::pins_time[b] != seen_time[b]) begin
+        seen_time[b] = qm_fault_pkg::pins_time[b];
+        if (accesses[b] == 0) first_cycle[b] = cycle;
+        last_cycle[b] = cycle;
+        if (accesses[b] == target_index[b]) begin
+          mismatch_cycle[b] = cycle;
+          target_missed[b] = qm_fault_pkg::pins_we[b] || qm_fault_pkg::pins_row[b] != target_row[b];
+        end
+        if (mismatch_cycle[b] >= 0 && cycle > mismatch_cycle[b] + EARLY_END_CYCLES) late_accesses[b]++;
+        accesses[b]++;
+        if (accesses[b] == plant_index[b]) begin
+          qm_fault_pkg::add_stuck(b, plant_row[b], plant_bit[b], plant_value[b]);
+        end
+      end
+    end
+  end
+
+  // BIST
+  function automatic logic [15:0] bist_address(input int macro);
+    return REG_BIST_BASE + 16'(4 * macro);
+  endfunction
+
+  function automatic logic [31:0] bist_word(input logic failed, input int row, input logic busy);
+    return {16'd0, 8'(failed ? row : 0), 5'd0, failed, !busy, busy};
+  endfunction
+
+  task automatic start_bist(input int macro);
+    logic [31:0] data;
+    register_write(bist_address(macro), 32'd1);
+    register_read(bist_address(macro), data);
+    check(data == 32'd1, $sformatf("BIST %0d: reads %h just after its start, expected BUSY alone", macro, data));
+  endtask
+
+  task automatic expect_starts_accepted(input string what);
+    expect_register(REG_STATUS, 32'd0, 32'd1 << ST_BIST_REFUSED, what);
+  endtask
+
+  // EARLY END OF A BANK TEST
+  // stuck bit from access plant on, second fault from the start
+  typedef struct {
+    int   row;
+    int   bit_index;
+    logic value;
+    int   plant;
+  } stuck_t;
+
+  task automatic bank_case(input int bank, output stuck_t fault, output stuck_t second_fault);
+    second_fault = '{-1, 0, 1'b0, 0};
+    case (bank)
+      0: fault = '{0, 0, 1'b1, 0};
+      1: begin
+        fault = '{2, 45, 1'b1, 0};
+        second_fault = '{3, 62, 1'b1, 0};            // read two cycles after the first
+      end
+      2: fault = '{255, 127, 1'b1, 0};
+      3: begin
+        fault = '{7, 64, 1'b1, 0};
+        second_fault = '{250, 10, 1'b1, 0};          // read again in the last element
+      end
+      4: fault = '{128, 17, 1'b0, 0};
+      5: fault = '{100, 5, 1'b1, 1100};
+      6: fault = '{31, 96, 1'b0, 1400};
+      7: fault = '{224, 33, 1'b1, 2400};
+      8: fault = '{1, 127, 1'b1, 0};
+      9: fault = '{40, 8, 1'b1, 2500};
+      10: fault = '{63, 3, 1'b1, 0};
+      11: fault = '{129, 0, 1'b1, 3400};
+      12: fault = '{200, 2, 1'b1, 4600};
+      13: fault = '{60, 33, 1'b0, 0};
+      14: begin
+        fault = '{3, 100, 1'b1, 0};
+        second_fault = '{4, 117, 1'b1, 0};
+      end
+      default: fault = '{250, 11, 1'b0, 4000};
+    endcase
+  endtask
+
+  // The result is read from EARLY_END_CYCLES after the mismatching read on, and the bank must not
+  // be accessed after that. A read samples the register some cycles after its request, so a
+  // result that comes that much later than the bound can pass the read, but not the bank's check.
+  task automatic bank_early_end(input int bank);
+    stuck_t      fault;
+    stuck_t      second_fault;
+    int          expected_index;
+    int          second_index;
+    int          expected_row;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint      started;
+    longint      read_delay;
+    // expected first mismatch
+    bank_case(bank, fault, second_fault);
+    expected_index = first_mismatch(fault.row, fault.bit_index, fault.value, fault.plant);
+    expected_row = fault.row;
+    if (second_fault.row >= 0) begin
+      second_index = first_mismatch(second_fault.row, second_fault.bit_index, second_fault.value, 0);
+      if (second_index < expected_index) begin
+        expected_index = second_index;
+        expected_row = second_fault.row;
+      end
+    end
+    expected = bist_word(1'b1, expected_row, 1'b0);
+
+    // faults
+    qm_fault_pkg::clear_faults();
+    clear_monitor(bank);
+    target_index[bank] = expected_index;
+    target_row[bank] = expected_row;
+    if (fault.plant == 0) begin
+      qm_fault_pkg::add_stuck(bank, fault.row, fault.bit_index, fault.value);
+    end else begin
+      plant_row[bank] = fault.row;
+      plant_bit[bank] = fault.bit_index;
+      plant_value[bank] = fault.value;
+      plant_index[bank] = fault.plant;
+    end
+    if (second_fault.row >= 0) qm_fault_pkg::add_stuck(bank, second_fault.row, second_fault.bit_index, second_fault.value);
+
+    // run to the bound
+    started = cycle;
+    start_bist(bank);
+    while (mismatch_cycle[bank] < 0 && cycle < started + test_cycles(ROWS) + 500) @(negedge clk);
+    check(mismatch_cycle[bank] >= 0 && !target_missed[bank],
+          $sformatf("BIST %0d set-up: access %0d of the test is not a read of row %0d", bank, expected_index, expected_row));
+    wait_until_cycle(mismatch_cycle[bank] + EARLY_END_CYCLES);
+
+    // result and bank accesses
+    register_read(bist_address(bank), data);
+    read_delay = request_cycle - mismatch_cycle[bank];
+    check(data == expected, $sformatf("BIST %0d: reads %h %0d cycles after the read of row %0d that first mismatched, expected %h",
+                                      bank, data, read_delay, expected_row, expected));
+    expect_register(REG_STATUS, 32'd0, 32'd1 << ST_BIST_BUSY, $sformatf("BIST_BUSY after the early end of BIST %0d", bank));
+    check(late_accesses[bank] == 0,
+          $sformatf("BIST %0d: bank accessed %0d times more than %0d cycles after the first mismatch, last %0d cycles after it",
+                    bank, late_accesses[bank], EARLY_END_CYCLES, last_cycle[bank] - mismatch_cycle[bank]));
+    $display("BIST %0d: bit %0d of row %0d stuck at %0d from access %0d, first mismatch at access %0d (row %0d, %s), last access %0d cycles after it, %h read %0d cycles after it",
+             bank, fault.bit_index, fault.row, fault.value, fault.plant, expected_index, expected_row, element_name(expected_index),
+             last_cycle[bank] - mismatch_cycle[bank], data, read_delay);
+    expect_register(bist_address(bank), expected, 32'hFFFF_FFFF, $sformatf("BIST %0d some cycles later", bank));
+    qm_fault_pkg::clear_faults();
+    plant_index[bank] = -1;
+  endtask
+
+  // FULL TESTS
+  task automatic banks_passing();
+    logic [31:0] data;
+    longint      last;
+    // all 16 banks without a fault
+    qm_fault_pkg::clear_faults();
+    for (int b = 0; b < DATA_BANKS; b++) clear_monitor(b);
+    for (int b = 0; b < DATA_BANKS; b++) start_bist(b);
+    expect_starts_accepted("starts of the 16 passing bank tests");
+    while ((accesses[DATA_BANKS - 1] == 0 || cycle < last_cycle[DATA_BANKS - 1] + 20) &&
+           cycle < first_cycle[0] + test_cycles(ROWS) + 4000) @(negedge clk);
+
+    // accesses and results
+    last = 0;
+    for (int b = 0; b < DATA_BANKS; b++) begin
+      check(accesses[b] == test_cycles(ROWS) && last_cycle[b] - first_cycle[b] == test_cycles(ROWS) - 1,
+            $sformatf("BIST %0d passing: %0d accesses in %0d cycles, expected %0d on consecutive edges", b, accesses[b],
+                      last_cycle[b] - first_cycle[b] + 1, test_cycles(ROWS)));
+      if (last_cycle[b] > last) last = last_cycle[b];
+    end
+    wait_until_cycle(last + DONE_MARGIN);
+    for (int b = 0; b < DATA_BANKS; b++) begin
+      register_read(bist_address(b), data);
+      check(data == bist_word(1'b0, 0, 1'b0), $sformatf("BIST %0d passing: reads %h after its last access", b, data));
+    end
+    $display("BIST 0 to 15 passing: %0d accesses each on consecutive edges, 00000002", test_cycles(ROWS));
+  endtask
+
+  // A read acknowledged before a start's request plus a full test must show BUSY, and one raised
+  // DONE_MARGIN cycles after the start's acknowledge plus a full test must show DONE. The starts
+  // are spaced so that each such read has the register port to itself.
+  task automatic top_macros_full(input int first_macro, input int last_macro);
+    realtime     write_raised [MACROS];
+    realtime     write_acknowledged [MACROS];
+    realtime     full_end;
+    longint      busy_margin [MACROS];
+    int          row;
+    logic [31:0] data;
+    // spaced starts, each with a stuck bit
+    qm_fault_pkg::clear_faults();
+    for (int m = first_macro; m <= last_macro; m++) begin
+      row = m - first_macro + 2;
+      qm_fault_pkg::add_stuck(m, row, (7 * m) % 64, 1'b1);
+      register_write(bist_address(m), 32'd1);
+      write_raised[m] = request_time;
+      write_acknowledged[m] = ack_time;
+      wait_cycles(150);
+    end
+    expect_starts_accepted($sformatf("starts of BIST %0d to %0d", first_macro, last_macro));
+
+    // busy near the full length
+    for (int m = first_macro; m <= last_macro; m++) begin
+      row = m - first_macro + 2;
+      full_end = write_raised[m] + test_cycles(macro_rows(m)) * clk_period;
+      while ($realtime < full_end - 150.0 * clk_period) @(negedge clk);
+      register_read(bist_address(m), data);
+      check(ack_time < full_end, $sformatf("BIST %0d set-up: no read acknowledged before a full test could end", m));
+      check(data == bist_word(1'b1, row, 1'b1),
+            $sformatf("BIST %0d: reads %h %0d cycles before a full test could end, expected %h", m, data,
+                      longint'((full_end - ack_time) / clk_period), bist_word(1'b1, row, 1'b1)));
+      busy_margin[m] = longint'((full_end - ack_time) / clk_period);
+    end
+
+    // done after it
+    for (int m = first_macro; m <= last_macro; m++) begin
+      row = m - first_macro + 2;
+      full_end = write_acknowledged[m] + (test_cycles(macro_rows(m)) + DONE_MARGIN) * clk_period;
+      while ($realtime < full_end) @(negedge clk);
+      register_read(bist_address(m), data);
+      check(data == bist_word(1'b1, row, 1'b0), $sformatf("BIST %0d: reads %h after a full test, expected %h", m, data,
+                                                          bist_word(1'b1, row, 1'b0)));
+      $display("BIST %0d: bit %0d of row %0d stuck at 1, BUSY and FAIL %0d cycles before its full length of %0d cycles, then %h", m,
+               (7 * m) % 64, row, busy_margin[m], test_cycles(macro_rows(m)), data);
+    end
+    qm_fault_pkg::clear_faults();
+  endtask
+
+  // TRAFFIC AFTER BIST
+  task automatic traffic_round(input string what);
+    int sent_before [QUEUES];
+    int q;
+    for (int i = 0; i < QUEUES; i++) sent_before[i] = cells_out[i];
+    for (int o = 0; o < PORTS; o++) give_credits(o, 4);
+    for (int p = 0; p < PORTS; p++) send_cells(p, (p + 3) % PORTS, p % CLASSES, 4);
+    wait_senders(400, what);
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      q = 4 * ((p + 3) % PORTS) + p % CLASSES;
+      check(cells_out[q] - sent_before[q] == 4, $sformatf("%s: queue %0d sent %0d of 4 cells", what, q, cells_out[q] - sent_before[q]));
+    end
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, what);
+  endtask
+
+  // RUNS
+  task automatic run_drop();
+    int busy_reads;
+
+    // first reset
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after reset");
+    expect_drops(0, "after reset");
+
+    // repair and queue failure without a drop
+    repair_link(3, 2, 2);
+    expect_drops(0, "after a repaired link");
+    fail_queue(0, 0, 0);
+    expect_register(REG_STATUS, 32'h0000_00C0, 32'h0000_00C0, "STATUS after a queue failure");
+    expect_drops(0, "with a failed queue and no drop");
+    for (int o = 1; o < 4; o++) begin
+      give_credits(o, 4);
+      send_cells(o, o, o - 1, 1);
+      send_cells(o + 4, o, 3, 1);
+    end
+    wait_senders(100, "traffic beside a failed queue");
+    wait_cycles(100);
+    for (int o = 1; o < 4; o++) begin
+      check(cells_out[4 * o + o - 1] == 1 && cells_out[4 * o + 3] == 1,
+            $sformatf("traffic beside a failed queue: output %0d sent %0d and %0d cells, expected one of each",
+                      o, cells_out[4 * o + o - 1], cells_out[4 * o + 3]));
+    end
+    expect_drops(0, "after traffic to other queues");
+
+    // drops
+    drop_cell(0, 0, 0, 32'd1);
+    expect_register(REG_STATUS, 32'h0000_02C0, 32'hFFFF_FEC0, "STATUS after a drop");
+    drop_cell(0, 0, 0, 32'd2);
+    send_cells(2, 2, 1, 1);
+    wait_senders(100, "traffic after drops");
+    wait_cycles(100);
+    expect_drops(2, "after drops and more traffic");
+    register_port_reset();
+    expect_drops(2, "after a register port reset");
+
+    // held over a refused reinitialization and a repair walk
+    queue_for_repair(4, 100);
+    expect_drops(2, "with a long queue waiting");
+    register_write(REG_COMMAND, 32'd1);
+    expect_register(REG_STATUS, 32'h0000_0008, 32'h0000_0009, "refused reinitialization with traffic enabled");
+    expect_drops(2, "after a refused reinitialization");
+    register_write(REG_CONTROL, 32'd0);
+    wait_cycles(50);
+    expect_drops(2, "with traffic disabled");
+
+    // cleared by a completed reinitialization
+    give_credits(4, 2);
+    reinitialize(1'b1, "up to the end of a reinitialization", busy_reads);
+    check(busy_reads > 0, "reinitialization set-up: no STATUS read saw REINIT_BUSY");
+    $display("reinitialization behind a repair walk: %0d STATUS reads while busy", busy_reads);
+    expect_drops(0, "after a reinitialization");
+    expect_register(REG_QUEUE_FAILED, 32'd0, 32'hFFFF_FFFF, "QUEUE_FAILED after a reinitialization");
+    enable_traffic();
+    expect_drops(0, "after traffic is enabled again");
+
+    // cleared by a main reset
+    main_reset();
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after a main reset");
+    fail_queue(5, 2, 1);
+    drop_cell(5, 2, 1, 32'd1);
+    main_reset();
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after a main reset that follows a drop");
+    expect_drops(0, "after a main reset");
+  endtask
+
+  task automatic run_banks();
+    int busy_reads;
+    disable_traffic();
+    for (int b = 0; b < DATA_BANKS; b++) bank_early_end(b);
+    reinitialize(1'b0, "after BIST", busy_reads);
+    enable_traffic();
+    traffic_round("traffic after the early ends");
+  endtask
+
+  task automatic run_full();
+    int busy_reads;
+    disable_traffic();
+    banks_passing();
+    top_macros_full(BIST_NEXT_LO, BIST_PREV_HI);
+    top_macros_full(BIST_FREE_0, MACROS - 1);
+    reinitialize(1'b0, "after BIST", busy_reads);
+    enable_traffic();
+    traffic_round("traffic after the full tests");
+  endtask
+
+  // MAIN
+  initial begin
+    logic [31:0] data;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "banks": watchdog_cycles = 50000;
+      "full": watchdog_cycles = 30000;
+      default: watchdog_cycles = 30000;
+    endcase
+    for (int p = 0; p < PORTS; p++) begin
+      cells_left[p] = 0;
+      cell_dest[p] = 0;
+      cell_class[p] = 0;
+      beat[p] = 0;
+      cell_tag[p] = 0;
+    end
+    for (int q = 0; q < QUEUES; q++) cells_out[q] = 0;
+    for (int b = 0; b < DATA_BANKS; b++) clear_monitor(b);
+    disarm_link_fault();
+    qm_fault_pkg::clear_faults();
+    qm_fault_pkg::clear_counters();
+
+    // both resets from time 0
+    repeat (6) @(posedge reg_clk);
+    #(reg_clk_period / 4.0);
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    wait_cycles(10);
+
+    register_read(REG_ID, data);
+    check(data == REVISION_ID, $sformatf("ID: reads %h, expected %h", data, REVISION_ID));
+
+    case (test_name)
+      "drop": run_drop();
+      "banks": run_banks();
+      "full": run_full();
+      default: check(1'b0, $sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    $display("%s: %0d cycles", test_name, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", errors);
+    end
+    $finish;
+  end
+
+endmodule
