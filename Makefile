@@ -1023,7 +1023,22 @@ $(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) $(BUILD)/$(2)/13
   flow/corners.tcl flow/report_timing.tcl $(SDC_FILES_$(2)) $(call ECO_INPUTS_$(2),$(1)) FORCE
 	$$(content_stamp)
 
-$(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp
+# The patch is timed at the slow corner on wires estimated from placement
+# before the router runs, and only a change that meets setup and the slew
+# and capacitance limits there is routed.
+$(ECO)/$(1)/$(2)/estimate/passed: $(ECO)/$(1)/$(2)/13_final.stamp flow/eco_estimate.tcl flow/eco_spef_filter.py
+	@echo "[eco $(1)] $(2) estimate"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco ECO_ROUTE=0 \
+	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
+	@python3 flow/eco_spef_filter.py --spef $(BUILD)/$(2)/extracted.spef --touched $$(@D)/touched.txt --out $$(@D)/held.spef
+	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) SDC=$(SDC_$(2)) $(call ECO_VIEWS_$(2),$(1)) \
+	  $$(call run_pnr,flow/eco_estimate.tcl,$$(@D)/estimate.log) || (tail -30 $$(@D)/estimate.log; exit 1)
+	@$$(call check_log,$$(@D)/estimate.log)
+	@tail -2 $$(@D)/estimate.txt
+	@grep -q '^PASS' $$(@D)/estimate.txt && touch $$@
+
+$(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp $(ECO)/$(1)/$(2)/estimate/passed
 	@echo "[eco $(1)] $(2) metal change"
 	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco \
 	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)

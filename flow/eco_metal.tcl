@@ -308,6 +308,14 @@ puts "eco: [llength $rerouted] nets routed again: [lsort $rerouted]"
 puts "eco: [llength $removed] nets removed[expr {[llength $removed] > 0 ? ": [lsort $removed]" : ""}]"
 
 write_def $out/patched.def
+set list [open $out/touched.txt w]
+puts $list [join [lsort [dict keys $changed]] \n]
+close $list
+
+# The patch alone, for timing on estimated wires ahead of the router.
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+  exit
+}
 
 # HELD NETS
 # The router moves sound wires of other nets to make way, and neither fixed
