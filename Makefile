@@ -956,6 +956,7 @@ ECO_LEVELS_rev02 := qm_slice qm_top
 ECO_SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_ARGS ?=
 ECO_STAGE := flow/eco_metal.tcl flow/eco_splice.py flow/eco_final.tcl
+flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(2)" {print $$3}' flow/$(1).tcl)
 
 .PHONY: $(foreach name,$(ECO_NAMES),eco-$(name) eco-$(name)-rtl eco-$(name)-synth $(addprefix eco-$(name)-,$(ECO_LEVELS_$(name))))
 
@@ -1062,7 +1063,14 @@ $(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final
 	  --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) --changes $$(@D)/changes.txt \
 	  --out $$@ || (cat $$@; exit 1)
 
-eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/,qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib qm_slice.lef))
+# The revision's chains are the release's, traced again through its netlist
+# from each scan input port, with the spare flops that it splices in.
+$(ECO)/$(1)/$(2)/scan_chains.rpt: $(ECO)/$(1)/$(2)/13_final.odb $(BUILD)/$(2)/scan_chains.rpt signoff/checks/scan_chains.py
+	@python3 signoff/checks/scan_chains.py --netlist $$(@D)/13_final.v --top $(2) --base $(BUILD)/$(2)/scan_chains.rpt \
+	  --changes $$(@D)/changes.txt --port-first $(call flow_setting,$(2),scan_port_first) \
+	  --max-length $(call flow_setting,$(2),scan_max_length) --spare-prefix $(SPARE_PREFIX) --out $$@
+
+eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(ECO)/$(1)/$(2)/scan_chains.rpt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/,qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib qm_slice.lef))
 endef
 
 # The slice's views are written from the ECO's database as slice_view does
