@@ -479,7 +479,8 @@ check-spare-distance:
 
 # SCAN SHIFT
 # A pattern is shifted through every chain of the slice alone and of the top
-# with its four slices, and must come out after exactly the chain's length.
+# with its four slices, and must come out after exactly the chain's length,
+# inverted as often as the chain's flops and inverters invert it.
 # Shifting drives the banks' enables at random, so the bank models' enable
 # rules, which hold in functional operation, are turned off.
 TOP_SCAN_PORT_FIRST ?= $(shell awk '$$2 == "scan_port_first" {print $$3}' flow/qm_top.tcl)
@@ -509,7 +510,8 @@ check-scan-shift: check-cells
 	$(call scan_run,qm_slice,--top qm_slice --netlist $(SLICE_NETLIST) --netlists $(SLICE_NETLIST) \
 	  --chains $(SLICE_CHAINS))
 	$(call scan_run,qm_top,--top qm_top --netlist $(TOP_NETLIST) --netlists $(SLICE_NETLIST) $(TOP_NETLIST) \
-	  --chains $(TOP_CHAINS) --port-first $(TOP_SCAN_PORT_FIRST) --slice-chains $(SLICE_CHAINS) --slices $(SLICES))
+	  --chains $(TOP_CHAINS) --port-first $(TOP_SCAN_PORT_FIRST) --slice-chains $(SLICE_CHAINS) --slice-netlist $(SLICE_NETLIST) \
+	  --slices $(SLICES))
 	@python3 signoff/checks/scan_shift.py summary --level both --work $(SCAN) --out $(CHECKS)/scan_shift.txt
 
 # CONTROL OUTPUTS AFTER RESET

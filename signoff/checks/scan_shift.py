@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+import scan_chains
+
 EXTRA_SHIFTS = 96
 PERIOD_NS = 10
 
@@ -55,15 +57,10 @@ def ports(body):
 
 
 def read_chains(report):
-    chains = []
-    for line in Path(report).read_text().splitlines():
-        match = re.match(r"^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$", line)
-        if not match:
-            raise CheckError(f"{report}: unread line '{line}'")
-        chains.append((int(match.group(1)), match.group(2), int(match.group(3))))
-    if not chains:
-        raise CheckError(f"{report}: no chains")
-    return chains
+    try:
+        return scan_chains.read_report(report)
+    except scan_chains.CheckError as error:
+        raise CheckError(str(error))
 
 
 def instance_scan_bits(body, instance, pin):
@@ -81,40 +78,68 @@ def instance_scan_bits(body, instance, pin):
 # The router puts buffers and inverters between the top's scan ports and the
 # slice pins, so each slice pin is traced through them to its port.
 def buffer_map(body):
-    drivers, loads = {}, {}
-    pattern = r"^\s*(?:BUF|INV|HB)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\.A\(([^)]+)\),\s*\.Y\(([^)]+)\)\);"
-    for source, target in re.findall(pattern, body, re.M):
+    drivers, loads, inverting = {}, {}, set()
+    pattern = r"^\s*(BUF|INV|HB)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\.A\(([^)]+)\),\s*\.Y\(([^)]+)\)\);"
+    for kind, source, target in re.findall(pattern, body, re.M):
         drivers[target.strip()] = source.strip()
         loads.setdefault(source.strip(), []).append(target.strip())
-    return drivers, loads
+        if kind == "INV":
+            inverting.add(target.strip())
+    return drivers, loads, inverting
 
 
-def trace_port(net, step, port):
+def trace_port(net, step, port, inverts):
     seen = set()
+    inversions = 0
     while net not in seen:
         seen.add(net)
         bit = re.fullmatch(rf"{port}\[(\d+)\]", net)
         if bit:
-            return int(bit.group(1))
+            return int(bit.group(1)), inversions
         following = step(net)
         if not following:
-            return None
+            return None, inversions
+        inversions += 1 if inverts(net, following) else 0
         net = following
-    return None
+    return None, inversions
+
+
+# EXPECTED INVERSIONS
+# Each chain is traced through the netlist from its scan input port. Its
+# length, and its inversions where the report gives them, must agree with the
+# report, and the traced inversions set the polarity that the bench expects.
+# The stitch stage's report gives no inversions.
+def expected(netlist, chain, port_bit):
+    try:
+        members, inversions = scan_chains.trace_port(netlist, port_bit)
+    except scan_chains.CheckError as error:
+        return None, f"not traced: {error}"
+    if len(members) != chain["length"]:
+        return None, f"{len(members)} flops traced, the report lists {chain['length']}"
+    if chain["inversions"] is not None and chain["inversions"] != inversions:
+        return None, f"{inversions} inversions traced, the report lists {chain['inversions']}"
+    return inversions, None
 
 
 # CHAIN LIST
-# Each entry is (name, scan_in bit, scan_out bit, length). At the top the
-# slice chains are found through the slice instances' scan connections.
+# Each entry holds the chain's scan_in and scan_out bits, its length and its
+# inversions. At the top the slice chains are found through the slice
+# instances' scan connections, and the buffers and inverters on the way.
 def chain_list(args):
     chains = []
-    first = args.port_first
-    for index, clock, length in read_chains(args.chains):
-        chains.append((f"chain{index}", first + index, first + index, length))
+    top = scan_chains.Netlist(args.netlist, args.top)
+    for chain in read_chains(args.chains):
+        bit = args.port_first + chain["index"]
+        inversions, problem = expected(top, chain, bit)
+        chains.append({"name": f"chain{chain['index']}", "in": bit, "out": bit, "length": chain["length"],
+                       "inversions": inversions, "problem": problem})
     if args.slice_chains:
+        if not args.slice_netlist:
+            raise CheckError("slice chains given without the slice's netlist")
         body = module_text(args.netlist, args.top)
-        slice_chains = read_chains(args.slice_chains)
-        drivers, loads = buffer_map(body)
+        slice_netlist = scan_chains.Netlist(args.slice_netlist, "qm_slice")
+        slice_chains = [(chain, *expected(slice_netlist, chain, chain["index"])) for chain in read_chains(args.slice_chains)]
+        drivers, loads, inverting = buffer_map(body)
 
         def forward(net):
             targets = loads.get(net, [])
@@ -123,12 +148,17 @@ def chain_list(args):
         for instance in args.slices:
             inputs = instance_scan_bits(body, instance, "scan_in")
             outputs = instance_scan_bits(body, instance, "scan_out")
-            for index, clock, length in slice_chains:
-                if index >= len(inputs) or index >= len(outputs):
-                    chains.append((f"{instance}.chain{index}", None, None, length))
-                    continue
-                chains.append((f"{instance}.chain{index}", trace_port(inputs[index], drivers.get, "scan_in"),
-                               trace_port(outputs[index], forward, "scan_out"), length))
+            for chain, inversions, problem in slice_chains:
+                entry = {"name": f"{instance}.chain{chain['index']}", "in": None, "out": None,
+                         "length": chain["length"], "inversions": inversions, "problem": problem}
+                if chain["index"] < len(inputs) and chain["index"] < len(outputs):
+                    entry["in"], before = trace_port(inputs[chain["index"]], drivers.get, "scan_in",
+                                                     lambda net, source: net in inverting)
+                    entry["out"], after = trace_port(outputs[chain["index"]], forward, "scan_out",
+                                                     lambda net, target: target in inverting)
+                    if inversions is not None:
+                        entry["inversions"] = inversions + before + after
+                chains.append(entry)
     return chains
 
 
@@ -163,16 +193,23 @@ def write_bench(args, chains, top_ports):
     lines.append(f"      samples[cycle] = scan_out;")
     lines.append("    end")
     lines.append("    failed = 0;")
-    for name, bit_in, bit_out, length in chains:
+    for chain in chains:
+        name, bit_in, bit_out, length = chain["name"], chain["in"], chain["out"], chain["length"]
         if bit_in is None or bit_out is None:
             lines.append(f'    $display("CHAIN {name} FAIL not connected to a scan port"); failed = failed + 1;')
             continue
+        if chain["problem"]:
+            problem = chain["problem"].replace("\\", "").replace('"', "'")
+            lines.append(f'    $display("CHAIN {name} FAIL in {bit_in} out {bit_out} {problem}"); failed = failed + 1;')
+            continue
+        inverted = chain["inversions"] % 2
         lines.append(f"    errors = 0; polarity = samples[{length - 1}][{bit_out}] ^ pattern[0][{bit_in}];")
         lines.append(f"    for (cycle = {length - 1}; cycle < {args.shifts}; cycle = cycle + 1)")
-        lines.append(f"      if ($isunknown(samples[cycle][{bit_out}]) || samples[cycle][{bit_out}] !== (pattern[cycle - {length - 1}][{bit_in}] ^ polarity[0]))")
+        lines.append(f"      if ($isunknown(samples[cycle][{bit_out}]) || samples[cycle][{bit_out}] !== (pattern[cycle - {length - 1}][{bit_in}] ^ 1'b{inverted}))")
         lines.append("        errors = errors + 1;")
-        lines.append(f'    if (errors) begin $display("CHAIN {name} FAIL in {bit_in} out {bit_out} length {length} mismatches %0d", errors); failed = failed + 1; end')
-        lines.append(f'    else $display("CHAIN {name} PASS in {bit_in} out {bit_out} length {length} inverted %0d", polarity);')
+        lines.append(f'    if (errors) begin $display("CHAIN {name} FAIL in {bit_in} out {bit_out} length {length} inverted {inverted} '
+                     f'mismatches %0d, first bit out inverted %0d", errors, polarity); failed = failed + 1; end')
+        lines.append(f'    else $display("CHAIN {name} PASS in {bit_in} out {bit_out} length {length} inverted {inverted}");')
     lines.append(f'    $display("SCAN_SHIFT chains {len(chains)} failed %0d", failed);')
     lines.append("    $finish;")
     lines.append("  end")
@@ -186,13 +223,13 @@ def bench(args):
         if needed not in top_ports:
             raise CheckError(f"{args.top} has no port {needed}")
     chains = chain_list(args)
-    args.shifts = max(length for *_, length in chains) + EXTRA_SHIFTS
+    args.shifts = max(chain["length"] for chain in chains) + EXTRA_SHIFTS
     args.work.mkdir(parents=True, exist_ok=True)
     models = sorted(args.cells.glob("*.v"))
     if not models:
         raise CheckError(f"no cell models in {args.cells}")
     (args.work / "scan_tb.sv").write_text(write_bench(args, chains, top_ports))
-    (args.work / "chains.txt").write_text("".join(f"{name}\n" for name, *_ in chains))
+    (args.work / "chains.txt").write_text("".join(f"{chain['name']}\n" for chain in chains))
     sources = [str(path) for path in models] + args.macro_models + args.netlists + [str(args.work / "scan_tb.sv")]
     (args.work / "files.f").write_text("\n".join(sources) + "\n")
 
@@ -242,6 +279,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--port-first", type=int, default=0)
     parser.add_argument("--slice-chains")
+    parser.add_argument("--slice-netlist")
     parser.add_argument("--slices", nargs="*", default=[])
     parser.add_argument("--models", type=Path, help="the kit's cell models")
     parser.add_argument("--cells", type=Path, help="the copies made for simulation")
