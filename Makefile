@@ -539,10 +539,12 @@ check-reset-known: check-cells
 
 # SCAN COMPLETENESS
 # Flip-flops on the chains against all flip-flops of each routed netlist. The
-# spare flops are named and left out.
+# spare flops are named and left out, but for those that a revision's
+# changes.txt takes or that are wired off their tie, which must be on a chain.
 check-scan-complete:
 	@python3 signoff/checks/scan_complete.py --level qm_slice $(SLICE_NETLIST) $(SLICE_CHAINS) \
-	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) --spare-prefix $(SPARE_PREFIX) --out $(CHECKS)/scan_complete.txt > /dev/null
+	  --level qm_top $(TOP_NETLIST) $(TOP_CHAINS) $(if $(SLICE_CHANGES),--changes qm_slice $(SLICE_CHANGES)) \
+	  $(if $(TOP_CHANGES),--changes qm_top $(TOP_CHANGES)) --spare-prefix $(SPARE_PREFIX) --out $(CHECKS)/scan_complete.txt > /dev/null
 
 # STATIC DROP INSIDE THE SLICES
 # A slice's cells see the top's drop at the slice's power pins plus the
@@ -672,11 +674,13 @@ own-checks:
 
 # BAD INPUTS
 # Each own check is run on an input from tests/cases that it must fail. The
-# target fails if any of them passes.
+# target fails if any of them passes. The scan-completeness check must also
+# fail on the trial's top, whose drop_seen flop is on no chain, with that
+# message (make eco-trial-qm_top).
 CASES := $(CHECKS)/cases
 own-check-cases: check-cells
 	@rm -rf $(CASES) && mkdir -p $(CASES)
-	@status=0; expect_fail() { if head -1 $(CASES)/$$1.txt 2>/dev/null | grep -q '^FAIL'; then \
+	@status=0; expect_fail() { if head -1 $(CASES)/$$1.txt 2>/dev/null | grep -q "^FAIL.*$$2"; then \
 	  echo "case $$1 failed as it must: $$(head -1 $(CASES)/$$1.txt)"; \
 	  else echo "case $$1 was not caught"; status=1; fi; }; \
 	for check in flat_timing clock_tree macro_paths; do \
@@ -716,6 +720,9 @@ own-check-cases: check-cells
 	sed -f tests/cases/scan_complete_spare_name.sed $(TOP_NETLIST) > $(CASES)/spare_name.v; \
 	python3 signoff/checks/scan_complete.py --level qm_top $(CASES)/spare_name.v $(TOP_CHAINS) \
 	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/scan_complete_spare.txt > /dev/null; expect_fail scan_complete_spare; \
+	python3 signoff/checks/scan_complete.py --level qm_top $(ECO)/trial/qm_top/13_final.v $(T)/scan_chains.rpt \
+	  --changes qm_top $(ECO)/trial/qm_top/changes.txt --spare-prefix $(SPARE_PREFIX) \
+	  --out $(CASES)/scan_complete_unchained.txt > /dev/null; expect_fail scan_complete_unchained 'spare_c32_sdfh_0 .* is on no chain'; \
 	mkdir -p $(CASES)/ir_top/ir && cp $(TOP_SIGNOFF)/report.json $(CASES)/ir_top/; \
 	sed -f tests/cases/ir_sum_lost_slice.sed $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(CASES)/ir_top/ir/VDD.voltage.csv; \
 	cp $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(CASES)/ir_top/ir/; \

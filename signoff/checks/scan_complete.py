@@ -4,32 +4,14 @@ import re
 import sys
 from pathlib import Path
 
+from scan_chains import CheckError, Netlist, plain, read_report, taken_spares, trace_from
+
 # Flip-flops and latches of the kit, by cell name. Clock gates hold a latch
 # too, but they are not state.
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 LATCH = re.compile(r"^(DHL|DLL)")
 SPARE_INPUTS = ("CLK", "D", "SE", "SI")
-
-
-class CheckError(Exception):
-    pass
-
-
-# Cells of the top module as (master, instance, {pin: net}).
-def cells(netlist, top):
-    text = netlist.read_text()
-    match = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
-    if not match:
-        raise CheckError(f"no module {top} in {netlist}")
-    found = []
-    for master, name, body in re.findall(
-            r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*?)\);", match.group(1), re.M | re.S):
-        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
-        found.append((master, name.lstrip("\\"), pins))
-    if not found:
-        raise CheckError(f"no cells in {top} of {netlist}")
-    return found
 
 
 # SPARE FLOPS
@@ -48,54 +30,88 @@ def spare_wiring(prefix, instance, pins):
     return ", ".join(wrong)
 
 
-def chained(report):
-    if not report.is_file():
-        raise CheckError(f"{report} is missing")
-    total = 0
-    chains = 0
-    ends = []
-    for line in report.read_text().splitlines():
-        match = re.match(r"^chain (\d+) clock \S+ length (\d+) first (\S+) last (\S+)$", line)
-        if not match:
-            raise CheckError(f"{report}: unread line '{line[:80]}'")
-        total += int(match.group(2))
-        chains += 1
-        ends += [(match.group(1), "starts", match.group(3)), (match.group(1), "ends", match.group(4))]
-    if chains == 0:
-        raise CheckError(f"{report} lists no chain")
-    return chains, total, ends
+# CHAINS IN THE NETLIST
+# Each chain of the report is followed from its first flop along the shift
+# path, so that every flop on it is known by name.
+def chained(netlist, report):
+    members = {}
+    failures = []
+    for chain in read_report(report):
+        try:
+            flops, inversions, port = trace_from(netlist, chain["first"])
+        except CheckError as error:
+            failures.append(f"chain {chain['index']}: {error}")
+            continue
+        if len(flops) != chain["length"] or flops[-1] != plain(chain["last"]):
+            failures.append(f"chain {chain['index']}: {len(flops)} flops traced from {flops[0]} to {flops[-1]}, "
+                            f"the report lists {chain['length']} to {plain(chain['last'])}")
+        if chain["inversions"] is not None and inversions != chain["inversions"]:
+            failures.append(f"chain {chain['index']}: {inversions} inversions traced, the report lists {chain['inversions']}")
+        for flop in flops:
+            if flop in members:
+                failures.append(f"{flop} is on chains {members[flop]} and {chain['index']}")
+            members[flop] = chain["index"]
+    return members, failures
 
 
-def level(args, name, netlist, report):
-    instances = cells(Path(netlist), name)
+def level(args, name, netlist_path, report, changes):
+    netlist = Netlist(netlist_path, name)
+    instances = [(master, instance, pins) for instance, (master, pins) in netlist.cells.items()]
     scan = [cell for cell in instances if SCAN_FLOP.match(cell[0]) and not cell[1].startswith(args.spare_prefix)]
     spares = [cell for cell in instances if SCAN_FLOP.match(cell[0]) and cell[1].startswith(args.spare_prefix)]
-    plain = [cell for cell in instances if PLAIN_FLOP.match(cell[0])]
+    plain_flops = [cell for cell in instances if PLAIN_FLOP.match(cell[0])]
     latches = [cell for cell in instances if LATCH.match(cell[0])]
-    chains, on_chains, ends = chained(Path(report))
-    flops = len(scan) + len(plain)
-    lines = [f"{name}: {on_chains} of {flops} flip-flops on {chains} chains, {len(spares)} spare flops left out"]
-    failures = []
-    for master, instance, _ in plain:
-        lines.append(f"{name}: left off {instance} ({master}): no scan twin")
+    members, broken = chained(netlist, report)
+    failures = [f"{name}: {failure}" for failure in broken]
+    chains = len(set(members.values()))
+    taken = set(taken_spares(changes)) if changes else set()
+    lines = []
+
+    # SPARE FLOPS
+    # In a release every spare is at rest. In a revision a spare that
+    # changes.txt names, or that is wired off its tie, is used and must be on a
+    # chain, and every other spare stays off.
+    used = []
     for master, instance, pins in spares:
         wrong = spare_wiring(args.spare_prefix, instance, pins)
+        if changes and (instance in taken or wrong):
+            used.append(instance)
+            if instance not in taken:
+                failures.append(f"{name}: {instance} ({master}) is wired as a functional flop but changes.txt "
+                                f"does not take it: {wrong}")
+            if instance in members:
+                lines.append(f"{name}: used spare {instance} ({master}) on chain {members[instance]}")
+            else:
+                failures.append(f"{name}: used spare {instance} ({master}) is on no chain")
+            continue
         if wrong:
             failures.append(f"{name}: {instance} ({master}) carries the spare prefix but is wired as a functional flop: {wrong}")
+        elif instance in members:
+            failures.append(f"{name}: spare {instance} ({master}) is on chain {members[instance]} with its inputs on its tie")
         else:
-            lines.append(f"{name}: left off {instance} ({master}): spare, every input on its tie and the output open "
-                         "until an ECO clocks it and stitches it into a chain")
-    for chain, where, instance in ends:
-        if instance.replace("\\", "").startswith(args.spare_prefix):
-            failures.append(f"{name}: chain {chain} {where} at {instance}, which carries the spare prefix")
+            lines.append(f"{name}: left off {instance} ({master}): spare, every input on its tie and the output open"
+                         + ("" if changes else " until an ECO clocks it and stitches it into a chain"))
+    for spare in sorted(taken - set(netlist.cells)):
+        failures.append(f"{name}: changes.txt takes {spare}, which the netlist lacks")
+
+    # FUNCTIONAL FLOPS
+    missing = [instance for _, instance, _ in scan if instance not in members]
+    if missing:
+        failures.append(f"{name}: {len(missing)} scan flops on no chain, such as {', '.join(sorted(missing)[:3])}")
+    lines += [f"{name}: on no chain {instance}" for instance in sorted(missing)]
+    for master, instance, _ in plain_flops:
+        lines.append(f"{name}: left off {instance} ({master}): no scan twin")
+    if plain_flops:
+        failures.append(f"{name}: {len(plain_flops)} flip-flops without scan")
     for master, instance, _ in latches:
         lines.append(f"{name}: latch {instance} ({master}), not counted")
-    if on_chains > len(scan):
-        failures.append(f"{name}: the chains list {on_chains} flops, the netlist has {len(scan)} scan flops")
-    elif on_chains < len(scan):
-        failures.append(f"{name}: {len(scan) - on_chains} scan flops on no chain, which this count cannot name")
-    if plain:
-        failures.append(f"{name}: {len(plain)} flip-flops without scan")
+
+    flops = len(scan) + len(used) + len(plain_flops)
+    counted = {instance for _, instance, _ in scan} | set(used)
+    on_chains = sum(1 for instance in members if instance in counted)
+    lines.insert(0, f"{name}: {on_chains} of {flops} flip-flops on {chains} chains"
+                    + (f", counting {len(used)} spare flops that the revision uses" if changes else "")
+                    + f", {len(spares) - len(used)} spare flops left out")
     share = 100.0 * on_chains / flops if flops else 0.0
     return f"{name} {share:.2f}%", lines, failures
 
@@ -103,18 +119,26 @@ def level(args, name, netlist, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "NETLIST", "CHAINS"), required=True)
+    parser.add_argument("--changes", nargs=2, action="append", default=[], metavar=("NAME", "CHANGES"),
+                        help="a revision's changes.txt for the level")
     parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    changes = dict(args.changes)
     figures, lines, failures = [], [], []
     try:
+        for name in changes:
+            if name not in [level_name for level_name, *_ in args.level]:
+                raise CheckError(f"changes.txt given for {name}, which is not checked")
         for name, netlist, report in args.level:
-            figure, more, missed = level(args, name, netlist, report)
+            figure, more, missed = level(args, name, netlist, report, changes.get(name))
             figures.append(figure)
             lines += more
             failures += missed
         verdict = "FAIL" if failures else "PASS"
         head = f"{verdict} scan_complete: flip-flops on chains, {', '.join(figures)}"
+        if failures:
+            head += f" ({'; '.join(failures[:2])}{'; ...' if len(failures) > 2 else ''})"
     except (CheckError, OSError) as error:
         verdict = "FAIL"
         head = f"FAIL scan_complete: not measured ({error})"
