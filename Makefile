@@ -467,7 +467,8 @@ check-outline:
 # Every functional cell lies within the level's distance of a cluster of
 # spare cells. Each cluster holds the mix of the level's settings, ties every
 # input and leaves every output open, and stands clear of the macros' halos
-# and the channels' mouths.
+# and the channels' mouths. On a revision the spares that its changes.txt
+# takes are named and counted as functional cells.
 SPARE_DISTANCE_qm_slice := 20
 SPARE_DISTANCE_qm_top := 30
 SPARE_LEFS := $(CELL_LEFS) $(REGISTER_FILE_LEFS) $(SLICE_LEF)
@@ -475,6 +476,7 @@ SPARE_LEFS := $(CELL_LEFS) $(REGISTER_FILE_LEFS) $(SLICE_LEF)
 check-spare-distance:
 	@python3 signoff/checks/spare_distance.py --level qm_slice $(SLICE_DEF) flow/qm_slice.tcl $(SPARE_DISTANCE_qm_slice) \
 	  --level qm_top $(TOP_DEF) flow/qm_top.tcl $(SPARE_DISTANCE_qm_top) --lef $(SPARE_LEFS) \
+	  $(if $(SLICE_CHANGES),--changes qm_slice $(SLICE_CHANGES)) $(if $(TOP_CHANGES),--changes qm_top $(TOP_CHANGES)) \
 	  --out $(CHECKS)/spare_distance.txt > /dev/null
 
 # SCAN SHIFT

@@ -125,7 +125,19 @@ def mouths(halos, row_min, mouth):
     return boxes
 
 
-def level(name, def_path, settings_path, limit, masters):
+# Spares that a revision takes, with their roles, from its changes.txt.
+def taken_spares(path):
+    taken = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("spare "):
+            words = line.split(None, 2)
+            if len(words) < 3:
+                raise CheckError(f"{path}: unread line '{line[:80]}'")
+            taken[words[1]] = words[2]
+    return taken
+
+
+def level(name, def_path, settings_path, limit, masters, taken):
     settings = read_settings(settings_path)
     prefix = settings["spare_prefix"]
     components, connections = read_def(def_path)
@@ -134,10 +146,14 @@ def level(name, def_path, settings_path, limit, masters):
             raise CheckError(f"no LEF size for {master}")
 
     # CELLS BY KIND
+    # A spare that the revision takes is a functional cell of the revision and
+    # leaves its cluster.
     halos, functional, clusters = [], [], defaultdict(list)
     for instance, (master, x, y, orient) in components.items():
         outline = box(masters, master, x, y, orient)
-        if masters[master]["block"]:
+        if instance in taken:
+            functional.append(((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2, instance))
+        elif masters[master]["block"]:
             halo = float(settings["block_halo"]) if master == settings.get("block_master") else float(settings["macro_halo"])
             halos.append((outline[0] - halo, outline[1] - halo, outline[2] + halo, outline[3] + halo))
         elif instance.startswith(prefix):
@@ -153,6 +169,13 @@ def level(name, def_path, settings_path, limit, masters):
         raise CheckError(f"{def_path}: no functional cells")
 
     failures, lines = [], []
+    for instance in sorted(taken):
+        if instance not in components:
+            failures.append(f"{name}: changes.txt takes {instance}, which the DEF lacks")
+        elif not instance.startswith(prefix):
+            failures.append(f"{name}: changes.txt takes {instance}, which is no spare")
+        else:
+            lines.append(f"{name}: used by the revision {instance} ({components[instance][0]}): {taken[instance]}")
 
     # MIX, TIES AND OPEN OUTPUTS
     # A cluster that an ECO has drawn on holds less than the mix, which is
@@ -197,7 +220,7 @@ def level(name, def_path, settings_path, limit, masters):
             for by in range(int(outline[1] // 5), int(outline[3] // 5) + 1):
                 bins[(bx, by)].append(instance)
     for instance, (master, x, y, orient) in components.items():
-        if instance in spares:
+        if instance in spares or instance in taken:
             continue
         outline = box(masters, master, x, y, orient)
         hits = {spare for bx in range(int(outline[0] // 5), int(outline[2] // 5) + 1)
@@ -231,6 +254,8 @@ def level(name, def_path, settings_path, limit, masters):
     for distance, instance, cluster in reversed(distances[-3:]):
         lines.append(f"{name}: {instance} {distance:.1f} um from cluster {cluster}")
     figure = f"{name} max {farthest:.1f} um, p95 {p95:.1f} um (limit {limit:g}), {len(clusters)} clusters, {share:.2f}% spares"
+    if taken:
+        figure += f", {len(taken)} used by the revision"
     return figure, lines, failures
 
 
@@ -238,14 +263,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=4, action="append", metavar=("NAME", "DEF", "SETTINGS", "LIMIT_UM"), required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--changes", nargs=2, action="append", default=[], metavar=("NAME", "CHANGES"),
+                        help="a revision's changes.txt for the level")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     figures, lines, failures = [], [], []
     try:
         masters = read_lefs(args.lef)
+        changes = dict(args.changes)
+        for name in changes:
+            if name not in [level_name for level_name, *_ in args.level]:
+                raise CheckError(f"changes.txt given for {name}, which is not checked")
         for name, def_path, settings, limit in args.level:
             try:
-                figure, more, missed = level(name, def_path, settings, float(limit), masters)
+                taken = taken_spares(changes[name]) if name in changes else {}
+                figure, more, missed = level(name, def_path, settings, float(limit), masters, taken)
             except (CheckError, OSError, ValueError, KeyError) as error:
                 figure, more, missed = f"{name} not measured", [], [f"{name}: {error}"]
             figures.append(figure)
