@@ -393,9 +393,17 @@ FORCE:
 # OWN CHECKS
 # Each check writes its verdict and figure to build/checks/NAME.txt. The
 # databases default to the sign-off runs of each level.
-CHECKS := $(BUILD)/checks
-SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice
-TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top
+#
+# ECO_CHECK=NAME points the checks at the metal revision NAME instead: its
+# sign-off runs, chain reports, changes, synthesized netlists and copy of the
+# RTL, with the results in build/checks/NAME. A level that the revision does
+# not touch keeps the release's databases.
+ECO_CHECK ?=
+eco_check = $(if $(filter $(1),$(ECO_LEVELS_$(ECO_CHECK))),$(2),$(3))
+eco_check_dir = $(BUILD)/eco/$(ECO_CHECK)/$(1)
+CHECKS := $(BUILD)/checks$(if $(ECO_CHECK),/$(ECO_CHECK))
+SLICE_SIGNOFF ?= $(call eco_check,qm_slice,$(BUILD)/signoff/qm_slice-$(ECO_CHECK),$(BUILD)/signoff/qm_slice)
+TOP_SIGNOFF ?= $(call eco_check,qm_top,$(BUILD)/signoff/qm_top-$(ECO_CHECK),$(BUILD)/signoff/qm_top)
 # CORNER in a SPEF path stands for SS or FF.
 SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
 SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
@@ -403,8 +411,12 @@ SLICE_DEF ?= $(SLICE_SIGNOFF)/layout/final.def
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
-SLICE_CHAINS ?= $(S)/scan_chains.rpt
-TOP_CHAINS ?= $(T)/scan_chains.rpt
+SLICE_CHAINS ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/scan_chains.rpt,$(S)/scan_chains.rpt)
+TOP_CHAINS ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/scan_chains.rpt,$(T)/scan_chains.rpt)
+SLICE_CHANGES ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/changes.txt)
+TOP_CHANGES ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/changes.txt)
+CHECK_RTL ?= $(if $(ECO_CHECK),$(BUILD)/eco/$(ECO_CHECK)/rtl,rtl)
+CHECK_DESIGN ?= $(if $(ECO_CHECK),$(BUILD)/eco/$(ECO_CHECK)/design.json,design.json)
 SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 SPARE_PREFIX := $(shell awk '$$2 == "spare_prefix" {print $$3}' flow/qm_slice.tcl)
@@ -520,9 +532,10 @@ check-scan-shift: check-cells
 # The RTL and the synthesized netlists run from an unknown start, with every
 # input held low, through reset and 400 cycles after it.
 RESET := $(CHECKS)/reset_known
-RESET_RTL ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top)))
-TOP_SYNTH_NETLIST ?= $(T)/1_synth.v
-SLICE_SYNTH_NETLIST ?= $(S)/1_synth.v
+CHECK_PACKAGE ?= $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_PACKAGE))
+RESET_RTL ?= $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top))))
+TOP_SYNTH_NETLIST ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/1_synth.v,$(T)/1_synth.v)
+SLICE_SYNTH_NETLIST ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/1_synth.v,$(S)/1_synth.v)
 
 # reset_run NAME SOURCES GATE_LEVEL
 define reset_run
@@ -574,7 +587,7 @@ MUTANT_SHADOWS := access_done main_rdata drain_count
 
 check-gates: check-cells
 	@rm -rf $(GATES) && mkdir -p $(GATES)
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(GATES)/runs.txt
+	@python3 -c "import json; print('\n'.join(json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))" > $(GATES)/runs.txt
 	@while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(RESET_RTL) tb/qm_tb.sv tb/qm_gate_checks.sv tb/qm_mutant_checks.sv $(ACCESS_CHECKS) \
@@ -630,9 +643,9 @@ endef
 
 check-bench-starts: check-cells
 	@rm -rf $(STARTS) && mkdir -p $(STARTS) && touch $(STARTS)/results.txt
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(STARTS)/runs.txt
+	@python3 -c "import json; print('\n'.join(json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))" > $(STARTS)/runs.txt
 	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(RESET_RTL) tb/qm_tb.sv $(ACCESS_CHECKS); do echo $$file; done) > $(STARTS)/rtl.f
-	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(RTL_PACKAGE) tb/qm_tb.sv $(ACCESS_CHECKS); \
+	@(ls $(CHECK_CELLS)/*.v; for file in $(STARTS_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(CHECK_PACKAGE) tb/qm_tb.sv $(ACCESS_CHECKS); \
 	  do echo $$file; done) > $(STARTS)/netlist.f
 	$(call starts_runs,rtl,zero,zero,[ $$((position % 4)) -eq 2 ])
 	$(call starts_runs,rtl,random:1,random,[ "$$plusargs" = "$(STARTS_RANDOM_RTL)" ])
@@ -706,8 +719,8 @@ own-check-cases: check-cells
 	python3 signoff/checks/scan_shift.py judge --level qm_slice --work $(CASES)/scan --log $(CASES)/scan/sim.log \
 	  --out $(CASES)/scan_shift.txt > /dev/null; expect_fail scan_shift; \
 	sed -f tests/cases/reset_known_class_qualified.sed -f tests/cases/reset_known_valid_unreset.sed \
-	  rtl/qm_egress_ctrl.sv > $(CASES)/qm_egress_ctrl.sv; \
-	(ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(subst rtl/qm_egress_ctrl.sv,$(CASES)/qm_egress_ctrl.sv,$(RESET_RTL)) \
+	  $(CHECK_RTL)/qm_egress_ctrl.sv > $(CASES)/qm_egress_ctrl.sv; \
+	(ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(subst $(CHECK_RTL)/qm_egress_ctrl.sv,$(CASES)/qm_egress_ctrl.sv,$(RESET_RTL)) \
 	  signoff/checks/reset_known_tb.sv; do echo $$file; done) > $(CASES)/reset.f; \
 	timeout $(CHECK_TIMEOUT) $(call run_sim_check,$(CASES)/reset.f,reset_known_tb,$(CASES)/reset.log); \
 	python3 signoff/checks/reset_known.py --run rtl $(CASES)/reset.log --out $(CASES)/reset_known.txt > /dev/null; \
@@ -1108,3 +1121,19 @@ $(foreach name,$(ECO_NAMES),$(eval $(call eco_sources,$(name))))
 $(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_synth,$(name),$(level)))))
 $(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_level,$(name),$(level)))))
 $(foreach name,$(ECO_NAMES),$(if $(filter qm_slice,$(ECO_LEVELS_$(name))),$(eval $(call eco_slice_views,$(name)))))
+
+# OWN CHECKS OF A REVISION
+# make own-checks ECO_CHECK=NAME, or make own-checks-NAME, checks the
+# revision's databases. The chain reports and the copy of the RTL are made
+# first, and the sign-off runs of the revision must exist.
+ifneq ($(ECO_CHECK),)
+ifeq ($(filter $(ECO_CHECK),$(ECO_NAMES)),)
+$(error ECO_CHECK=$(ECO_CHECK) is not among the ECOs $(ECO_NAMES))
+endif
+own-checks check-scan-shift check-scan-complete: $(filter $(BUILD)/eco/%,$(SLICE_CHAINS) $(TOP_CHAINS))
+own-checks check-reset-known check-gates check-bench-starts: $(CHECK_DESIGN)
+endif
+
+.PHONY: $(addprefix own-checks-,$(ECO_NAMES))
+$(addprefix own-checks-,$(ECO_NAMES)):
+	@$(MAKE) --no-print-directory own-checks ECO_CHECK=$(@:own-checks-%=%)
