@@ -173,6 +173,154 @@ flag's clock by one buffer (``qm_top_route.rst``).
 With the register files' clocks gated, the paths into the pointer banks
 keep 72.2 ps and the worst path out of a register file 68.9 ps.
 
+Metal revisions
+---------------
+
+A metal revision keeps every cell of the release, so its own checks are
+those of the release with the same limits, run on the revision's
+databases. ``make own-checks ECO_CHECK=NAME``, or ``make own-checks-NAME``,
+takes the inputs below and writes the results to ``build/checks/NAME``. A
+level that the revision does not touch keeps the release's inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Release
+     - Revision
+   * - Netlists, DEFs, parasitics and voltage files
+     - ``build/signoff/LEVEL``
+     - ``build/signoff/LEVEL-NAME``
+   * - Chain reports
+     - ``build/LEVEL/scan_chains.rpt``
+     - ``build/eco/NAME/LEVEL/scan_chains.rpt``
+   * - Spares taken
+     - none
+     - ``build/eco/NAME/LEVEL/changes.txt``
+   * - Synthesized netlists
+     - ``build/LEVEL/1_synth.v``
+     - ``build/eco/NAME/LEVEL/1_synth.v``
+   * - RTL and bench runs of the reset, gate and bench-start checks
+     - ``rtl/`` and ``design.json``
+     - ``build/eco/NAME/rtl`` and ``build/eco/NAME/design.json``
+
+The stitch stage writes one line for each chain with its clock, length and
+end flops. A revision's report is written by ``signoff/checks/scan_chains.py``
+(``make build/eco/NAME/LEVEL/scan_chains.rpt``, also made by
+``make eco-NAME-LEVEL``). It traces every chain of the release again through
+the revision's routed netlist, from its scan input port through flops,
+buffers and inverters to its scan output port, and adds the chain's
+inversions to its line. The script refuses a chain that lost or reordered
+release flops, that holds a spare flop which ``changes.txt`` does not take,
+or that is longer than 800 flops, and a spare flop that shifts on a scan
+enable net which no release flop of its chain uses. A spare flop that the
+revision takes and leaves off the chains is only listed, because the
+scan-completeness check fails on it.
+
+Every scan flop of the library has only ``QN``, so a spliced spare adds one
+flop and one inversion to its chain. The polarity cannot be read from the
+length alone, because repair inverters lie on some shift paths (slice chain
+11 holds 608 flops and 616 inversions).
+
+The checks changed as follows:
+
+- Scan shift traces each chain through the netlist and expects the traced
+  polarity, where it used to take the polarity from the first bit out. The
+  traced length, and the inversions where the report gives them, must agree
+  with the report.
+- Scan completeness follows each chain of the report from its first flop, so
+  every flop on a chain is known by name and a flop on no chain is named.
+  With ``changes.txt``, a spare flop that the revision takes or wires off its
+  tie must be on a chain, and the other spare flops are named and left out.
+- Spare distance names the spares that ``changes.txt`` takes, with their
+  roles, and counts them as functional cells.
+
+Trial databases
+~~~~~~~~~~~~~~~
+
+No revision had been built yet, so we ran ``make own-checks ECO_CHECK=trial``
+on the trial ECO's databases (``eco_trial.rst``). The trial's sign-off runs
+were not in this build, so the stage's ``13_final.v``, ``13_final.def`` and
+``extracted.spef`` of each level were given on the command line in place of
+the runs' netlists, DEFs and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - Flat timing
+     - setup -53.7 ps in func and mbist, inside the trial's bank engines (``u_slice1``,
+       ``g_bank[3]``); hold +11.3 ps
+     - FAIL
+   * - Clock tree
+     - insertion 379.8 ps, skew 55.6 ps
+     - PASS
+   * - Macro paths
+     - 56.2 ps
+     - PASS
+   * - SLVT share
+     - 0.0% at both levels
+     - PASS
+   * - Outline
+     - 1.490, 54.2% with spares
+     - PASS
+   * - Spare distance
+     - slice 17.0 um and top 25.1 um, 58 and 3 spares named as used
+     - PASS
+   * - Scan shift
+     - 12 of 12 slice chains, 58 of 58 top chains
+     - PASS
+   * - Scan completeness
+     - the slice's four stop flops and the top's ``spare_c32_sdfh_0`` on no chain
+     - FAIL
+   * - Control outputs after reset
+     - none unknown after 400 cycles, trial RTL and synthesized netlists
+     - PASS
+   * - Clock gates
+     - 12 of 12 bench runs on the trial RTL
+     - PASS
+   * - Bench starts
+     - 60 of 60 runs
+     - PASS
+   * - IR sum
+     - not run
+     - FAIL
+
+The IR sum was not run, because it reads the voltage files of the sign-off
+runs' IR check. The trial leaves its five spare flops off the chains, so
+scan completeness fails on it as it must, and scan shift sees the release's
+chains. Without the trial's ``changes.txt``, spare distance fails on every
+wired spare, and it fails on ``spare_c32_and2_0`` when that line is dropped
+from the top's ``changes.txt``.
+
+A grown chain was seen on a scratch copy of the trial's top netlist, which is
+not kept. ``spare_c32_sdfh_0`` (``drop_seen``) was spliced into chain 5 in
+front of ``u_regs.drop_count[0]``, which sits on the same clock leaf. The
+spare took that flop's shift input net ``net8333`` and scan enable net
+``net3260``, and ``u_regs.drop_count[0]`` shifted from ``drop_seen_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - trial top
+     - scratch splice
+   * - chain 5 in the report
+     - 644 flops, 644 inversions
+     - 645 flops, 645 inversions
+   * - scan shift, chain 5
+     - PASS, length 644, not inverted
+     - PASS, length 645, inverted
+   * - scan completeness, top
+     - FAIL, ``spare_c32_sdfh_0`` on no chain
+     - PASS, 5,872 of 5,872 flops on chains
+
+With the release's report in place of the revision's, the spliced netlist
+fails scan shift (``645 flops traced, the report lists 644``), and a bench
+that expected chain 5 not inverted failed on 97 of 97 samples.
+
 Bad inputs
 ----------
 
@@ -192,3 +340,10 @@ target fails when a shadow never differs from the design in any run (run
 record "RTL freeze", section "Tests of the hardest logic"). The
 bench-starts check fails with the pointer macros' model as it was before it
 gave unwritten rows a value.
+
+The scan-completeness check must also fail on the trial's top
+(``build/eco/trial/qm_top/13_final.v`` with its ``changes.txt``), whose
+``drop_seen`` flop is on no chain, and that case counts only when the verdict
+names ``spare_c32_sdfh_0``. Since the chains are traced, the scan-shift case
+fails before simulation, at the tied scan input (``not traced: the shift path
+stops after u_ingress.rx_input[8]$_DFF_P_ at net _06913_``).
