@@ -196,6 +196,10 @@ Its results lie in ``build/eco/NAME/LEVEL/``:
    * - ``masks.txt``
      - The layer-by-layer compare with the release and the cells added, removed, moved or
        resized
+   * - ``scan_chains.rpt``
+     - The release's chains traced again through the ECO's netlist, with the spare flops spliced
+       in and each chain's inversions, which the own checks read
+       (``make own-checks ECO_CHECK=NAME``, ``runs/own_checks.rst``)
    * - ``reports/``
      - Timing on extracted wires, setup at SS and hold at FF
    * - ``views/``
