@@ -922,15 +922,17 @@ handoff: slice-route slice-views top-route
 	@$(MAKE) --no-print-directory handoff-files
 
 # BIST REGISTER MAP
-# The committed table is written again from the RTL, and the target fails if
-# it changed.
-BIST_PACKAGE ?= rtl/qm_pkg.sv
+# The committed table describes revision 0x02 and what differs from the
+# release's RTL. It is written again from the revision's patched copy of the
+# RTL, and the target fails if it changed.
+BIST_RTL := $(BUILD)/eco/rev02/rtl
+BIST_PACKAGE ?= $(BIST_RTL)/qm_pkg.sv
 BIST_DOC ?= doc/bist_registers.rst
 BIST_WORK ?= $(BUILD)/doc
 
-bist-registers:
+bist-registers: $(BUILD)/eco/rev02/applied.patch
 	@mkdir -p $(BIST_WORK)
-	@python3 flow/bist_registers.py --package $(BIST_PACKAGE) --registers rtl/qm_regs.sv --out $(BIST_WORK)/bist_registers.rst
+	@python3 flow/bist_registers.py --rtl $(BIST_RTL) --package $(BIST_PACKAGE) --base-rtl rtl --out $(BIST_WORK)/bist_registers.rst
 	@if cmp -s $(BIST_WORK)/bist_registers.rst $(BIST_DOC); then echo "$(BIST_DOC) is up to date"; \
 	  else cp $(BIST_WORK)/bist_registers.rst $(BIST_DOC); echo "$(BIST_DOC) was out of date and is written again"; exit 1; fi
 
@@ -942,7 +944,7 @@ bist-registers:
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 $(eval $(call read_back_rules,$(HANDOFF_CASES),$(HANDOFF_CASES)/read_back))
 
-handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
+handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc $(BUILD)/eco/rev02/applied.patch
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@status=0; caught() { echo "case $$1 failed as it must: $$2"; }; missed() { echo "case $$1 was not caught"; status=1; }; \
 	sed -f tests/cases/handoff_flat_gate.sed $(HANDOFF)/qm_top_flat.v > $(HANDOFF_CASES)/flat_gate.v; \
@@ -960,7 +962,7 @@ handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
 	  then missed sdc_$$name; elif grep -q "$$message" $$log; then caught sdc_$$name "$$(grep -m1 "$$message" $$log)"; \
 	  else echo "case sdc_$$name failed without its message"; status=1; fi; \
 	done; \
-	sed -f tests/cases/bist_registers_base.sed rtl/qm_pkg.sv > $(HANDOFF_CASES)/qm_pkg.sv; cp doc/bist_registers.rst $(HANDOFF_CASES)/bist_registers.rst; \
+	sed -f tests/cases/bist_registers_base.sed $(BIST_RTL)/qm_pkg.sv > $(HANDOFF_CASES)/qm_pkg.sv; cp doc/bist_registers.rst $(HANDOFF_CASES)/bist_registers.rst; \
 	if $(MAKE) --no-print-directory bist-registers BIST_PACKAGE=$(HANDOFF_CASES)/qm_pkg.sv BIST_DOC=$(HANDOFF_CASES)/bist_registers.rst \
 	  BIST_WORK=$(HANDOFF_CASES)/doc > $(HANDOFF_CASES)/bist_registers.txt 2>&1; \
 	then missed bist_registers; elif grep -q 'out of date' $(HANDOFF_CASES)/bist_registers.txt; \
