@@ -4,8 +4,8 @@ Kavieng-QM interface
 Kavieng-QM is the shared-buffer queue manager of one switch port group. It takes cells from eight
 ingress ports, holds them in a buffer of 1,024 cells as 32 queues (four classes for each of eight
 outputs) and sends them to eight egress ports. This note gives what is seen at the ports and the
-registers of ``qm_top``. All timing is in cycles of ``clk`` (937.5 MHz) unless ``reg_clk`` is
-named.
+registers of ``qm_top`` in revision 0x02, which is release 1.4. All timing is in cycles of
+``clk`` (937.5 MHz) unless ``reg_clk`` is named.
 
 Ports
 -----
@@ -258,7 +258,7 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4B514D01
+     - 0x4B514D02
      - bits 31:8 block identifier 0x4B514D, bits 7:0 ``REVISION``
    * - 0x0004
      - ``CONTROL``
@@ -316,8 +316,9 @@ Registers
      - 0
      - credits held for output ``o``, 0 to 63
 
-``REVISION`` is 0x01 in this release. Each of its bits is driven by one of a pair of tie cells,
-so that a change in metal alone can set any revision (Kavieng-QM specification, "Spare cells").
+``REVISION`` is 0x02. Each of its bits is driven by one of a pair of tie cells, so that a change
+in metal alone can set any revision (Kavieng-QM specification, "Spare cells"). Revision 0x02 is
+such a change of revision 0x01, which is release 1.3.
 
 ``STATUS`` bits:
 
@@ -354,8 +355,17 @@ so that a change in metal alone can set any revision (Kavieng-QM specification, 
    * - 8
      - ``ENABLE_REFUSED``
      - sticky, ``TRAFFIC_ENABLE`` was written 1 while ``REINIT_REQUIRED`` was set
+   * - 9
+     - ``DROP_SEEN``
+     - a cell was dropped for a failed queue since the last main reset or completed
+       reinitialization
 
 Sticky bits clear only as stated and on a main reset. No register clears on a read.
+
+``DROP_SEEN`` is set by exactly the drops that count in ``DROP_COUNT`` and cleared when the
+counter is, so it reads 1 exactly when ``DROP_COUNT`` is not 0. Software can poll ``STATUS`` and
+read the counter only when the bit is set. A drop in the cycle that completes a reinitialization
+leaves both at 0.
 
 Traffic enable
 --------------
@@ -373,8 +383,8 @@ allocation state. It is refused (``REINIT_REFUSED``) while traffic is enabled or
 Once accepted, ``REINIT_BUSY`` is set, no further queue is scheduled and no staged cell is
 written. The block waits until every write, link update, read, dequeue check and free in flight
 has finished, then clears every queue, count, state, the free lists, the never-used counters,
-``QUEUE_FAILED``, ``QUEUE_REPAIR`` and ``DROP_COUNT``, and clears ``REINIT_BUSY`` and
-``REINIT_REQUIRED``. Cells that were in the buffer are lost. Cells in ingress staging are kept
+``QUEUE_FAILED``, ``QUEUE_REPAIR``, ``DROP_COUNT`` and ``DROP_SEEN``, and clears ``REINIT_BUSY``
+and ``REINIT_REQUIRED``. Cells that were in the buffer are lost. Cells in ingress staging are kept
 and written afterwards. An egress cell whose first beat has been sent finishes. Credits are kept.
 
 A reinitialization is required after BIST and after a queue has failed, before traffic is
@@ -421,10 +431,19 @@ number of macros may run together. A test takes at most 6,000 cycles on a 256-ro
 a 128-row pointer macro and 1,500 on a 64-row free-list macro. Writing 1 to ``START`` while that
 macro's test runs has no effect.
 
+A data bank's test (macros 0 to 15) that finds a mismatch stops early. The engine ends the test
+within 6 cycles of the read that mismatched, and ``BIST[i]`` shows the end two cycles later:
+``DONE`` and ``FAIL`` are set, ``BUSY`` is clear and ``FAIL_ROW`` is the row of the first
+mismatch. The bank is then back on the functional path, and a new start is accepted at once. A
+testbench can rely on the result within 64 cycles of the mismatching read and on no access of the
+bank after that. A passing bank test runs as in revision 0x01, cycle for cycle, and the tests of
+the pointer and free-list macros (16 to 23) always run to their end.
+
 A BIST run is the sequence of register accesses below. Steps 3 and 5 are made for each macro
 under test, and all starts may be written before the first result is read. The last read of step
 5 gives the result: 0x00000002 for a macro that passes, and 0x0000RR06 for one that fails, where
-RR is ``FAIL_ROW``.
+RR is ``FAIL_ROW``. For a failing data bank step 5 ends early, with the result that the full test
+would give.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +500,9 @@ BIST report
 The testbench's ``bistreport`` test runs this sequence on the RTL and on the netlists and prints
 one line for each result it reads. A line starts with ``BIST-REPORT`` and the name of its round,
 followed by fields ``name=value`` separated by blanks, and ends with ``pass``, or ``FAIL`` when
-the register differs from what the planted fault gives. The test fails on any ``FAIL``.
+the register differs from what the planted fault gives. The test fails on any ``FAIL``. A bank
+test that stops early reports the same ``FAIL_ROW`` as a full one, so the lines of revision 0x02
+are those of revision 0x01.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +638,8 @@ Where requests meet
      - refused, ``ENABLE_REFUSED``
    * - two BIST starts of one macro
      - the second, while the first runs, has no effect
+   * - BIST start of a data bank whose test stopped at a mismatch
+     - accepted at once, under the rules of any start
 
 Testbench fault injection
 -------------------------
@@ -650,3 +673,28 @@ macro index follows the BIST numbering.
    * - ``collisions``
      - reads of a row in the cycle in which it is written; every such read returns X and must
        never be used, so the testbench checks that this stays 0
+
+Differences from revision 0x01
+------------------------------
+
+Revision 0x02 is made in metal alone from release 1.3. The ports, their timing and every register
+not listed below are unchanged, and the reset value of ``STATUS`` stays 0x2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or field
+     - revision 0x01
+     - revision 0x02
+   * - ``ID``
+     - 0x4B514D01
+     - 0x4B514D02
+   * - ``STATUS`` bit 9, ``DROP_SEEN`` (RO)
+     - reads 0
+     - reads 1 exactly when ``DROP_COUNT`` is not 0
+   * - ``BIST[i]`` of a data bank (i = 0 to 15), a test that finds a mismatch
+     - runs to its end
+     - stops early with the same result and frees the bank for a new start
+   * - ``BIST[i]`` of the other macros (i = 16 to 23), and every passing test
+     - as specified
+     - unchanged, cycle for cycle
