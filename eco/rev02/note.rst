@@ -3,10 +3,10 @@ Revision 0x02
 
 Revision 0x02 is release 1.4, the first metal revision of release 1.3. It sets the revision byte
 of ``ID``, adds a drop flag to ``STATUS`` at the top and ends a data bank's BIST at its first
-mismatch in the slice. These are the changes of the trial ECO ("Trial ECO"), and the top's are
-built the same way, but the slice's change has a new design that fits the spares next to each bank
-engine. Everything is made from the base's spare cells and revision tie cells, and no cell is
-added, removed, moved or resized.
+mismatch in the slice. These are the changes of the trial ECO ("Trial ECO"), but the slice's
+change has a new design that fits the spares next to each bank engine, and the top's new flag
+joins a scan chain. Everything is made from the base's spare cells and revision tie cells, and no
+cell is added, removed, moved or resized.
 
 The RTL change is ``rtl.patch`` beside this note, applied to a copy of ``rtl/`` in
 ``build/eco/rev02/rtl`` by ``make eco-rev02-rtl``. The layout patches are ``qm_slice.eco`` and
