@@ -99,7 +99,8 @@ Most faults act from the start. Planted ones act from a given access, so that th
 falls in a later element, up to the last element of the checkerboard background. Two banks carry
 a second fault that is read before a stop can act (the next row, two cycles later), and bank 3
 one that is read again after the trial's stop, in the last element. ``FAIL_ROW`` must keep the
-first row in both. The last two columns are those of the trial's RTL.
+first row in both. The last two columns are those of the trial's RTL. On the revision's RTL every
+bank's last access comes 3 cycles after R, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +241,11 @@ process.
 Results
 -------
 
-We ran the three runs in the simulator on the release 1.3 RTL (``rtl/``) and on the trial's
-patched copy (``build/eco/trial/rtl`` from ``make eco-trial-rtl``), with the kit's cell models
-and the macro models, as ``run_sim_check`` of ``tools/tools.mk`` runs the own checks. The same
-runs in a plain Verilator build with the sign-off command's options gave the same outcomes.
+We ran the three runs in the simulator on the release 1.3 RTL (``rtl/``), on the trial's
+patched copy (``make eco-trial-rtl``) and on the revision's (``make eco-rev02-rtl``), with the
+kit's cell models and the macro models, as ``run_sim_check`` of ``tools/tools.mk`` runs the own
+checks. The same runs in a plain Verilator build with the sign-off command's options gave the
+same outcomes on all three.
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +253,18 @@ runs in a plain Verilator build with the sign-off command's options gave the sam
    * - Run
      - Release 1.3 RTL
      - Trial RTL
+     - Revision RTL
    * - ``+test=drop``
      - BENCH FAIL, 15 checks
+     - BENCH PASS
      - BENCH PASS
    * - ``+test=banks``
      - BENCH FAIL, 57 checks (ID, and four each on BIST 0 to 11, 13 and 14)
      - BENCH PASS
+     - BENCH PASS
    * - ``+test=full``
      - BENCH FAIL, 1 check (ID)
+     - BENCH PASS
      - BENCH PASS
 
 Lines from the release's runs::
@@ -269,7 +275,7 @@ Lines from the release's runs::
     ERROR cycle 717: BIST 0: reads 00000005 67 cycles after the read of row 0 that first mismatched, expected 00000006
     ERROR cycle 792: BIST 0: bank accessed 143 times more than 64 cycles after the first mismatch, last 207 cycles after it
 
-Lines from the trial's runs::
+Lines from the trial's runs (the revision's differ only in the last access, 3 cycles after R)::
 
     reinitialization behind a repair walk: 5 STATUS reads while busy
     BIST 1: bit 45 of row 2 stuck at 1 from access 0, first mismatch at access 260 (row 2, element 1 of the solid background), last access 27 cycles after it, 00000206 read 70 cycles after it
@@ -312,10 +318,10 @@ which are not kept:
 Sign-off
 --------
 
-For the sign-off runs we made copies of ``signoff/qm_top_trial.toml`` and
-``signoff/qm_slice_trial.toml`` whose ``[[extra_bench]]`` names this bench and its three runs.
-They are not committed. Each check ran in a folder of its own with ``-j 4``, on the trial's
-copy of the RTL.
+The revision's configurations, ``signoff/qm_top_rev02.toml`` and ``signoff/qm_slice_rev02.toml``,
+name this bench and its three runs as their extra bench. We ran coverage and mutants on both,
+each check in an output folder of its own with ``-j 4``, after ``make eco-rev02-rtl``. Both
+checks need the sources alone.
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +331,36 @@ copy of the RTL.
      - Result
    * - ``qm_top``
      - coverage
-     - ``PASS coverage 4 of 4 items passed, 68 s``, lines 99.6% (1,334 of 1,339), branches
-       99.2% (495 of 499)
+     - ``PASS coverage 4 of 4 items passed, 65 s``, lines 99.6% (1,332 of 1,337), branches
+       99.2% (497 of 501)
    * - ``qm_top``
      - mutants
-     - ``PASS mutants 2 of 2 items passed, 572 s``, all 29 of 30 caught (3 proved equivalent), control 20 of 20
+     - ``PASS mutants 2 of 2 items passed, 564 s``, all 28 of 30 caught (2 proved
+       equivalent), control 20 of 20
    * - ``qm_slice``
      - coverage
-     - ``PASS coverage 3 of 3 items passed, 45 s``, lines 100% (233), branches 100% (70)
+     - ``PASS coverage 3 of 3 items passed, 65 s``, lines 100% (231), branches 100% (72)
    * - ``qm_slice``
      - mutants
-     - ``PASS mutants 2 of 2 items passed, 182 s``, all 30 of 30 caught, control 20 of 20
+     - ``PASS mutants 2 of 2 items passed, 231 s``, all 30 of 30 caught, control 20 of 20
 
-All three runs built and passed in each coverage and mutant build. Every mutant that was caught
+All three runs built and passed in every coverage and mutant build. Every mutant that was caught
 was caught first by the release's own bench, whose runs come first, so the extra bench added no
-catch there. The top's one survivor (``u_main_reset.rst_n`` stuck at 1 in the reset of
-``u_regs.access_done``) also passes this bench.
+catch there. The top's two survivors pass this bench too:
+
+- ``u_main_reset.rst_n`` stuck at 1 in the reset of ``u_regs.access_done``.
+- bit 1 of the drain count loaded at the end of a full test inverted in bank 2 of slice 0, which
+  sets ``DONE`` of a passing test 2 cycles later. A read through the register port does not
+  resolve 2 cycles, and the bank's accesses are unchanged.
+
+Before the revision's configurations existed, the same checks ran on copies of the trial's
+configurations pointed at this bench, on the trial's RTL. They passed as well. The top had lines
+99.6% (1,334 of 1,339), branches 99.2% (495 of 499) and mutants 29 of 30 and 20 of 20, with the
+first survivor above. The slice had 100% of lines and branches and 30 of 30 and 20 of 20.
 
 Not run
 -------
 
-- The revision's own RTL and configurations, which do not exist yet. The bench ran on the
-  trial's RTL alone, which has the same function.
 - The ``bench`` and ``gatesim`` checks, which run the design's own bench and not an extra one.
   Netlists were not simulated with this bench.
 - A drop in the cycle that completes a reinitialization, which must leave the flag at 0. The
