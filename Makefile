@@ -360,18 +360,25 @@ model:
 	model/run_murphi.sh
 
 # SIGN-OFF
-# Both levels from RTL to GDS, the sign-off command on each and the own
-# checks on the databases of those runs. The slice is judged first, because
-# the top's run reads its report. Every step runs, and the target fails if
-# any of them fails. The configurations name build/ directly.
+# Both levels of the base from RTL to GDS and the sign-off command on each,
+# then the released metal revision applied to both levels, the sign-off
+# command on each of its configurations and the own checks on its
+# databases. The slice is judged first, because the top's run reads its
+# report. Every step runs, and the target fails if any of them fails. The
+# configurations name build/ directly.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+REVISION := rev02
 
 signoff: slice-route slice-views top-route
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_slice.toml || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-$(REVISION)-rtl eco-$(REVISION)-synth $(addprefix eco-$(REVISION)-,$(ECO_LEVELS_$(REVISION))) || status=1; \
+	for level in $(ECO_LEVELS_$(REVISION)); do \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$${level}_$(REVISION).toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks ECO_CHECK=$(REVISION) || status=1; \
 	exit $$status
 
 # The bump sources of the top's sign-off stand on its M9 straps, so they
