@@ -988,7 +988,7 @@ ECO_LEVELS_trial := qm_slice qm_top
 ECO_LEVELS_rev02 := qm_slice qm_top
 ECO_SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_ARGS ?=
-ECO_STAGE := flow/eco_metal.tcl flow/eco_splice.py flow/eco_final.tcl
+ECO_STAGE := flow/eco_metal.tcl flow/eco_prune.py flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
 flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(2)" {print $$3}' flow/$(1).tcl)
 
 .PHONY: $(foreach name,$(ECO_NAMES),eco-$(name) eco-$(name)-rtl eco-$(name)-synth $(addprefix eco-$(name)-,$(ECO_LEVELS_$(name))))
@@ -1046,11 +1046,11 @@ $(ECO)/$(1)/$(2)/1_synth.v: $(ECO)/$(1)/$(2)/1_synth.stamp
 endef
 
 # The stage reconnects the release's routed database by the level's patch
-# file and routes the patch's nets alone, the splice puts their wiring into
-# the patched DEF, and the final session writes the ECO's database, netlist
-# and reports from that DEF. The masks report compares the GDS with the
-# release's, layer by layer, and fails on any change to a held layer or to a
-# cell.
+# file, prunes the kept nets at their cut pins, routes the new nets and the
+# branches alone, the splice puts their wiring into the pruned DEF, and the
+# final session writes the ECO's database, netlist and reports from that
+# DEF. The masks report compares the GDS with the release's, layer by layer,
+# and fails on any change to a held layer or to a cell.
 # eco_level NAME LEVEL
 define eco_level
 $(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) $(BUILD)/$(2)/13_final.odb $(FLOW_COMMON) flow/$(2).tcl \
@@ -1077,7 +1077,13 @@ $(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp $(ECO)/$(1)/$(2)/
 	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco \
 	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
 	@$$(call check_log,$$(@D)/eco_metal.log)
-	@python3 flow/eco_splice.py --patched $$(@D)/patched.def --routed $$(@D)/routed.def --changes $$(@D)/changes.txt \
+	@python3 flow/eco_prune.py --patched $$(@D)/patched.def --kept $$(@D)/kept.txt --out $$(@D)/pruned.def \
+	  --branches $$(@D)/branches.txt
+	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) $(call ECO_VIEWS_$(2),$(1)) \
+	  $$(call run_pnr,flow/eco_route.tcl,$$(@D)/eco_route.log) || (tail -30 $$(@D)/eco_route.log; exit 1)
+	@$$(call check_log,$$(@D)/eco_route.log)
+	@python3 flow/eco_splice.py --pruned $$(@D)/pruned.def --routed $$(@D)/routed.def --patch $$(@D)/patch.txt \
+	  --branches $$(@D)/branches.txt --routes $$(@D)/routes.txt --fallback $$(@D)/fallback.def --changes $$(@D)/changes.txt \
 	  --out $$(@D)/13_final.def
 	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) SDC=$(SDC_$(2)) $(call ECO_VIEWS_$(2),$(1)) \
 	  $$(call run_pnr,flow/eco_final.tcl,$$(@D)/eco_final.log) || (tail -30 $$(@D)/eco_final.log; exit 1)

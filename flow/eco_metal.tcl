@@ -13,6 +13,8 @@ set eco_layers M2-M3
 
 # PATCH FILE
 set changed [dict create]
+set release_terms [dict create]
+set created {}
 set bound [dict create]
 set spares [dict create]
 set cut_pins {}
@@ -58,6 +60,41 @@ proc net_driver {net} {
     }
   }
   return NULL
+}
+
+proc term_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The pins of a net, its driver first, as the release gives them until the
+# patch first touches the net.
+proc net_terms {net} {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver [term_name $iterm]
+    } else {
+      lappend loads [term_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend driver "PIN/[$bterm getName]"
+    } else {
+      lappend loads "PIN/[$bterm getName]"
+    }
+  }
+  return [list $driver [lsort $loads]]
+}
+
+proc touch {net} {
+  global changed release_terms
+  set name [$net getName]
+  if {![dict exists $release_terms $name]} {
+    dict set release_terms $name [net_terms $net]
+  }
+  dict set changed $name $net
 }
 
 # The layout keeps spares, revision ties and their nets dont_touch against
@@ -143,6 +180,7 @@ while {[gets $patch text] >= 0} {
       set net [odb::dbNet_create $block $name]
       dict set bound $name $net
       dict set changed $name $net
+      lappend created $name
     }
     cut {
       lassign $words - inst pin
@@ -154,7 +192,7 @@ while {[gets $patch text] >= 0} {
       if {[$net isSpecial]} {
         eco_error $number "$inst/$pin is on supply net [$net getName]"
       }
-      dict set changed [$net getName] $net
+      touch $net
       release $iterm $net
       $iterm disconnect
       lappend cut_pins $iterm
@@ -185,9 +223,9 @@ while {[gets $patch text] >= 0} {
       if {[$net isSpecial]} {
         eco_error $number "$inst/$pin may not join supply net [$net getName]"
       }
+      touch $net
       release $iterm $net
       $iterm connect $net
-      dict set changed [$net getName] $net
       puts "eco:   $verb $inst/$pin to [$net getName]"
     }
     default {
@@ -221,8 +259,11 @@ foreach iterm $cut_pins {
 }
 
 # NETS OF THE PATCH
-# A net that the patch leaves without pins is removed. Every other one needs
-# exactly one driver, and may have held wire only on the layers of the patch.
+# A net that the patch leaves without pins is removed, and every other one
+# needs exactly one driver. A new net, or one whose driver changes, is routed
+# again whole, so its held wire may lie only on the layers of the patch. A
+# net that keeps its driver keeps its wire, and only the branches of the
+# pins that it loses or gains change.
 lassign [split $eco_layers -] low high
 set low_level [[$tech findLayer $low] getRoutingLevel]
 set high_level [[$tech findLayer $high] getRoutingLevel]
@@ -251,11 +292,48 @@ foreach layer [$tech getLayers] {
   }
 }
 
+proc shape_layer {shape} {
+  if {![$shape isVia]} {
+    return [$shape getTechLayer]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      return [$box getTechLayer]
+    }
+  }
+  return NULL
+}
+
+proc held_layers {net} {
+  set held {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    set layer [shape_layer $shape]
+    if {![layer_allowed $layer] && [$layer getName] ni $held} {
+      lappend held [$layer getName]
+    }
+  }
+  return $held
+}
+
 set removed {}
 set rerouted {}
+set kept {}
+set record {}
 dict for {name net} $changed {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
     lappend removed $name
+    lappend record "net $name removed: no pin is left"
     odb::dbNet_destroy $net
     dict unset changed $name
     continue
@@ -274,38 +352,35 @@ dict for {name net} $changed {
   if {$drivers != 1} {
     error "eco: net $name has $drivers drivers"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer NULL
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getType] eq "CUT"} {
-            set layer [$box getTechLayer]
-          }
-        }
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      if {![layer_allowed $layer]} {
-        error "eco: net $name has wire on [$layer getName], which the patch holds"
-      }
-    }
-    odb::dbWire_destroy $wire
+
+  set reason ""
+  if {$name in $created} {
+    set reason "created by the patch"
+  } elseif {[lindex [dict get $release_terms $name] 0] ne [lindex [net_terms $net] 0]} {
+    set reason "its driver changes"
+  } elseif {[$net getWire] eq "NULL"} {
+    set reason "it has no release wire"
+  }
+  if {$reason eq ""} {
+    lappend kept $name
+    continue
+  }
+
+  set held [held_layers $net]
+  if {[llength $held] > 0} {
+    error "eco: net $name has wire on [join $held { and }], which the patch holds"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend rerouted $name
+    lappend record "net $name whole: $reason"
   }
 }
-puts "eco: [llength $rerouted] nets routed again: [lsort $rerouted]"
-puts "eco: [llength $removed] nets removed[expr {[llength $removed] > 0 ? ": [lsort $removed]" : ""}]"
+puts "eco: [llength $rerouted] nets routed again whole: [join [lsort $rerouted]]"
+puts "eco: [llength $kept] nets keep their wire: [join [lsort $kept]]"
+puts "eco: [llength $removed] nets removed[expr {[llength $removed] > 0 ? ": [join [lsort $removed]]" : ""}]"
 
 write_def $out/patched.def
 set list [open $out/touched.txt w]
@@ -317,68 +392,93 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
   exit
 }
 
-# HELD NETS
-# The router moves sound wires of other nets to make way, and neither fixed
-# wire nor dont_touch stops it. Every other net therefore becomes a supply
-# net in this session, with its wires as special shapes, so the router sees
-# them as obstructions only. Only the wiring of the patch's nets leaves this
-# session.
-set held 0
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      set box [$shape getBox]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set origin [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+# KEPT NETS
+# The pruning of cut pins and the anchors of new branches are worked out on
+# the DEF. It needs the layers, the vias and the pin shapes of every kept net.
+proc term_shapes {handle name} {
+  global block
+  if {[string match PIN/* $name]} {
+    set bterm [$block findBTerm [string range $name 4 end]]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $handle "shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
       }
     }
-    odb::dbWire_destroy $wire
+    return
   }
-  $net setSpecial
-  incr held
-}
-puts "eco: $held nets held"
-
-# ROUTE
-set_routing_layers -signal $eco_layers -clock $eco_layers
-global_route -verbose
-detailed_route -bottom_routing_layer $low -top_routing_layer $high -output_drc $out/reports/eco_drc.rpt -verbose 1
-
-set unrouted {}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted $name
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 $slash-1]]
+  set iterm [$inst findITerm [string range $name $slash+1 end]]
+  set transform [$inst getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [$box getBox]
+      $transform apply $rect
+      puts $handle "shape $name [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
   }
 }
-if {[llength $unrouted] > 0} {
-  error "eco: nets left without wire: $unrouted"
+
+set handle [open $out/kept.txt w]
+puts $handle "layers $eco_layers"
+foreach layer [$tech getLayers] {
+  set type [$layer getType]
+  if {$type ni {ROUTING CUT}} {
+    continue
+  }
+  set policy [expr {[layer_allowed $layer] ? "allowed" : "held"}]
+  if {$type eq "ROUTING"} {
+    set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "H" : "V"}]
+    puts $handle "layer [$layer getName] $type $policy [$layer getWidth] [$layer getPitch] $direction"
+  } else {
+    puts $handle "layer [$layer getName] $type $policy"
+  }
 }
+foreach via [concat [$tech getVias] [$block getVias]] {
+  foreach box [$via getBoxes] {
+    puts $handle "via [$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach name [lsort $kept] {
+  set net [dict get $changed $name]
+  lassign [dict get $release_terms $name] driver loads
+  lassign [net_terms $net] - now
+  puts $handle "net $name"
+  foreach term $driver {
+    puts $handle "term keep $term"
+  }
+  foreach term $now {
+    if {$term in $loads} {
+      puts $handle "term keep $term"
+    }
+  }
+  foreach term $loads {
+    if {$term ni $now} {
+      puts $handle "term cut $term"
+    }
+  }
+  foreach term $now {
+    if {$term ni $loads} {
+      puts $handle "term gain $term"
+    }
+  }
+  foreach term [lsort -unique [concat $driver $loads $now]] {
+    term_shapes $handle $term
+  }
+}
+close $handle
 
-write_def $out/routed.def
-
-set record [open $out/changes.txt w]
-puts $record "changes $changes"
-puts $record "layers $eco_layers"
-puts $record "masks $masks"
-puts $record "rerouted [lsort $rerouted]"
-puts $record "removed [lsort $removed]"
+set handle [open $out/patch.txt w]
+puts $handle "changes $changes"
+puts $handle "layers $eco_layers"
+puts $handle "masks $masks"
+puts $handle "rerouted [join [lsort $rerouted]]"
+puts $handle "kept [join [lsort $kept]]"
+puts $handle "removed [join [lsort $removed]]"
+foreach line [lsort $record] {
+  puts $handle $line
+}
 dict for {name role} $spares {
-  puts $record "spare $name $role"
+  puts $handle "spare $name $role"
 }
-close $record
+close $handle
