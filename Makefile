@@ -1050,11 +1050,12 @@ endef
 # branches alone, the splice puts their wiring into the pruned DEF, and the
 # final session writes the ECO's database, netlist and reports from that
 # DEF. The masks report compares the GDS with the release's, layer by layer,
-# and fails on any change to a held layer or to a cell.
+# and fails on any change to a layer that the configuration holds or to a
+# cell.
 # eco_level NAME LEVEL
 define eco_level
-$(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) $(BUILD)/$(2)/13_final.odb $(FLOW_COMMON) flow/$(2).tcl \
-  flow/corners.tcl flow/report_timing.tcl $(SDC_FILES_$(2)) $(call ECO_INPUTS_$(2),$(1)) FORCE
+$(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) flow/eco_masks.py signoff/$(2)_$(1).toml $(BUILD)/$(2)/13_final.odb \
+  $(FLOW_COMMON) flow/$(2).tcl flow/corners.tcl flow/report_timing.tcl $(SDC_FILES_$(2)) $(call ECO_INPUTS_$(2),$(1)) FORCE
 	$$(content_stamp)
 
 # The patch is timed at the slow corner on wires estimated from placement
@@ -1077,6 +1078,7 @@ $(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp $(ECO)/$(1)/$(2)/
 	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco \
 	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
 	@$$(call check_log,$$(@D)/eco_metal.log)
+	@$(PYTHON) flow/eco_masks.py --layers-only --config signoff/$(2)_$(1).toml --changes $$(@D)/patch.txt --lyp $(LAYER_PROPERTIES)
 	@python3 flow/eco_prune.py --patched $$(@D)/patched.def --kept $$(@D)/kept.txt --out $$(@D)/pruned.def \
 	  --branches $$(@D)/branches.txt
 	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) $(call ECO_VIEWS_$(2),$(1)) \
@@ -1097,10 +1099,10 @@ $(ECO)/$(1)/$(2)/13_final.gds: $(ECO)/$(1)/$(2)/13_final.odb flow/merge_gds.py $
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $$(@D)/klayout --out $$@ \
 	  > $$(@D)/13_final.gds.log 2>&1 || (tail -20 $$(@D)/13_final.gds.log; exit 1)
 
-$(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_masks.py
+$(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_masks.py signoff/$(2)_$(1).toml
 	@$(PYTHON) flow/eco_masks.py --base-def $(BUILD)/$(2)/13_final.def --eco-def $$(@D)/13_final.def \
 	  --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) --changes $$(@D)/changes.txt \
-	  --out $$@ || (cat $$@; exit 1)
+	  --config signoff/$(2)_$(1).toml --out $$@ || (cat $$@; exit 1)
 
 # The revision's chains are the release's, traced again through its netlist
 # from each scan input port, with the spare flops that it splices in.

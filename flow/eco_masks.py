@@ -1,17 +1,20 @@
 import argparse
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base-def", required=True)
-parser.add_argument("--eco-def", required=True)
-parser.add_argument("--base-gds", required=True)
-parser.add_argument("--eco-gds", required=True)
+parser.add_argument("--config", required=True, help="the ECO's sign-off configuration, whose [frozen] layers are held")
+parser.add_argument("--changes", required=True, help="the stage's record, whose masks line names the layers that the patch may change")
 parser.add_argument("--lyp", required=True, help="the platform's layer properties, for the layer names")
-parser.add_argument("--changes", required=True, help="changes.txt of the stage, whose masks line names the layers that may change")
-parser.add_argument("--out", required=True)
+parser.add_argument("--layers-only", action="store_true", help="only check that the configuration and the patch hold the same layers")
+parser.add_argument("--base-def")
+parser.add_argument("--eco-def")
+parser.add_argument("--base-gds")
+parser.add_argument("--eco-gds")
+parser.add_argument("--out")
 args = parser.parse_args()
 
 may_change = None
@@ -22,6 +25,48 @@ with open(args.changes) as handle:
             may_change = set(words[1:])
 if not may_change:
     sys.exit(f"{args.changes}: no line of masks")
+
+# LAYER NAMES
+names = {}
+with open(args.lyp) as handle:
+    for number, datatype, name in re.findall(r"<name>(\d+)\s*/\s*(\d+)\s+(\S+)[^<]*</name>", handle.read()):
+        names[(int(number), int(datatype))] = name
+stack = {name for name in names.values() if re.fullmatch(r"[MV][1-9]", name)}
+
+
+# HELD LAYERS
+# The configuration's [frozen] layers are held wire by wire at sign-off.
+# Every other metal and via layer must be one that the patch may change, and
+# the other way round, so that the compare below and sign-off hold the same
+# masks.
+def frozen_layers(path, seen=()):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    found = set(config.get("frozen", {}).get("layers", []))
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        if include not in seen:
+            found |= frozen_layers(include, seen + (path,))
+    return found
+
+
+held = frozen_layers(args.config)
+disagree = []
+if held & may_change:
+    disagree.append(f"the configuration holds {' '.join(sorted(held & may_change))}, which the patch may change")
+if stack - may_change - held:
+    disagree.append(f"the patch holds {' '.join(sorted(stack - may_change - held))}, which the configuration leaves out")
+if held - stack:
+    disagree.append(f"the configuration names {' '.join(sorted(held - stack))}, which are no metal or via layers")
+if disagree:
+    print(f"FAIL eco_masks: {args.config} and {args.changes} disagree: {'; '.join(disagree)}")
+    sys.exit(1)
+if args.layers_only:
+    print(f"eco_masks: {args.config} holds {' '.join(sorted(held))}, and the patch may change {' '.join(sorted(may_change))}")
+    sys.exit(0)
+for name in ("base_def", "eco_def", "base_gds", "eco_gds", "out"):
+    if getattr(args, name) is None:
+        sys.exit(f"eco_masks: --{name.replace('_', '-')} is needed for the compare")
 
 
 # CELLS
@@ -50,13 +95,6 @@ removed = sorted(set(base_cells) - set(eco_cells))
 kept = set(base_cells) & set(eco_cells)
 resized = sorted(name for name in kept if base_cells[name][0] != eco_cells[name][0])
 moved = sorted(name for name in kept if base_cells[name][1] != eco_cells[name][1])
-
-# LAYER NAMES
-names = {}
-with open(args.lyp) as handle:
-    for number, datatype, name in re.findall(r"<name>(\d+)\s*/\s*(\d+)\s+(\S+)[^<]*</name>", handle.read()):
-        names[(int(number), int(datatype))] = name
-
 
 # MASKS
 # Each layer is compared as the mask sees it, the cells' own shapes
@@ -91,7 +129,7 @@ for key in sorted(set(base) | set(eco)):
     after = eco.get(key, db.Region())
     difference = before ^ after
     changed = not difference.is_empty()
-    allowed = name in may_change
+    allowed = name in stack and name not in held
     if changed and not allowed:
         held_changed.append(name)
     rows.append((f"{key[0]}/{key[1]}", name, difference.count(), difference.area() / 1e6,
