@@ -75,8 +75,13 @@ any of these:
 - a spare that is wired without its ``spare`` line, or that is in use when it is taken;
 - a net that the patch leaves with pins and without exactly one driver (a net left without any
   pin is removed);
-- a net of the patch whose release wiring lies on a layer outside the patch's layers, because
-  routing it again would change a held mask;
+- a net that is routed again whole (see "Stage") whose release wiring lies on a layer outside
+  the patch's layers, because routing it again would change a held mask;
+- a cut pin whose prune would remove wire on a layer outside the patch's layers. The message
+  names the net and the layer, and the patch must cut that net at another point;
+- a kept net whose branch does not route alone while its release wiring lies on a held layer;
+- a sign-off configuration whose ``[frozen]`` layers are not exactly the metal and via layers
+  that the patch's layers leave alone;
 - a net of the patch left without wire after routing.
 
 Each change lists every pin that it cuts and joins. A cell whose output is left without a net
@@ -158,28 +163,58 @@ masks of M4, and every layer above costs two masks or more. The tie pairs sit be
 and the spares are spread over the core, so M2 and M3 reach them over short distances, and the
 upper layers stay with the release.
 
-The stage checks the policy twice. It refuses a patch whose nets have release wiring on a held
-layer, and ``masks.txt`` compares the ECO's GDS with the release's, layer by layer with the
-cells' own shapes included, and fails on any change to a held layer or to a cell.
+The held layers are named once, in the ``[frozen]`` table of the level's sign-off configuration
+(``signoff/LEVEL_NAME.toml``), and the stage checks the policy three times:
+
+- Before it routes, it compares those layers with the metal and via layers that the patch's
+  ``layers`` line leaves alone, and stops if the two differ in any layer.
+- It refuses a patch that would route again, or prune, release wiring on a held layer.
+- ``masks.txt`` compares the ECO's GDS with the release's, layer by layer with the cells' own
+  shapes included. It holds the configuration's layers and the base layers, and fails on any
+  change to them or to a cell.
 
 Stage
 -----
 
-The router moves sound wires of other nets to make way, clock trunks included, and neither
-fixed wire nor ``dont_touch`` stops it. The stage therefore routes in a session of its own:
+A net of the release that keeps its driver keeps its wire, and only the branches of the pins
+that it loses or gains change. A net that the patch creates, and a net whose driver changes, is
+routed again whole. The router moves sound wires of other nets to make way, clock trunks
+included, and neither fixed wire nor ``dont_touch`` stops it. The stage therefore routes in a
+session of its own:
 
 #. ``flow/eco_metal.tcl`` reads ``build/LEVEL/13_final.odb``, applies the patch, removes the
-   wiring of the patch's nets and writes ``patched.def``.
-#. In the same session every other signal net becomes a special net with its wires as special
-   shapes, which the router sees as obstructions only. The patch's nets are routed on the
-   patch's layers, and the session writes ``routed.def``.
-#. ``flow/eco_splice.py`` puts the wiring of the patch's nets from ``routed.def`` into
-   ``patched.def``. Every other line is the release's.
+   wiring of the nets that are routed whole and writes ``patched.def``. It lists the pins that
+   each kept net keeps, loses and gains, with their shapes, in ``kept.txt``.
+#. ``flow/eco_prune.py`` prunes the kept nets at the pins that they lose, picks an anchor for
+   each branch and writes ``pruned.def`` and ``branches.txt``.
+#. ``flow/eco_route.tcl`` reads ``pruned.def``. Every other signal net becomes a special net
+   with its wires as special shapes, which the router sees as obstructions only. The nets that
+   are routed whole and the branches are routed on the patch's layers, and the session writes
+   ``routed.def``.
+#. ``flow/eco_splice.py`` puts the wiring of the nets routed whole and of the branches into
+   ``pruned.def`` and writes ``changes.txt``. Every other line is the release's.
 #. ``flow/eco_final.tcl`` reads that DEF and writes the ECO's database, netlist, extracted
    wires and timing reports. The GDS is merged as the release's, and ``masks.txt`` compares it
    with the release's.
 #. For the slice, the timing views are written from the ECO's database as for the release, and
    the top of the same ECO is built and judged with them.
+
+From each pin that a kept net loses, its wire is removed back to the nearest junction or
+remaining pin. Wire that is then still on the pin, or that covers every track by which the layer
+above reaches it, serves other pins as well. It goes too, with whatever it alone served, and a
+remaining pin that is then cut off from the driver is joined again by the branch. Nothing of
+the net is left on a cut pin, which belongs to another net after the patch.
+
+A branch is a net of its own in the routing session, made of the pins that the net gains and an
+anchor. The anchor is a block pin two pitches long on the kept segment on the patch's layers
+that lies nearest to the new pins. Where the kept wire has no such segment, as on a clock leaf
+that runs on M4 and M5 with short stacks down to its sinks, the anchor is the net's nearest
+remaining pin. The kept wire is held as the branch's own special wire, so the branch may run
+onto it while every other net keeps its distance. The router then reports each contact between
+the kept wire and the net's own pins as a violation between two nets, which it is not once they
+are spliced, so only a violation against another net counts. A branch that is left without wire
+or with such a violation is routed again whole in a second pass, with everything else held,
+provided that the net's release wiring lies on the patch's layers.
 
 Its results lie in ``build/eco/NAME/LEVEL/``:
 
@@ -191,8 +226,8 @@ Its results lie in ``build/eco/NAME/LEVEL/``:
    * - ``13_final.odb``, ``13_final.def``, ``13_final.v``, ``13_final.gds``
      - The ECO's database, DEF, netlist and GDS
    * - ``changes.txt``
-     - The changes, the nets routed again and removed, the spares taken and the masks that
-       may change
+     - The changes, the nets routed again whole, branched, pruned and removed, what the stage
+       did with each touched net and why, the spares taken and the masks that may change
    * - ``masks.txt``
      - The layer-by-layer compare with the release and the cells added, removed, moved or
        resized
@@ -235,9 +270,13 @@ cells added, removed, moved and resized at 0 and bound the nets routed again.
 Limits
 ------
 
-- A net that the patch touches is routed again whole, so its release wiring must lie on the
-  patch's layers. That holds for a net that only gains a pin too, so the stage refuses a clock
-  leaf that a spare flip-flop joins, whose wiring starts on M4.
+- A net with one load that the patch cuts keeps none of its wire, because the whole wire served
+  that pin alone. Its release wiring must then lie on the patch's layers, as for a net that is
+  routed whole.
+- The prune clears a cut pin of the net's own wire only. Where the release's other wires cover
+  every other track over the pin, the router finds no way onto it and the stage stops.
+- A branch is judged by the router's rules. The sign-off DRC runs the deck on a draw of windows
+  (41 of the slice's 204), which need not hold the places that the ECO changed.
 - A spare flip-flop's ``CLK`` is joined to a leaf net of the clock tree. That adds a sink to the
   tree, which ``[frozen]`` ``clock_tree`` reports, so the configuration lists the flip-flop under
   ``except`` with its reason.
