@@ -369,6 +369,7 @@ model:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 REVISION := rev02
+REVISION_ID_rev02 := 0x4B514D02
 
 signoff: slice-route slice-views top-route
 	@status=0; \
@@ -758,8 +759,13 @@ own-check-cases: check-cells
 # checkout's build. SLICE_FINAL, TOP_FINAL, SLICE_SIGNOFF and TOP_SIGNOFF
 # point handoff-files at those of another build, which it only reads.
 HANDOFF ?= $(BUILD)/handoff
-SLICE_FINAL ?= $(S)
-TOP_FINAL ?= $(T)
+# The hand-off carries the released metal revision of the base, so its
+# databases and sign-off runs are the revision's.
+HANDOFF_REVISION ?= $(REVISION)
+SLICE_FINAL ?= $(if $(HANDOFF_REVISION),$(ECO)/$(HANDOFF_REVISION)/qm_slice,$(S))
+TOP_FINAL ?= $(if $(HANDOFF_REVISION),$(ECO)/$(HANDOFF_REVISION)/qm_top,$(T))
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
 HANDOFF_WORK := $(HANDOFF)/work
 FINAL_qm_slice = $(SLICE_FINAL)
 FINAL_qm_top = $(TOP_FINAL)
@@ -915,8 +921,9 @@ HANDOFF_READ := $(foreach level,SLICE TOP,$(addprefix $($(level)_FINAL)/,13_fina
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF)/equivalence.txt $(HANDOFF)/sdc_read_back.txt flow/handoff_manifest.py FORCE
 	@echo "[handoff] manifest"
 	@$(PYTHON) flow/handoff_manifest.py --out $@ --commit "$$(git describe --always --dirty)" \
+	  $(if $(HANDOFF_REVISION),--revision $(HANDOFF_REVISION) --revision-id $(REVISION_ID_$(HANDOFF_REVISION))) \
 	  --database qm_slice $(SLICE_FINAL) --database qm_top $(TOP_FINAL) --read $(HANDOFF_READ) \
-	  --signoff qm_slice $(SLICE_SIGNOFF)/report.json --signoff qm_top $(TOP_SIGNOFF)/report.json \
+	  --signoff qm_slice $(HANDOFF_SLICE_SIGNOFF)/report.json --signoff qm_top $(HANDOFF_TOP_SIGNOFF)/report.json \
 	  --files $(HANDOFF_FILES) --equivalence $(HANDOFF)/equivalence.txt --read-back $(HANDOFF)/sdc_read_back.txt \
 	  --note "qm_top_flat.v: the slices are inlined under u_slice0 to u_slice3, with no qm_slice module left, and fill, decap and tap cells are left out" \
 	  --note "qm_slice.lef: the slice's own abstract; the top was routed against a copy with M5 opened in front of each pin" \
@@ -926,6 +933,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF)/equivalence.txt $(HANDOFF)/sdc_
 handoff-files: $(HANDOFF)/MANIFEST
 
 handoff: slice-route slice-views top-route
+	@$(MAKE) --no-print-directory $(if $(HANDOFF_REVISION),eco-$(HANDOFF_REVISION)-rtl $(addprefix eco-$(HANDOFF_REVISION)-,$(ECO_LEVELS_$(HANDOFF_REVISION))))
 	@$(MAKE) --no-print-directory handoff-files
 
 # BIST REGISTER MAP

@@ -39,6 +39,18 @@ def report_inputs(report):
         return json.load(handle).get("inputs", {})
 
 
+def report_check(report, check):
+    if not os.path.exists(report):
+        return "no report"
+    with open(report) as handle:
+        entry = json.load(handle).get("checks", {}).get(check)
+    if entry is None:
+        return "not run"
+    items = entry.get("items", [])
+    passed = sum(1 for item in items if item.get("status") == "pass")
+    return f"{entry.get('status', 'unknown')}, {passed} of {len(items)} items"
+
+
 def empty_cells(gds):
     layout = klayout.db.Layout()
     layout.read(gds)
@@ -59,6 +71,8 @@ def main():
     parser.add_argument("--equivalence", required=True)
     parser.add_argument("--read-back", required=True)
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--revision", help="the metal revision of the base that the databases carry")
+    parser.add_argument("--revision-id", help="the value that ID reads on that revision")
     args = parser.parse_args()
 
     # NOTES
@@ -71,6 +85,10 @@ def main():
 
     lines = [
         f"commit = {quoted(args.commit)}",
+    ]
+    if args.revision:
+        lines += [f"revision = {quoted(args.revision)}", f"revision_id = {quoted(args.revision_id or 'not given')}"]
+    lines += [
         f"date = {quoted(datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%dT%H:%M:%SZ'))}",
         "notes = [",
     ] + [f"  {quoted(note)}," for note in notes] + ["]", ""]
@@ -89,9 +107,14 @@ def main():
         inputs = report_inputs(report)
         lines += ["[[signoff]]", f"level = {quoted(level)}", f"report = {quoted(report)}",
                   f"verdict_line = {number}", f"verdict = {quoted(verdict)}"]
+        # The level's netlist against its reference netlist and against the RTL, which with the
+        # flat netlist's own proof carry the hand-off back to the RTL of the revision.
+        for check in ("equiv", "rtl"):
+            lines.append(f"{check} = {quoted(report_check(report, check))}")
         # The run names its layout files by their path in the build that it judged.
         for name in ("13_final.def", "13_final.gds"):
-            recorded = inputs.get(f"build/{level}/{name}")
+            build_path = f"build/eco/{args.revision}/{level}" if args.revision else f"build/{level}"
+            recorded = inputs.get(f"{build_path}/{name}")
             local = os.path.join(folders.get(level, ""), name)
             if recorded is None or not os.path.exists(local):
                 lines.append(f"{quoted(name + '_matches_run')} = \"not known\"")
