@@ -207,9 +207,8 @@ the net is left on a cut pin, which belongs to another net after the patch.
 
 A branch is a net of its own in the routing session, made of the pins that the net gains and an
 anchor. The anchor is a block pin two pitches long on the kept segment on the patch's layers
-that lies nearest to the new pins. Where the kept wire has no such segment, as on a clock leaf
-that runs on M4 and M5 with short stacks down to its sinks, the anchor is the net's nearest
-remaining pin. The kept wire is held as the branch's own special wire, so the branch may run
+that lies nearest to the new pins. Where the kept wire has no such segment, as on a net whose
+only load was cut, the anchor is the net's nearest remaining pin. The kept wire is held as the branch's own special wire, so the branch may run
 onto it while every other net keeps its distance. The router then reports each contact between
 the kept wire and the net's own pins as a violation between two nets, which it is not once they
 are spliced, so only a violation against another net counts. A branch that is left without wire
