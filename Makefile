@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-revision ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -305,7 +305,7 @@ ci-floorplan-cases:
 # The steps run in three lanes side by side. Each step runs even when another
 # failed, writes its own log under build/ci/logs and its line to steps.txt,
 # and the last line counts the steps.
-CI_STEPS := mutants function floorplan_cases model bist_registers gates flow equivalence early_slice early_top
+CI_STEPS := mutants function floorplan_cases model bist_registers gates revision flow equivalence early_slice early_top
 CI_FUNCTION_CHECKS := lock,design,bench,coverage
 
 # Threads of each lane, 15 in all. The slice lane's two early steps split its
@@ -337,7 +337,8 @@ ci:
 	  $(call ci_step,floorplan_cases,$(CI_MAKE) ci-floorplan-cases); \
 	  $(call ci_step,model,python3 -m pytest -q model/test_qm_model.py); \
 	  $(call ci_step,bist_registers,$(CI_MAKE) bist-registers); \
-	  $(call ci_step,gates,$(CI_MAKE) check-gates CHECK_THREADS=$(CI_FUNCTION_JOBS)); } & \
+	  $(call ci_step,gates,$(CI_MAKE) check-gates CHECK_THREADS=$(CI_FUNCTION_JOBS)); \
+	  $(call ci_step,revision,$(CI_MAKE) ci-revision); } & \
 	{ $(call ci_step,flow,$(CI_MAKE) ci-flow THREADS=$(CI_FLOW_THREADS)); \
 	  $(call ci_step,equivalence,$(CI_MAKE) ci-equiv THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)); \
 	  if grep -q "^flow passed" $(BUILD)/ci/steps.txt; then \
@@ -354,6 +355,11 @@ ci:
 	done; \
 	echo "wall time $$(( $$(date +%s) - began )) s"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The released revision's design files and its own bench under coverage.
+ci-revision:
+	@$(MAKE) --no-print-directory eco-$(REVISION)-rtl
+	@signoff run -j $(CI_FUNCTION_JOBS) signoff/qm_top_$(REVISION).toml --only design,coverage --out $(BUILD)/ci/revision
 
 # MODELS AND SIGN-OFF
 model:
