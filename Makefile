@@ -1168,3 +1168,51 @@ endif
 .PHONY: $(addprefix own-checks-,$(ECO_NAMES))
 $(addprefix own-checks-,$(ECO_NAMES)):
 	@$(MAKE) --no-print-directory own-checks ECO_CHECK=$(@:own-checks-%=%)
+
+# BENCH OF A REVISION
+# make eco-bench-NAME runs the revision's own bench, eco/NAME/qm_NAME_tb.sv,
+# with each run that its sign-off configuration names, on the revision's copy
+# of the RTL, on the release's RTL and on the revision's routed netlists at
+# gate level. Every run must pass on the copy and the netlists and fail on
+# the release, but for the runs of ECO_BENCH_MAY_PASS_NAME (run names such
+# as test=full), which may pass there. A run that times out, ends the
+# simulator with an error or leaves no verdict line fails in every set. The
+# routed netlists are read as they are (make eco-NAME-LEVEL writes them), and
+# a level that the revision leaves alone runs the release's.
+ECO_BENCH_NAMES := $(foreach name,$(ECO_NAMES),$(if $(wildcard eco/$(name)/qm_$(name)_tb.sv),$(name)))
+ECO_BENCH_TIMEOUT := 600
+ECO_BENCH_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top)))
+eco_bench_level = $(if $(filter $(2),$(ECO_LEVELS_$(1))),$(ECO)/$(1)/$(2),$(BUILD)/$(2))
+eco_bench_files = (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(1); do echo $$file; done) > $(2)
+
+.PHONY: $(addprefix eco-bench-,$(ECO_BENCH_NAMES))
+
+# eco_bench_runs NAME SET RUNNER
+define eco_bench_runs
+	@while read -r plusargs; do \
+	  name=$(2).$$$$(echo "$$$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  (cat $(ECO)/$(1)/bench/$(2).f; for arg in $$$$plusargs; do echo $$$$arg; done) > $(ECO)/$(1)/bench/$$$$name.f; \
+	  started=$$$$(date +%s); \
+	  timeout $(ECO_BENCH_TIMEOUT) $$(call $(3),$(ECO)/$(1)/bench/$$$$name.f,qm_$(1)_tb,$(ECO)/$(1)/bench/$$$$name.log); \
+	  echo "$(2) $$$$? $$$$(( $$$$(date +%s) - started )) $$$$plusargs" >> $(ECO)/$(1)/bench/status.txt; \
+	done < $(ECO)/$(1)/bench/runs.txt
+endef
+
+# eco_bench NAME
+define eco_bench
+eco-bench-$(1): eco-$(1)-rtl check-cells
+	@rm -rf $(ECO)/$(1)/bench && mkdir -p $(ECO)/$(1)/bench
+	@python3 flow/eco_bench.py runs --top qm_$(1)_tb $(foreach level,$(ECO_LEVELS_$(1)),signoff/$(level)_$(1).toml) \
+	  > $(ECO)/$(1)/bench/runs.txt
+	@$$(call eco_bench_files,$(patsubst rtl/%,$(ECO)/$(1)/rtl/%,$(ECO_BENCH_RTL)) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/rtl.f)
+	@$$(call eco_bench_files,$(ECO_BENCH_RTL) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/release.f)
+	@$$(call eco_bench_files,$(call eco_bench_level,$(1),qm_slice)/13_final.v $(call eco_bench_level,$(1),qm_top)/13_final.v \
+	  $(ECO)/$(1)/$(RTL_PACKAGE) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/netlist.f)
+	$(call eco_bench_runs,$(1),rtl,run_sim_check)
+	$(call eco_bench_runs,$(1),release,run_sim_check)
+	$(call eco_bench_runs,$(1),netlist,run_gate_sim_check)
+	@python3 flow/eco_bench.py judge --name $(1) --work $(ECO)/$(1)/bench --may-pass "$(ECO_BENCH_MAY_PASS_$(1))" \
+	  --out $(ECO)/$(1)/bench/summary.txt
+endef
+
+$(foreach name,$(ECO_BENCH_NAMES),$(eval $(call eco_bench,$(name))))
