@@ -358,11 +358,80 @@ configurations pointed at this bench, on the trial's RTL. They passed as well. T
 99.6% (1,334 of 1,339), branches 99.2% (495 of 499) and mutants 29 of 30 and 20 of 20, with the
 first survivor above. The slice had 100% of lines and branches and 30 of 30 and 20 of 20.
 
+Routed netlists
+---------------
+
+``make eco-bench-rev02`` runs the three runs on the revision's RTL copy, on the release's RTL and
+on the revision's routed netlists (``build/eco/rev02/qm_slice/13_final.v`` and
+``qm_top/13_final.v``). Each run must pass on the copy and the netlists and fail on the release.
+The results are written to ``build/eco/rev02/bench/summary.txt``, and every check that fails on
+the release is listed in ``release_checks.txt`` beside it. The ``full`` run fails on the release
+at ``ID`` alone, so no run is listed as one that may pass there.
+
+The netlists run at gate level from unknown registers and without specify blocks, with the cell
+models of ``make check-cells``, the macro models and the revision's package, as the own checks run
+netlists. The bench needed no change for them. It reaches the bank models only through
+``qm_fault_pkg``, and each model finds its BIST index in its own instance path, which the
+netlist keeps in its escaped names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision RTL
+     - Release 1.3 RTL
+     - Revision netlists
+   * - ``+test=drop``
+     - BENCH PASS, 1 s
+     - BENCH FAIL, 15 checks (``ID`` 1, ``DROP_SEEN`` 13, ``STATUS`` 1)
+     - BENCH PASS, 6 s
+   * - ``+test=banks``
+     - BENCH PASS, 1 s
+     - BENCH FAIL, 57 checks (``ID`` 1, ``BIST`` 42, ``BIST_BUSY`` 14)
+     - BENCH PASS, 14 s
+   * - ``+test=full``
+     - BENCH PASS, 1 s
+     - BENCH FAIL, 1 check (``ID``)
+     - BENCH PASS, 9 s
+
+The netlists' logs equal the RTL's line for line, so every failing bank test's last access comes
+3 cycles after R there too::
+
+    BIST 15: bit 11 of row 250 stuck at 0 from access 4000, first mismatch at access 5114 (row 250, element 5 of the checkerboard background), last access 3 cycles after it, 0000fa06 read 68 cycles after it
+    BIST 23: bit 33 of row 5 stuck at 1, BUSY and FAIL 104 cycles before its full length of 1280 cycles, then 00000506
+    PASS eco-bench rev02: 9 of 9 runs as expected
+
+The whole target took 38 s. We saw it fail on these inputs, each put in place in the build
+folder and then restored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - The revision's RTL copy with ``ID_VALUE`` back at 0x4B514D01
+     - 6 of 9, the three RTL runs fail at ``ID``, and the netlists still pass because their ``ID``
+       comes from the tie cells
+   * - Release 1.3's routed netlists in place of the revision's
+     - 6 of 9, the netlist runs fail with the release RTL's checks (15, 57 and 1)
+   * - ``ECO_BENCH_TIMEOUT=4``
+     - 6 of 9, the netlist runs ``timed out``
+   * - The slice's netlist missing
+     - 6 of 9, ``the simulator exited 1 (... 13_final.v:0: error: cannot read this file)``
+   * - A release log that ends in BENCH PASS
+     - ``FAIL release RTL +test=full: BENCH PASS where it must fail``, and accepted as listed
+       once ``test=full`` is given as a run that may pass
+   * - A log cut before its verdict line
+     - ``FAIL revision RTL +test=drop: no verdict (drop: 6615 cycles)``
+
+The last two were judged from copies of a run's logs.
+
 Not run
 -------
 
 - The ``bench`` and ``gatesim`` checks, which run the design's own bench and not an extra one.
-  Netlists were not simulated with this bench.
+- The netlists with delays, from a zero or random start, and the sign-off runs' netlists. The
+  bench ran on the stage's ``13_final.v`` from unknown registers only.
 - A drop in the cycle that completes a reinitialization, which must leave the flag at 0. The
   bench does not reach that cycle through the ports.
 - ``DROP_SEEN`` is compared with ``DROP_COUNT`` at the points listed above, not in every cycle.
