@@ -257,6 +257,10 @@ Running an ECO
    * - ``make eco-NAME``
      - All of the above, then the sign-off command on each of the ECO's configurations, the
        slice first. ``ECO_SIGNOFF_ARGS`` passes ``--only`` and ``--out``.
+   * - ``make eco-bench-NAME``
+     - Runs the ECO's own bench (``eco/NAME/qm_NAME_tb.sv``) on the patched copy, on ``rtl/`` and
+       on the ECO's routed netlists, and fails unless the release alone fails, with the results in
+       ``build/eco/NAME/bench/summary.txt``.
 
 Each stage's inputs are stamped by content like the release's. The ECO's configuration includes
 the level's locked limits and its common and layout files and names the ECO's files. Its
