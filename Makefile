@@ -369,8 +369,8 @@ model:
 # Both levels of the base from RTL to GDS and the sign-off command on each,
 # then the released metal revision applied to both levels, the sign-off
 # command on each of its configurations and the own checks on its
-# databases. The slice is judged first, because the top's run reads its
-# report. Every step runs, and the target fails if any of them fails. The
+# databases, and the revision's own bench on its RTL and routed netlists.
+# The slice is judged first, because the top's run reads its report. Every step runs, and the target fails if any of them fails. The
 # configurations name build/ directly.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
@@ -385,6 +385,7 @@ signoff: slice-route slice-views top-route
 	for level in $(ECO_LEVELS_$(REVISION)); do \
 	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$${level}_$(REVISION).toml || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-bench-$(REVISION) || status=1; \
 	$(MAKE) --no-print-directory own-checks ECO_CHECK=$(REVISION) || status=1; \
 	exit $$status
 
