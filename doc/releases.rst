@@ -51,8 +51,15 @@ What changed from release 1.3:
 - Both patches route on M2 and M3, within the stage's mask rule, where the trial needed M2 to M5.
   The patched database is timed ahead of the router, and only a patch that passes is routed. The
   slice's estimate is +88.8 ps, and its routed slack is FIGURE_TBD.
+- The ECO stage keeps the release wire of a net that keeps its driver. It prunes the wire at a
+  pin that the net loses and routes only the branch to a pin that it gains, and the stage's mask
+  compare holds the layers that the configuration's ``[frozen]`` table holds (``eco/README.rst``).
 - ``make signoff`` applies the revision to the routed databases of the release, signs off both
-  revision configurations and runs the own checks on the revision.
+  revision configurations, runs the revision's own bench on its RTL, on the release RTL and on its
+  routed netlists (``make eco-bench-rev02``), and runs the own checks on the revision. The own
+  checks read a revision's chain reports, which a script traces through its netlists, and scan
+  completeness fails on a spare flip-flop that the revision uses off every chain.
+- ``make handoff`` writes the revision's views, and its manifest names the revision.
 - The BIST register map describes revision 0x02 and lists what differs from revision 0x01.
 
 Release 1.3

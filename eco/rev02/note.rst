@@ -168,12 +168,21 @@ Designs tried
      - -224.8 ps, 420 ps
      - -159.9 ps at sign-off
      - FAIL
+   * - stop sets ``done`` and clears ``active``, the sequence runs on unseen
+     - 1 NOR2, 1 NAND2, 1 AND2 and 1 AO22 an engine, with ``accept`` in the stop term
+     - 9.0 um
+     - not estimated
+     - not routed
+     - dropped at the engine model: a start accepted while the old sequence still ran compared up to
+       three reads in flight against the new test, and 642 of 2,560 mismatch positions reported a
+       wrong ``FAIL_ROW`` after a restart
    * - revision, stop clears ``running`` and ``active``
      - 1 NOR2, 1 INV, 1 AO22, 1 AND2, 1 NAND2 and 1 XNOR2 an engine
      - 9.0 um
-     - +88.8 ps, 110 ps
-     - FIGURE_TBD
-     - FIGURE_TBD
+     - +88.8 ps, 110.2 ps
+     - +81.1 ps and 116.8 ps on the patch's nets with the flow's constraints, +88.4 ps at sign-off
+       (slice run of 16:10 on the main build)
+     - slice sign-off passes but for its record row, which the release run writes
 
 Spares for a later base
 -----------------------
