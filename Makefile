@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-revision ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route eco-pictures ci-revision ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -1126,6 +1126,12 @@ $(ECO)/$(1)/$(2)/scan_chains.rpt: $(ECO)/$(1)/$(2)/13_final.odb $(BUILD)/$(2)/sc
 	  --changes $$(@D)/changes.txt --port-first $(call flow_setting,$(2),scan_port_first) \
 	  --max-length $(call flow_setting,$(2),scan_max_length) --spare-prefix $(SPARE_PREFIX) --out $$@
 
+# The picture shows the wires that the ECO adds and removes on M2 and M3 over
+# the release's, around the changes.
+$(ECO)/$(1)/$(2)/changes.png: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_picture.py
+	@$(PYTHON) flow/eco_picture.py --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) \
+	  --layers M2 M3 --out $$@
+
 eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(ECO)/$(1)/$(2)/scan_chains.rpt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/,qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib qm_slice.lef))
 endef
 
@@ -1217,3 +1223,10 @@ eco-bench-$(1): eco-$(1)-rtl check-cells
 endef
 
 $(foreach name,$(ECO_BENCH_NAMES),$(eval $(call eco_bench,$(name))))
+
+# PICTURES OF THE REVISION
+runs/%_$(REVISION).png: $(ECO)/$(REVISION)/%/changes.png
+	cp $< $@
+
+eco-pictures: runs/qm_slice_$(REVISION).png runs/qm_top_$(REVISION).png
+

@@ -43,7 +43,7 @@ control registers, not the sequence.
      - 6 gates
      - 9.0 um
      - +88.8 ps, slew 110.2 ps
-     - +81.1 ps, slew 116.8 ps; +88.4 ps at sign-off
+     - +81.8 ps, slew 116.8 ps; +88.4 ps at sign-off
      - released
 
 The second design left the sequence running after the stop. A start taken while it ran met up to
@@ -74,6 +74,10 @@ refuses the trial, which is its bad input.
    top    worst setup slack 84.9 ps and worst slew 103.0 ps on the patch's 14 nets   PASS
    trial  worst setup slack -224.8 ps and worst slew 420.4 ps on the patch's 112 nets  FAIL
 
+The stage's final session writes the same figures on the routed wires
+(``reports/patch_nets.txt``): +81.8 ps and 116.8 ps in the slice, +86.7 ps and 102.7 ps at the
+top.
+
 Masks
 -----
 
@@ -84,6 +88,14 @@ whole, 20 nets keep their wire with a branch and the four cluster tie nets are p
 net with release wire on M4 and M5, and the chain net and scan enable of the splice. Both levels
 change M2, M3, V1 and V2 alone, where the trial changed M2 to M5 and V1 to V4. The configurations
 hold V3 and every layer above, and the stage's own compare holds the same list.
+
+.. image:: qm_slice_rev02.png
+   :width: 600
+
+The picture (``make eco-pictures``) shows the slice's M2 and M3 around the four bank engines:
+new wire in yellow, wire that the prune took away in red, the release's wire in grey. The top's
+picture, ``qm_top_rev02.png``, shows the same four changes in each slice and the flag's cells at
+the top's register block.
 
 First sign-off runs
 -------------------

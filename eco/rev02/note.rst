@@ -180,7 +180,7 @@ Designs tried
      - 1 NOR2, 1 INV, 1 AO22, 1 AND2, 1 NAND2 and 1 XNOR2 an engine
      - 9.0 um
      - +88.8 ps, 110.2 ps
-     - +81.1 ps and 116.8 ps on the patch's nets with the flow's constraints, +88.4 ps at sign-off
+     - +81.8 ps and 116.8 ps on the patch's nets with the flow's constraints, +88.4 ps at sign-off
        (slice run of 16:10 on the main build)
      - slice sign-off passes but for its record row, which the release run writes
 
