@@ -20,9 +20,7 @@ with open(args.kept) as handle:
         words = line.split()
         if not words:
             continue
-        if words[0] == "layers":
-            patch_layers = words[1]
-        elif words[0] == "layer":
+        if words[0] == "layer":
             name, kind, policy = words[1:4]
             layers[name] = {"kind": kind, "allowed": policy == "allowed"}
             if kind == "ROUTING":
@@ -30,7 +28,7 @@ with open(args.kept) as handle:
         elif words[0] == "via":
             vias[words[1]].append((words[2], tuple(int(word) for word in words[3:7])))
         elif words[0] == "net":
-            net = nets[words[1]] = {"keep": [], "cut": [], "gain": [], "shapes": defaultdict(list)}
+            net = nets[words[1].replace("\\", "")] = {"name": words[1], "keep": [], "cut": [], "gain": [], "shapes": defaultdict(list)}
         elif words[0] == "term":
             net[words[1]].append(words[2])
         elif words[0] == "shape":
@@ -61,8 +59,10 @@ for line in lines[start + 1:end]:
     if line.rstrip().endswith(";"):
         entries.append("".join(current))
         current = []
-ndr_widths = {}
 text = "".join(lines[:start])
+ndr_widths = {}
+for rule, body in re.findall(r"^\s+- (\S+)\s*\n(.*?)^\s+;", text, re.S | re.M):
+    ndr_widths[rule] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body)}
 tracks = defaultdict(set)
 for axis, first, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
     tracks[(layer, axis)].add((int(first), int(count), int(step)))
@@ -75,9 +75,6 @@ def track_values(layer, axis, low, high):
             values.add(first + number * step)
     return sorted(values)
 
-
-for rule, body in re.findall(r"^\s+- (\S+)\s*\n(.*?)^\s+;", text, re.S | re.M):
-    ndr_widths[rule] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body)}
 
 
 # ROUTING OF A NET
@@ -379,12 +376,12 @@ for position, entry in enumerate(entries):
     held = sorted({part_layer(part) for part in gone if not layers[part_layer(part)]["allowed"]}, key=list(layers).index)
     if held:
         refusals.append(f"eco: net {name} would lose wire on {' and '.join(held)} at its cut pin "
-                        f"{', '.join(net['cut'])}, which the patch holds: choose that patch point differently")
+                        f"{', '.join(net['cut'])}, which the patch holds: choose that patch point differently".replace("\\", ""))
     for term in net["cut"]:
         for index in live:
             for layer, box in box_of(parts[index]):
                 if any(layer == pin_layer and touches(box, shape) for pin_layer, shape in net["shapes"][term]):
-                    refusals.append(f"eco: net {name} still touches its cut pin {term} on {layer}")
+                    refusals.append(f"eco: net {name} still touches its cut pin {term} on {layer}".replace("\\", ""))
                     break
 
     # Elements that lost a part are written again from their parts.
@@ -404,7 +401,7 @@ for position, entry in enumerate(entries):
     for part in gone:
         counts[part_layer(part)] += 1
     pruned = " ".join(f"{layer} {counts[layer]}" for layer in sorted(counts, key=list(layers).index))
-    branches.write(f"net {name}\n")
+    branches.write(f"net {net['name']}\n")
     branches.write(f"release {' '.join(release_layers)}\n")
     branches.write(f"held {' '.join(layer for layer in release_layers if not layers[layer]['allowed'])}\n")
     for term in net["cut"]:

@@ -99,6 +99,9 @@ dict for {name record} $kept {
     dict set anchors $name $bterm
     puts "eco: branch of $name anchored on $layer ($x1 $y1) ($x2 $y2)"
   } else {
+    if {[dict get $record near] eq ""} {
+      error "eco: net $name has no kept segment on the patch's layers and no pin to anchor its branch"
+    }
     set iterm [find_iterm [dict get $record near]]
     $iterm disconnect
     $iterm connect $branch_net
