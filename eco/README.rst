@@ -185,6 +185,12 @@ session of its own:
 #. ``flow/eco_metal.tcl`` reads ``build/LEVEL/13_final.odb``, applies the patch, removes the
    wiring of the nets that are routed whole and writes ``patched.def``. It lists the pins that
    each kept net keeps, loses and gains, with their shapes, in ``kept.txt``.
+#. The patch alone is timed first, at the slow corner: ``flow/eco_metal.tcl`` writes the patched
+   database and the list of the patch's nets in a run that stops there, ``flow/eco_spef_filter.py``
+   takes those nets out of the release's extracted wires, and ``flow/eco_estimate.tcl`` times the
+   patch's nets on wires estimated from placement and every other net on the release's wires. The
+   stage goes on only if ``estimate/estimate.txt`` ends in PASS: no setup miss and no slew or
+   capacitance limit broken. The trial's patch estimates -224.8 ps and stops here.
 #. ``flow/eco_prune.py`` prunes the kept nets at the pins that they lose, picks an anchor for
    each branch and writes ``pruned.def`` and ``branches.txt``.
 #. ``flow/eco_route.tcl`` reads ``pruned.def``. Every other signal net becomes a special net
@@ -194,7 +200,8 @@ session of its own:
 #. ``flow/eco_splice.py`` puts the wiring of the nets routed whole and of the branches into
    ``pruned.def`` and writes ``changes.txt``. Every other line is the release's.
 #. ``flow/eco_final.tcl`` reads that DEF and writes the ECO's database, netlist, extracted
-   wires and timing reports. The GDS is merged as the release's, and ``masks.txt`` compares it
+   wires and timing reports, with the worst setup slack and slew on the patch's nets in
+   ``reports/patch_nets.txt``. The GDS is merged as the release's, and ``masks.txt`` compares it
    with the release's.
 #. For the slice, the timing views are written from the ECO's database as for the release, and
    the top of the same ECO is built and judged with them.
