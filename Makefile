@@ -769,8 +769,8 @@ HANDOFF ?= $(BUILD)/handoff
 # The hand-off carries the released metal revision of the base, so its
 # databases and sign-off runs are the revision's.
 HANDOFF_REVISION ?= $(REVISION)
-SLICE_FINAL ?= $(if $(HANDOFF_REVISION),$(ECO)/$(HANDOFF_REVISION)/qm_slice,$(S))
-TOP_FINAL ?= $(if $(HANDOFF_REVISION),$(ECO)/$(HANDOFF_REVISION)/qm_top,$(T))
+SLICE_FINAL ?= $(if $(HANDOFF_REVISION),$(BUILD)/eco/$(HANDOFF_REVISION)/qm_slice,$(S))
+TOP_FINAL ?= $(if $(HANDOFF_REVISION),$(BUILD)/eco/$(HANDOFF_REVISION)/qm_top,$(T))
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
 HANDOFF_WORK := $(HANDOFF)/work
