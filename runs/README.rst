@@ -262,6 +262,33 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - 81,873
+   * - `revision 0x02, slice <revision_0x02.rst>`_
+     - metal-only revision on release 1.3's slice, estimate +88.8 ahead of the router, whole
+       sign-off failing only on its missing record row
+     - +88.4 sign-off
+     - 0
+     - +13.4
+     - n/a
+     - 0
+     - 9,606
+   * - `revision 0x02, top <revision_0x02.rst>`_
+     - metal-only revision on release 1.3's top with the revision's slices, whole sign-off failing
+       on its record row and the slice's report
+     - +18.9 sign-off
+     - 0
+     - +12.2
+     - n/a
+     - 0
+     - 81,873
+   * - `closure run, release 1.4 <closure_1_4.rst>`_
+     - whole sign-off of the base and of revision 0x02 at both levels from a fresh clone, SIGNOFF
+       PASS on all four
+     - 0 (revision slice +88.4, top +18.9 sign-off)
+     - 0
+     - revision slice +13.4, top +12.2 sign-off
+     - n/a
+     - 0
+     - slice 9,606, top 81,873
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the
@@ -273,5 +300,6 @@ freeze and the routed outlines are recorded in `rtl_freeze.rst
 `bank_enable.rst <bank_enable.rst>`_, the march order on the register files
 in `bist_two_port.rst <bist_two_port.rst>`_, the bench's failures from
 unknown starts in `unknown_starts.rst <unknown_starts.rst>`_, the bench
-run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_ and the
-first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_.
+run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_, the
+first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_ and the first metal revision in
+`revision_0x02.rst <revision_0x02.rst>`_.
