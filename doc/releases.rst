@@ -12,8 +12,8 @@ those databases.
      - commit
      - closure run
    * - 1.4
-     - FIGURE_TBD
-     - FIGURE_TBD
+     - ``cf346ff``
+     - ``runs/closure_1_4.rst``
    * - 1.3
      - ``5b7634f``
      - ``runs/closure_1_3.rst``
@@ -30,8 +30,10 @@ those databases.
 Release 1.4
 -----------
 
-Release 1.4 is revision 0x02, the first metal revision of release 1.3. The whole sign-off of both
-revision configurations gives FIGURE_TBD.
+Release 1.4 is revision 0x02, the first metal revision of release 1.3, at commit ``cf346ff``. Its
+closure run, ``make signoff`` with ``--record`` from a fresh clone of that commit with an empty
+``build/``, gave SIGNOFF PASS on both base and both revision configurations with every own check
+on the revision, and ``signoff run --release`` passed on all four (``runs/closure_1_4.rst``).
 
 What changed from release 1.3:
 
@@ -50,7 +52,7 @@ What changed from release 1.3:
   and the tests of the pointer and free-list macros are unchanged.
 - Both patches route on M2 and M3, within the stage's mask rule, where the trial needed M2 to M5.
   The patched database is timed ahead of the router, and only a patch that passes is routed. The
-  slice's estimate is +88.8 ps, and its routed slack is FIGURE_TBD.
+  slice's estimate is +88.8 ps, and its sign-off setup slack +88.4 ps.
 - The ECO stage keeps the release wire of a net that keeps its driver. It prunes the wire at a
   pin that the net loses and routes only the branch to a pin that it gains, and the stage's mask
   compare holds the layers that the configuration's ``[frozen]`` table holds (``eco/README.rst``).
