@@ -184,8 +184,10 @@ proof, only through the two level netlists.
 Not run
 -------
 
-- ``make ci`` as a whole at the commit of record. The revision's CI step (its design check and
-  its bench under coverage) ran alone on the working build and passed.
+- ``make ci`` as a whole at the commit of record. It ran afterwards in a fresh clone of
+  ``c9481a4`` in 310 s: ten steps passed, the new ``revision`` step (82 s) included, and
+  ``model`` failed only because pytest was not installed outside ``.ci/run``, which installs it.
+  With pytest installed, the model's 16 tests passed.
 - ``make own-check-cases`` ran on the working build after the closure run, not in the clone: every
   case failed as it must, the new one on a used spare flip-flop off every chain included
   (``excerpts/own_check_cases_1_4.txt``). The IR-sum case failed there only because the sign-off
