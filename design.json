@@ -76,7 +76,7 @@
       "+test=repair +and=linkmerge",
       "+test=failure +and=latency",
       "+test=fullbuffer +and=allrows",
-      "+test=lightload",
+      "+test=lightload +and=fairness",
       "+test=collisions",
       "+test=sustained"
     ]

@@ -1930,6 +1930,78 @@ module qm_tb;
     light_load_pass();
   endtask
 
+  // TEST: FAIRNESS
+  // One input sends at line rate to its own output and the seven others to one hot output. Once
+  // the hot output holds its reserved rows and the whole shared pool it drains at line rate, so
+  // all seven inputs wait for each row that it frees, and each must take its share of them.
+  task automatic test_fairness();
+    int busy;
+    int hot;
+    int freed;
+    longint first_due;
+    longint taken;
+    longint accepted_before [PORTS];
+    longint started_before;
+    logic [31:0] used;
+    string counts;
+    main_reset(8, 1'b0);
+    busy = rnd_range(RNG_TEST, 0, PORTS - 1);
+    hot = (busy + rnd_range(RNG_TEST, 1, PORTS - 1)) % PORTS;
+    set_receivers(RCV_AT_ONCE, 16);
+    set_receiver(hot, RCV_MANUAL, 0);
+    announce_credits();
+    first_due = cycle + 20;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == busy) begin
+        queue_line_rate(p, 1200, 8'd1 << busy, first_due);
+      end else begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 1000; i++) begin
+          void'(queue_cell(p, hot, 0));
+        end
+      end
+    end
+
+    // fill: the hot output takes its reserved rows and the shared pool
+    wait_cycles(3000);
+    reg_read(REG_BUFFER_USED, used);
+    if (used < 32'(CELLS - RESERVED_ROWS * (PORTS - 1))) begin
+      fail($sformatf("fairness: only %0d rows in use before the drain", used));
+    end
+
+    // drain at line rate
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      accepted_before[p] = accepted_by_port[p];
+    end
+    started_before = started_by_port[hot];
+    set_receiver(hot, RCV_PACED, 4);
+    give_credits(hot, 4);
+    wait_cycles(8000);
+    freed = int'(started_by_port[hot] - started_before);
+    counts = "";
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      counts = {counts, $sformatf(" %0d", accepted_by_port[p] - accepted_before[p])};
+    end
+    $display("fairness: busy input %0d, hot output %0d sent %0d cells; cells taken by inputs 0 to 7:%s", busy, hot, freed, counts);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      taken = accepted_by_port[p] - accepted_before[p];
+      if (p != busy && taken * 2 * (PORTS - 1) < longint'(freed)) begin
+        fail($sformatf("fairness: input %0d took %0d cells while output %0d freed %0d rows for %0d waiting inputs",
+                       p, taken, hot, freed, PORTS - 1));
+      end
+    end
+
+    // every accepted cell leaves
+    stop_senders();
+    set_receiver(hot, RCV_AT_ONCE, 16);
+    give_credits(hot, 16);
+    wait_drain(12000, "fairness");
+  endtask
+
   // TEST: REQUESTS THAT MEET
   task automatic test_collisions();
     logic [31:0] data;
@@ -2169,6 +2241,10 @@ module qm_tb;
         "latency": begin
           main_reset(8, 1'b0);
           test_latency();
+        end
+        "fairness": begin
+          watchdog_cycles = cycle + 40000;
+          test_fairness();
         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
