@@ -2,7 +2,8 @@
 module qm_march #(
   parameter int ADDR_W = 8,
   parameter int DATA_W = 128,
-  parameter int ROWS = 256
+  parameter int ROWS = 256,
+  parameter bit STOP_ON_FAIL = 1'b0        // release the macro at the first mismatch
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -33,6 +34,7 @@ module qm_march #(
   logic [STEP_W-1:0] step;
   logic [2:0]        drain_count;
   logic              accept;
+  logic              stop;
 
   // ELEMENT DECODE
   logic              has_read;
@@ -70,6 +72,11 @@ module qm_march #(
   logic [GROUPS-1:0] mismatch_groups;
 
   assign accept = start & ~active;
+
+  // STOP ON FAILURE
+  // A test that has failed stops in the next cycle, reports done and releases the macro. The
+  // drain count stays clear, since it is loaded only at the last step of the test.
+  assign stop = STOP_ON_FAIL & fail & running;
 
   // MARCH C- ELEMENTS
   always_comb begin
@@ -161,6 +168,11 @@ module qm_march #(
       if (drain_count == 3'd1) begin
         active <= 1'b0;
       end
+    end
+
+    if (stop) begin
+      active <= 1'b0;
+      running <= 1'b0;
     end
   end
 
@@ -255,6 +267,10 @@ module qm_march #(
       if (drain_count == 3'd1) begin
         done <= 1'b1;
       end
+    end
+
+    if (stop) begin
+      done <= 1'b1;
     end
   end
 

@@ -52,6 +52,7 @@ module qm_regs
   logic        reinit_seen_busy;
   logic [3:0]  start_wait;
   logic [31:0] drop_count;
+  logic        drop_seen;
   logic [31:0] repair_count;
   logic [QUEUES-1:0] failed_last;
 
@@ -225,6 +226,12 @@ module qm_regs
     drop_count <= drop_count_d;
   end
 
+  // The flag shares the counter's gated clock, which runs only at a reset, a clear or a drop, so it
+  // takes 0 at the first two and 1 at a drop alone.
+  always_ff @(posedge drop_clk) begin
+    drop_seen <= rst_n && !reinit_complete;
+  end
+
   always_ff @(posedge repair_clk) begin
     repair_count <= repair_count_d;
   end
@@ -249,6 +256,7 @@ module qm_regs
     status_word[ST_QUEUE_FAILED] = |queue_failed;
     status_word[ST_REINIT_REQUIRED] = reinit_required;
     status_word[ST_ENABLE_REFUSED] = enable_refused;
+    status_word[ST_DROP_SEEN] = drop_seen;
   end
 
   always_comb begin

@@ -37,9 +37,10 @@ module qm_slice_bist
   // ENGINES
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     qm_march #(
-      .ADDR_W   (ROW_W),
-      .DATA_W   (CELL_SLICE_BITS),
-      .ROWS     (ROWS)
+      .ADDR_W       (ROW_W),
+      .DATA_W       (CELL_SLICE_BITS),
+      .ROWS         (ROWS),
+      .STOP_ON_FAIL (1'b1)
     ) u_march (
       .clk       (clk),
       .rst_n     (rst_n),
