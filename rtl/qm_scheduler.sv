@@ -27,6 +27,9 @@ module qm_scheduler
   end
 
   // ROUND ROBIN
+  // Every pick moves the start past the output picked. An output that loses keeps its credit and
+  // its free slots, which no other output takes, so it asks again at once and is picked within
+  // eight picks.
   always_comb begin
     choose_valid = 1'b0;
     chosen_output = '0;

@@ -53,6 +53,7 @@ module qm_write_arb
   logic [PORTS-1:0]               first_upper;
   logic [PORTS-1:0]               first_any;
   logic [PORTS-1:0]               write_taken;
+  logic                           contested;
   logic [PORTS-1:0]               drop_taken;
   logic [PORT_W-1:0]              port;
 
@@ -150,7 +151,10 @@ module qm_write_arb
   end
 
   // ROUND ROBIN OF WRITES
-  // Ports from next_port_q upwards go first, then the rest from port 0.
+  // Ports from next_port_q upwards go first, then the rest from port 0. The start moves past the
+  // port taken only when another port asked in the same cycle. A port that asks and loses then
+  // comes nearer the start at each write, so it is taken at its eighth request at the latest, even
+  // when it asks only in the cycles in which its output frees a row.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       upper[p] = PORT_W'(p) >= next_port_q;
@@ -166,6 +170,7 @@ module qm_write_arb
       end
     end
     write_taken = (|(write_request & upper)) ? first_upper : first_any;
+    contested = |(write_request & ~write_taken);
   end
 
   // DROPS
@@ -229,7 +234,7 @@ module qm_write_arb
       next_port_q <= '0;
       bank_turn_q <= '0;
     end else begin
-      if (wr_en) begin
+      if (wr_en && contested) begin
         next_port_q <= port + 3'd1;
       end
       if (wr_en) begin
