@@ -414,8 +414,7 @@ hands it out, so one row would have two owners. Staged cells hold no row and are
 Latency
 -------
 
-With the buffer empty, a cell whose last beat moves in at edge t is counted as follows. The
-figures were read from a waveform of the latency run.
+With the buffer empty, a cell whose last beat moves in at edge t takes these steps.
 
 .. list-table::
    :header-rows: 1
@@ -423,31 +422,32 @@ figures were read from a waveform of the latency run.
    * - edge or cycle
      - step
    * - edge t
-     - last beat taken by the slices' input registers and the top's framing, which marks the cell
-       complete at the same edge
-   * - cycle t
-     - write command issued, with its bank and row
+     - last beat taken by the slices' input registers and by the top's framing
    * - edge t+1
-     - enqueue registered, to keep the write decision off the queue table's inputs
+     - cell counted complete in staging
+   * - cycle t+1
+     - write command issued, with its bank and row
    * - edge t+2
-     - queue table updated
-   * - cycle t+2
-     - scheduler chooses the queue
+     - enqueue registered, to keep the write decision off the queue table's inputs
    * - edge t+3
+     - queue table updated, and staging takes the last beat
+   * - cycle t+3
+     - scheduler chooses the queue
+   * - edge t+4
      - pick and head address registered; the bank takes the write; read command issued in cycle
-       t+3
-   * - cycle t+5
+       t+4
+   * - cycle t+6
      - dequeue confirmed, load issued
-   * - edge t+6
-     - the bank samples the read address
    * - edge t+7
-     - read data register
+     - the bank samples the read address
    * - edge t+8
-     - egress slot loaded
+     - read data register
    * - edge t+9
+     - egress slot loaded
+   * - edge t+10
      - first beat in the ``tx_data`` output register, ``tx_first`` high
 
-A receiver samples ``tx_first`` at edge t+10. The testbench counts 11 from its own record of the
+A receiver samples ``tx_first`` at edge t+11. The testbench counts 11 from its own record of the
 beat's acceptance. The limit is 14, which leaves three cycles of margin.
 
 Register port
