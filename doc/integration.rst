@@ -162,7 +162,7 @@ Clock
 ``BUFx12f_ASAP7_75t_L`` root, reaches the clock pins of the four slices, the top's registers and
 the 16 clock gates of the register files, each of which drives one register-file clock pin. ``reg_clk`` enters at x = 300.828 um and clocks only the
 register side of the register port. The two clocks are asynchronous, and the chip need not keep
-any phase between them.
+any phase between them. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -207,15 +207,14 @@ Resets
 
 ``rst_n`` resets the main domain and ``reg_rst_n`` the register side of the register port. Both
 are active low and asynchronous at the pins. Each is synchronized by two flip-flops on its own
-clock, and every reset inside the block is synchronous, so both clocks must run while the resets
-are low. Each reset must be held low for at least four cycles of its own clock.
+clock, and every reset inside the block is synchronous, so each clock must run while its own reset
+is low. Each reset must be held low for at least four cycles of its own clock.
 
 The two resets have no required order. Either can be applied alone at any time, with the outcome
-given in ``doc/interface.rst`` (section Resets). At power-up both are asserted with the clocks
-running and released in any order. Afterwards:
+given in Interface, "Resets". At power-up both are asserted with the clocks running and released
+in any order. Afterwards:
 
-- ``rx_ready`` and ``tx_valid`` stay low, and ``tx_credit`` is ignored, until ``rst_n`` has been
-  high for two ``clk`` edges.
+- ``rx_ready`` and ``tx_valid`` stay low until ``rst_n`` has been high for two ``clk`` edges.
 - ``reg_ack`` stays low, and no request is passed on, until 33 ``clk`` cycles and two
   ``reg_clk`` edges after the main domain has left reset. A request already waiting is then
   performed once.
@@ -227,9 +226,9 @@ Start-up of credits and framing
 
 Every output's credit count is 0 after a main reset. The receiver on each egress port must then
 announce every free cell buffer again, one credit for each ``clk`` edge at which it holds
-``tx_credit`` high. Credits are ignored until ``rst_n`` has been high for two ``clk`` edges, so
-a credit sent earlier is lost. An output counts at most 63 credits. A credit beyond that is ignored
-and sets ``STATUS.CREDIT_OVERFLOW``.
+``tx_credit`` high. A credit sent before the block starts counting is lost (see Interface,
+"Resets"). An output counts at most 63 credits. A credit beyond that is ignored and sets
+``STATUS.CREDIT_OVERFLOW``.
 
 A cell is eight beats, and its first beat carries ``rx_first`` with the cell's ``rx_dest`` and
 ``rx_class``. After a main reset that cut a cell, the ingress port drops beats until the next
@@ -237,7 +236,7 @@ beat with ``rx_first``, so senders need no resynchronization of their own. A bea
 ``rx_first`` in the middle of a cell drops the part received and starts a new cell. On egress,
 ``tx_first`` marks the first of eight consecutive beats. A main reset can cut an egress cell short
 (``tx_valid`` falls before its eighth beat), and the receiver must drop such a cell. The rules are
-given in full in ``doc/interface.rst`` (sections Ingress and Egress).
+given in full in Interface, "Ingress" and "Egress".
 
 Power
 -----

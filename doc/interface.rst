@@ -156,9 +156,10 @@ with no gap. Egress has no ready signal. Flow control is by credits:
 - The credit count of each output is 0 after a main reset.
 - Each rising edge at which ``tx_credit[p]`` is high adds one credit, up to 63. A credit above 63
   is ignored and sets ``STATUS.CREDIT_OVERFLOW``.
-- A cell takes one credit when it is scheduled, before its first beat.
+- A cell takes one credit when it is scheduled, before its first beat. A credit at the edge at
+  which a pick takes one from 63 is counted.
 - The receiver gives one credit for each free cell buffer, so after every main reset it must
-  announce all its free buffers again. Credits sent while ``rst_n`` is low are ignored.
+  announce all its free buffers again, from the edge given under "Resets".
 - A main reset can cut a cell short (``tx_valid`` falls before the eighth beat). The receiver
   must drop such a cell.
 
@@ -170,7 +171,8 @@ its class and the data of all eight beats, unless a main reset or a reinitializa
 buffer first. Cells of one queue that came in on one input leave in the order in which they were
 accepted. That holds across a repaired link fault too. Cells of one queue from different inputs
 may be written in another order than they completed, because the write arbiter takes inputs by
-round robin and one input can wait behind a cell held by its output's reservation.
+round robin and one input can wait behind a cell held by its output's reservation. Inputs that
+wait for rows of one output take the rows it frees in turn.
 
 When an output is scheduled it takes the lowest class that has a linked cell. A cell is linked
 into its queue within 12 cycles of its last beat while rows are available. An output is scheduled
@@ -190,9 +192,10 @@ The buffer writes one cell and reads one cell in every cycle. With every input s
 back-to-back cells to its own output and every credit returned at once, at least 998 cells leave
 in every 1,000 cycles once the pipeline is full.
 
-With the buffer empty and a credit available, the first beat of a cell is seen at most 14 rising
-edges after the edge at which its last beat moved in (``tx_first`` high at edge ``t + 14`` or
-earlier, where ``t`` is the edge of the last ingress beat).
+With the buffer empty and a credit available, the receiver samples the first beat of a lone cell,
+with ``tx_first`` high, at edge ``t + 14`` or earlier, where ``t`` is the edge at which the cell's
+last beat moved in. Cells that complete at the same edge are written one a cycle, and each later
+one takes a cycle more when they go to different outputs.
 
 Register port
 -------------
@@ -221,8 +224,10 @@ reset low for at least four cycles of its clock.
 
 Main reset (``rst_n`` alone):
 
-- From the third rising edge of ``clk`` after ``rst_n`` falls, until ``rst_n`` has been high for
-  two edges, ``rx_ready`` and ``tx_valid`` are low and ``tx_credit`` is ignored.
+- From the third rising edge of ``clk`` after ``rst_n`` falls, ``rx_ready`` and ``tx_valid`` are
+  low and ``tx_credit`` is ignored. ``rx_ready`` and ``tx_valid`` stay low until ``rst_n`` has
+  been high for two edges, and ``tx_credit`` is counted from the third rising edge after
+  ``rst_n`` rises.
 - Every queue, staged cell, egress cell, credit count, BIST result and register returns to its
   reset value. The buffer is empty afterwards, and no reinitialization is needed.
 - From the fourth rising edge of ``reg_clk`` after ``rst_n`` falls at the latest, until 33
@@ -316,6 +321,8 @@ Registers
      - 0
      - credits held for output ``o``, 0 to 63
 
+Bits not listed read as 0 and ignore writes.
+
 ``REVISION`` is 0x02. Each of its bits is driven by one of a pair of tie cells, so that a change
 in metal alone can set any revision (Kavieng-QM specification, "Spare cells"). Revision 0x02 is
 such a change of revision 0x01, which is release 1.3.
@@ -333,7 +340,7 @@ such a change of revision 0x01, which is release 1.3.
      - a reinitialization is waiting for the pipelines or clearing
    * - 1
      - ``IDLE``
-     - no cell in staging, buffer or egress, and nothing in flight
+     - no cell in staging (counted from its first beat), buffer or egress, and nothing in flight
    * - 2
      - ``BIST_BUSY``
      - some macro's BIST runs
@@ -384,8 +391,9 @@ Once accepted, ``REINIT_BUSY`` is set, no further queue is scheduled and no stag
 written. The block waits until every write, link update, read, dequeue check and free in flight
 has finished, then clears every queue, count, state, the free lists, the never-used counters,
 ``QUEUE_FAILED``, ``QUEUE_REPAIR``, ``DROP_COUNT`` and ``DROP_SEEN``, and clears ``REINIT_BUSY``
-and ``REINIT_REQUIRED``. Cells that were in the buffer are lost. Cells in ingress staging are kept
-and written afterwards. An egress cell whose first beat has been sent finishes. Credits are kept.
+and ``REINIT_REQUIRED``. Cells still queued in the buffer are lost. Cells in ingress staging are
+kept and written afterwards. A cell already scheduled into an egress slot is sent. Credits and the
+``BIST[i]`` results are kept.
 
 A reinitialization is required after BIST and after a queue has failed, before traffic is
 enabled again.
