@@ -5,7 +5,7 @@ export FLOW_DIR := $(CURDIR)/flow
 BUILD := build
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: all slice slice-abstract slice-route slice-views top top-route eco-pictures ci-revision ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
+.PHONY: all slice slice-abstract slice-route slice-views top top-route ci-flow check-floorplan spare-stages pictures tool-versions clean-slice clean-top ci ci-equiv ci-early-slice ci-early-top ci-floorplan-cases model signoff bump-sources module-cells FORCE
 .DELETE_ON_ERROR:
 
 all: slice
@@ -305,7 +305,7 @@ ci-floorplan-cases:
 # The steps run in three lanes side by side. Each step runs even when another
 # failed, writes its own log under build/ci/logs and its line to steps.txt,
 # and the last line counts the steps.
-CI_STEPS := mutants function floorplan_cases model bist_registers gates revision flow equivalence early_slice early_top
+CI_STEPS := mutants function floorplan_cases model bist_registers gates flow equivalence early_slice early_top
 CI_FUNCTION_CHECKS := lock,design,bench,coverage
 
 # Threads of each lane, 15 in all. The slice lane's two early steps split its
@@ -337,8 +337,7 @@ ci:
 	  $(call ci_step,floorplan_cases,$(CI_MAKE) ci-floorplan-cases); \
 	  $(call ci_step,model,python3 -m pytest -q model/test_qm_model.py); \
 	  $(call ci_step,bist_registers,$(CI_MAKE) bist-registers); \
-	  $(call ci_step,gates,$(CI_MAKE) check-gates CHECK_THREADS=$(CI_FUNCTION_JOBS)); \
-	  $(call ci_step,revision,$(CI_MAKE) ci-revision); } & \
+	  $(call ci_step,gates,$(CI_MAKE) check-gates CHECK_THREADS=$(CI_FUNCTION_JOBS)); } & \
 	{ $(call ci_step,flow,$(CI_MAKE) ci-flow THREADS=$(CI_FLOW_THREADS)); \
 	  $(call ci_step,equivalence,$(CI_MAKE) ci-equiv THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)); \
 	  if grep -q "^flow passed" $(BUILD)/ci/steps.txt; then \
@@ -356,37 +355,23 @@ ci:
 	echo "wall time $$(( $$(date +%s) - began )) s"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# The released revision's design files and its own bench under coverage.
-ci-revision:
-	@$(MAKE) --no-print-directory eco-$(REVISION)-rtl
-	@signoff run -j $(CI_FUNCTION_JOBS) signoff/qm_top_$(REVISION).toml --only design,coverage --out $(BUILD)/ci/revision
-
 # MODELS AND SIGN-OFF
 model:
 	model/run_murphi.sh
 
 # SIGN-OFF
-# Both levels of the base from RTL to GDS and the sign-off command on each,
-# then the released metal revision applied to both levels, the sign-off
-# command on each of its configurations and the own checks on its
-# databases, and the revision's own bench on its RTL and routed netlists.
-# The slice is judged first, because the top's run reads its report. Every step runs, and the target fails if any of them fails. The
+# Both levels from RTL to GDS, the sign-off command on each and the own
+# checks. The slice is judged first, because the top's run reads its report.
+# Every step runs, and the target fails if any of them fails. The
 # configurations name build/ directly.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-REVISION := rev02
-REVISION_ID_rev02 := 0x4B514D02
 
 signoff: slice-route slice-views top-route
 	@status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_slice.toml || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/qm_top.toml || status=1; \
-	$(MAKE) --no-print-directory eco-$(REVISION)-rtl eco-$(REVISION)-synth $(addprefix eco-$(REVISION)-,$(ECO_LEVELS_$(REVISION))) || status=1; \
-	for level in $(ECO_LEVELS_$(REVISION)); do \
-	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$${level}_$(REVISION).toml || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-bench-$(REVISION) || status=1; \
-	$(MAKE) --no-print-directory own-checks ECO_CHECK=$(REVISION) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The bump sources of the top's sign-off stand on its M9 straps, so they
@@ -408,17 +393,9 @@ FORCE:
 # OWN CHECKS
 # Each check writes its verdict and figure to build/checks/NAME.txt. The
 # databases default to the sign-off runs of each level.
-#
-# ECO_CHECK=NAME points the checks at the metal revision NAME instead: its
-# sign-off runs, chain reports, changes, synthesized netlists and copy of the
-# RTL, with the results in build/checks/NAME. A level that the revision does
-# not touch keeps the release's databases.
-ECO_CHECK ?=
-eco_check = $(if $(filter $(1),$(ECO_LEVELS_$(ECO_CHECK))),$(2),$(3))
-eco_check_dir = $(BUILD)/eco/$(ECO_CHECK)/$(1)
-CHECKS := $(BUILD)/checks$(if $(ECO_CHECK),/$(ECO_CHECK))
-SLICE_SIGNOFF ?= $(call eco_check,qm_slice,$(BUILD)/signoff/qm_slice-$(ECO_CHECK),$(BUILD)/signoff/qm_slice)
-TOP_SIGNOFF ?= $(call eco_check,qm_top,$(BUILD)/signoff/qm_top-$(ECO_CHECK),$(BUILD)/signoff/qm_top)
+CHECKS := $(BUILD)/checks
+SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top
 # CORNER in a SPEF path stands for SS or FF.
 SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
 SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
@@ -426,12 +403,13 @@ SLICE_DEF ?= $(SLICE_SIGNOFF)/layout/final.def
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
-SLICE_CHAINS ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/scan_chains.rpt,$(S)/scan_chains.rpt)
-TOP_CHAINS ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/scan_chains.rpt,$(T)/scan_chains.rpt)
-SLICE_CHANGES ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/changes.txt)
-TOP_CHANGES ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/changes.txt)
-CHECK_RTL ?= $(if $(ECO_CHECK),$(BUILD)/eco/$(ECO_CHECK)/rtl,rtl)
-CHECK_DESIGN ?= $(if $(ECO_CHECK),$(BUILD)/eco/$(ECO_CHECK)/design.json,design.json)
+SLICE_CHAINS ?= $(S)/scan_chains.rpt
+TOP_CHAINS ?= $(T)/scan_chains.rpt
+CHECK_RTL ?= rtl
+CHECK_DESIGN ?= design.json
+# A metal revision's changes.txt of each level, which names the spares it takes
+SLICE_CHANGES ?=
+TOP_CHANGES ?=
 SLICE_LEF ?= $(T)/qm_slice.lef
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 SPARE_PREFIX := $(shell awk '$$2 == "spare_prefix" {print $$3}' flow/qm_slice.tcl)
@@ -494,7 +472,7 @@ check-outline:
 # Every functional cell lies within the level's distance of a cluster of
 # spare cells. Each cluster holds the mix of the level's settings, ties every
 # input and leaves every output open, and stands clear of the macros' halos
-# and the channels' mouths. On a revision the spares that its changes.txt
+# and the channels' mouths. The spares that a metal revision's changes.txt
 # takes are named and counted as functional cells.
 SPARE_DISTANCE_qm_slice := 20
 SPARE_DISTANCE_qm_top := 30
@@ -549,8 +527,8 @@ check-scan-shift: check-cells
 RESET := $(CHECKS)/reset_known
 CHECK_PACKAGE ?= $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_PACKAGE))
 RESET_RTL ?= $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top))))
-TOP_SYNTH_NETLIST ?= $(call eco_check,qm_top,$(call eco_check_dir,qm_top)/1_synth.v,$(T)/1_synth.v)
-SLICE_SYNTH_NETLIST ?= $(call eco_check,qm_slice,$(call eco_check_dir,qm_slice)/1_synth.v,$(S)/1_synth.v)
+TOP_SYNTH_NETLIST ?= $(T)/1_synth.v
+SLICE_SYNTH_NETLIST ?= $(S)/1_synth.v
 
 # reset_run NAME SOURCES GATE_LEVEL
 define reset_run
@@ -704,9 +682,7 @@ own-checks:
 
 # BAD INPUTS
 # Each own check is run on an input from tests/cases that it must fail. The
-# target fails if any of them passes. The scan-completeness check must also
-# fail on the trial's top, whose drop_seen flop is on no chain, with that
-# message (make eco-trial-qm_top).
+# target fails if any of them passes.
 CASES := $(CHECKS)/cases
 own-check-cases: check-cells
 	@rm -rf $(CASES) && mkdir -p $(CASES)
@@ -750,9 +726,6 @@ own-check-cases: check-cells
 	sed -f tests/cases/scan_complete_spare_name.sed $(TOP_NETLIST) > $(CASES)/spare_name.v; \
 	python3 signoff/checks/scan_complete.py --level qm_top $(CASES)/spare_name.v $(TOP_CHAINS) \
 	  --spare-prefix $(SPARE_PREFIX) --out $(CASES)/scan_complete_spare.txt > /dev/null; expect_fail scan_complete_spare; \
-	python3 signoff/checks/scan_complete.py --level qm_top $(ECO)/trial/qm_top/13_final.v $(T)/scan_chains.rpt \
-	  --changes qm_top $(ECO)/trial/qm_top/changes.txt --spare-prefix $(SPARE_PREFIX) \
-	  --out $(CASES)/scan_complete_unchained.txt > /dev/null; expect_fail scan_complete_unchained 'spare_c32_sdfh_0 .* is on no chain'; \
 	mkdir -p $(CASES)/ir_top/ir && cp $(TOP_SIGNOFF)/report.json $(CASES)/ir_top/; \
 	sed -f tests/cases/ir_sum_lost_slice.sed $(TOP_SIGNOFF)/ir/VDD.voltage.csv > $(CASES)/ir_top/ir/VDD.voltage.csv; \
 	cp $(TOP_SIGNOFF)/ir/VSS.voltage.csv $(CASES)/ir_top/ir/; \
@@ -766,13 +739,13 @@ own-check-cases: check-cells
 # checkout's build. SLICE_FINAL, TOP_FINAL, SLICE_SIGNOFF and TOP_SIGNOFF
 # point handoff-files at those of another build, which it only reads.
 HANDOFF ?= $(BUILD)/handoff
-# The hand-off carries the released metal revision of the base, so its
-# databases and sign-off runs are the revision's.
-HANDOFF_REVISION ?= $(REVISION)
-SLICE_FINAL ?= $(if $(HANDOFF_REVISION),$(BUILD)/eco/$(HANDOFF_REVISION)/qm_slice,$(S))
-TOP_FINAL ?= $(if $(HANDOFF_REVISION),$(BUILD)/eco/$(HANDOFF_REVISION)/qm_top,$(T))
-HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top$(if $(HANDOFF_REVISION),-$(HANDOFF_REVISION))
+SLICE_FINAL ?= $(S)
+TOP_FINAL ?= $(T)
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qm_slice
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qm_top
+# The revision and the value that ID reads, from the RTL's package
+REVISION_ID := $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/0x\1/p" $(RTL_PACKAGE) | tr -d _)
+REVISION := 0x$(shell echo $(REVISION_ID) | tail -c 3)
 HANDOFF_WORK := $(HANDOFF)/work
 FINAL_qm_slice = $(SLICE_FINAL)
 FINAL_qm_top = $(TOP_FINAL)
@@ -928,7 +901,7 @@ HANDOFF_READ := $(foreach level,SLICE TOP,$(addprefix $($(level)_FINAL)/,13_fina
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF)/equivalence.txt $(HANDOFF)/sdc_read_back.txt flow/handoff_manifest.py FORCE
 	@echo "[handoff] manifest"
 	@$(PYTHON) flow/handoff_manifest.py --out $@ --commit "$$(git describe --always --dirty)" \
-	  $(if $(HANDOFF_REVISION),--revision $(HANDOFF_REVISION) --revision-id $(REVISION_ID_$(HANDOFF_REVISION))) \
+	  --revision $(REVISION) --revision-id $(REVISION_ID) \
 	  --database qm_slice $(SLICE_FINAL) --database qm_top $(TOP_FINAL) --read $(HANDOFF_READ) \
 	  --signoff qm_slice $(HANDOFF_SLICE_SIGNOFF)/report.json --signoff qm_top $(HANDOFF_TOP_SIGNOFF)/report.json \
 	  --files $(HANDOFF_FILES) --equivalence $(HANDOFF)/equivalence.txt --read-back $(HANDOFF)/sdc_read_back.txt \
@@ -940,21 +913,18 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF)/equivalence.txt $(HANDOFF)/sdc_
 handoff-files: $(HANDOFF)/MANIFEST
 
 handoff: slice-route slice-views top-route
-	@$(MAKE) --no-print-directory $(if $(HANDOFF_REVISION),eco-$(HANDOFF_REVISION)-rtl $(addprefix eco-$(HANDOFF_REVISION)-,$(ECO_LEVELS_$(HANDOFF_REVISION))))
 	@$(MAKE) --no-print-directory handoff-files
 
 # BIST REGISTER MAP
-# The committed table describes revision 0x02 and what differs from the
-# release's RTL. It is written again from the revision's patched copy of the
-# RTL, and the target fails if it changed.
-BIST_RTL := $(BUILD)/eco/rev02/rtl
-BIST_PACKAGE ?= $(BIST_RTL)/qm_pkg.sv
+# The committed table is written again from the RTL, and the target fails if
+# it changed.
+BIST_PACKAGE ?= $(RTL_PACKAGE)
 BIST_DOC ?= doc/bist_registers.rst
 BIST_WORK ?= $(BUILD)/doc
 
-bist-registers: $(BUILD)/eco/rev02/applied.patch
+bist-registers:
 	@mkdir -p $(BIST_WORK)
-	@python3 flow/bist_registers.py --rtl $(BIST_RTL) --package $(BIST_PACKAGE) --base-rtl rtl --out $(BIST_WORK)/bist_registers.rst
+	@python3 flow/bist_registers.py --rtl rtl --package $(BIST_PACKAGE) --out $(BIST_WORK)/bist_registers.rst
 	@if cmp -s $(BIST_WORK)/bist_registers.rst $(BIST_DOC); then echo "$(BIST_DOC) is up to date"; \
 	  else cp $(BIST_WORK)/bist_registers.rst $(BIST_DOC); echo "$(BIST_DOC) was out of date and is written again"; exit 1; fi
 
@@ -966,7 +936,7 @@ bist-registers: $(BUILD)/eco/rev02/applied.patch
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 $(eval $(call read_back_rules,$(HANDOFF_CASES),$(HANDOFF_CASES)/read_back))
 
-handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc $(BUILD)/eco/rev02/applied.patch
+handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
 	@status=0; caught() { echo "case $$1 failed as it must: $$2"; }; missed() { echo "case $$1 was not caught"; status=1; }; \
 	sed -f tests/cases/handoff_flat_gate.sed $(HANDOFF)/qm_top_flat.v > $(HANDOFF_CASES)/flat_gate.v; \
@@ -984,249 +954,10 @@ handoff-cases: $(HANDOFF)/qm_top_flat.v $(HANDOFF)/qm_slice_func.sdc $(BUILD)/ec
 	  then missed sdc_$$name; elif grep -q "$$message" $$log; then caught sdc_$$name "$$(grep -m1 "$$message" $$log)"; \
 	  else echo "case sdc_$$name failed without its message"; status=1; fi; \
 	done; \
-	sed -f tests/cases/bist_registers_base.sed $(BIST_RTL)/qm_pkg.sv > $(HANDOFF_CASES)/qm_pkg.sv; cp doc/bist_registers.rst $(HANDOFF_CASES)/bist_registers.rst; \
+	sed -f tests/cases/bist_registers_base.sed $(RTL_PACKAGE) > $(HANDOFF_CASES)/qm_pkg.sv; cp doc/bist_registers.rst $(HANDOFF_CASES)/bist_registers.rst; \
 	if $(MAKE) --no-print-directory bist-registers BIST_PACKAGE=$(HANDOFF_CASES)/qm_pkg.sv BIST_DOC=$(HANDOFF_CASES)/bist_registers.rst \
 	  BIST_WORK=$(HANDOFF_CASES)/doc > $(HANDOFF_CASES)/bist_registers.txt 2>&1; \
 	then missed bist_registers; elif grep -q 'out of date' $(HANDOFF_CASES)/bist_registers.txt; \
 	then caught bist_registers "$$(grep -m1 'out of date' $(HANDOFF_CASES)/bist_registers.txt)"; \
 	else echo "case bist_registers failed without its message"; status=1; fi; \
 	exit $$status
-
-# METAL-ONLY ECOS
-# An ECO patches a copy of the RTL and the release's routed databases of the
-# levels that it touches, as "Metal-only ECOs" describes, and each level has
-# its own sign-off configuration, signoff/LEVEL_NAME.toml. The trial is
-# recorded and not released, so make signoff leaves it out.
-ECO := $(BUILD)/eco
-ECO_NAMES := trial rev02
-ECO_LEVELS_trial := qm_slice qm_top
-ECO_LEVELS_rev02 := qm_slice qm_top
-ECO_SIGNOFF_JOBS ?= 4
-ECO_SIGNOFF_ARGS ?=
-ECO_STAGE := flow/eco_metal.tcl flow/eco_prune.py flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
-flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(2)" {print $$3}' flow/$(1).tcl)
-
-.PHONY: $(foreach name,$(ECO_NAMES),eco-$(name) eco-$(name)-rtl eco-$(name)-synth $(addprefix eco-$(name)-,$(ECO_LEVELS_$(name))))
-
-# The top of an ECO that touches the slice too is built and judged with the
-# ECO's slice.
-eco_slice = $(if $(filter qm_slice,$(ECO_LEVELS_$(1))),$(ECO)/$(1)/qm_slice,$(S))
-ECO_VIEWS_qm_slice =
-ECO_VIEWS_qm_top = BLOCK_LEFS=$(CURDIR)/$(T)/qm_slice.lef BLOCK_LIBS=$(CURDIR)/$(call eco_slice,$(1))/views/qm_slice_ss.lib
-ECO_INPUTS_qm_slice =
-ECO_INPUTS_qm_top = $(T)/qm_slice.lef $(call eco_slice,$(1))/views/qm_slice_ss.lib $(call eco_slice,$(1))/views/qm_slice_ff.lib
-ECO_GDS_qm_slice = --lef $(SLICE_LEFS) --gds $(SLICE_GDS) --allow-empty 'fakeram_*'
-ECO_GDS_qm_top = --lef $(TOP_LEFS) --gds $(SLICE_GDS) $(call eco_slice,$(1))/13_final.gds --allow-empty 'fake*' --prefix-vias
-
-# eco_sources NAME
-define eco_sources
-$(ECO)/$(1)/rtl.stamp: $(sort $(wildcard rtl/*.sv)) eco/$(1)/rtl.patch FORCE
-	$$(content_stamp)
-
-# The copy of rtl/ is made anew and patched, and the patch is kept beside it.
-$(ECO)/$(1)/applied.patch: $(ECO)/$(1)/rtl.stamp
-	@echo "[eco $(1)] rtl"
-	@rm -rf $(ECO)/$(1)/rtl && cp -r rtl $(ECO)/$(1)/rtl
-	@patch -p1 -d $(ECO)/$(1) --fuzz=0 --no-backup-if-mismatch --quiet < eco/$(1)/rtl.patch
-	@cp eco/$(1)/rtl.patch $$@
-
-$(ECO)/$(1)/design.json: $(ECO)/$(1)/applied.patch design.json flow/eco_design.py
-	@python3 flow/eco_design.py --design design.json --rtl $(ECO)/$(1)/rtl --out $$@
-
-$(ECO)/$(1)/qm_slice.json: $(ECO)/$(1)/applied.patch designs/qm_slice.json flow/eco_design.py
-	@python3 flow/eco_design.py --design designs/qm_slice.json --rtl $(ECO)/$(1)/rtl --out $$@
-
-eco-$(1)-rtl: $(ECO)/$(1)/applied.patch $(ECO)/$(1)/design.json $(ECO)/$(1)/qm_slice.json
-eco-$(1)-synth: $(foreach level,$(ECO_LEVELS_$(1)),$(ECO)/$(1)/$(level)/1_synth.v)
-
-eco-$(1): eco-$(1)-rtl eco-$(1)-synth $(addprefix eco-$(1)-,$(ECO_LEVELS_$(1)))
-	@status=0; for level in $(ECO_LEVELS_$(1)); do \
-	  signoff run -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) signoff/$$$${level}_$(1).toml || status=1; \
-	done; exit $$$$status
-endef
-
-# The ECO's reference netlist is its copy of the RTL, synthesized as the
-# release's.
-# eco_synth NAME LEVEL
-define eco_synth
-$(ECO)/$(1)/$(2)/1_synth.stamp: $(ECO)/$(1)/applied.patch $(RTL_$(2)) $(SYNTH_SCRIPT) $(FLOW_COMMON) flow/$(2).tcl \
-  $(SDC_FILES_$(2)) $(if $(filter qm_top,$(2)),$(SLICE_VIEWS)) FORCE
-	$$(content_stamp)
-
-$(ECO)/$(1)/$(2)/1_synth.v: $(ECO)/$(1)/$(2)/1_synth.stamp
-	@echo "[eco $(1)] $(2) synthesis"
-	@TOP=$(2) OUT_DIR=$$(@D) THREADS=$(THREADS) SDC=$(SDC_$(2)) RTL_FILES="$(patsubst rtl/%,$(ECO)/$(1)/rtl/%,$(RTL_$(2)))" \
-	  $(VIEWS_$(2)) $$(call run_synth,$$(@D)/1_synth.log) || (tail -20 $$(@D)/1_synth.log; exit 1)
-	@$$(call synth_summary,$$(@D)/1_synth.log)
-endef
-
-# The stage reconnects the release's routed database by the level's patch
-# file, prunes the kept nets at their cut pins, routes the new nets and the
-# branches alone, the splice puts their wiring into the pruned DEF, and the
-# final session writes the ECO's database, netlist and reports from that
-# DEF. The masks report compares the GDS with the release's, layer by layer,
-# and fails on any change to a layer that the configuration holds or to a
-# cell.
-# eco_level NAME LEVEL
-define eco_level
-$(ECO)/$(1)/$(2)/13_final.stamp: eco/$(1)/$(2).eco $(ECO_STAGE) flow/eco_masks.py signoff/$(2)_$(1).toml $(BUILD)/$(2)/13_final.odb \
-  $(FLOW_COMMON) flow/$(2).tcl flow/corners.tcl flow/report_timing.tcl $(SDC_FILES_$(2)) $(call ECO_INPUTS_$(2),$(1)) FORCE
-	$$(content_stamp)
-
-# The patch is timed at the slow corner on wires estimated from placement
-# before the router runs, and only a change that meets setup and the slew
-# and capacitance limits there is routed.
-$(ECO)/$(1)/$(2)/estimate/passed: $(ECO)/$(1)/$(2)/13_final.stamp flow/eco_estimate.tcl flow/eco_spef_filter.py
-	@echo "[eco $(1)] $(2) estimate"
-	@rm -rf $$(@D) && mkdir -p $$(@D)
-	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco ECO_ROUTE=0 \
-	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
-	@python3 flow/eco_spef_filter.py --spef $(BUILD)/$(2)/extracted.spef --touched $$(@D)/touched.txt --out $$(@D)/held.spef
-	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) SDC=$(SDC_$(2)) $(call ECO_VIEWS_$(2),$(1)) \
-	  $$(call run_pnr,flow/eco_estimate.tcl,$$(@D)/estimate.log) || (tail -30 $$(@D)/estimate.log; exit 1)
-	@$$(call check_log,$$(@D)/estimate.log)
-	@tail -2 $$(@D)/estimate.txt
-	@grep -q '^PASS' $$(@D)/estimate.txt && touch $$@
-
-$(ECO)/$(1)/$(2)/13_final.odb: $(ECO)/$(1)/$(2)/13_final.stamp $(ECO)/$(1)/$(2)/estimate/passed
-	@echo "[eco $(1)] $(2) metal change"
-	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) BASE_DB=$(BUILD)/$(2)/13_final.odb PATCH=eco/$(1)/$(2).eco \
-	  $$(call run_pnr,flow/eco_metal.tcl,$$(@D)/eco_metal.log) || (tail -30 $$(@D)/eco_metal.log; exit 1)
-	@$$(call check_log,$$(@D)/eco_metal.log)
-	@$(PYTHON) flow/eco_masks.py --layers-only --config signoff/$(2)_$(1).toml --changes $$(@D)/patch.txt --lyp $(LAYER_PROPERTIES)
-	@python3 flow/eco_prune.py --patched $$(@D)/patched.def --kept $$(@D)/kept.txt --out $$(@D)/pruned.def \
-	  --branches $$(@D)/branches.txt
-	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) $(call ECO_VIEWS_$(2),$(1)) \
-	  $$(call run_pnr,flow/eco_route.tcl,$$(@D)/eco_route.log) || (tail -30 $$(@D)/eco_route.log; exit 1)
-	@$$(call check_log,$$(@D)/eco_route.log)
-	@python3 flow/eco_splice.py --pruned $$(@D)/pruned.def --routed $$(@D)/routed.def --patch $$(@D)/patch.txt \
-	  --branches $$(@D)/branches.txt --routes $$(@D)/routes.txt --fallback $$(@D)/fallback.def --changes $$(@D)/changes.txt \
-	  --out $$(@D)/13_final.def
-	@LEVEL=$(2) BUILD=$(BUILD)/$(2) OUT=$$(@D) SDC=$(SDC_$(2)) $(call ECO_VIEWS_$(2),$(1)) \
-	  $$(call run_pnr,flow/eco_final.tcl,$$(@D)/eco_final.log) || (tail -30 $$(@D)/eco_final.log; exit 1)
-	@$$(call check_log,$$(@D)/eco_final.log)
-	@grep -E "^eco: [0-9]+ nets" $$(@D)/eco_metal.log
-
-$(ECO)/$(1)/$(2)/13_final.gds: $(ECO)/$(1)/$(2)/13_final.odb flow/merge_gds.py $(if $(filter qm_top,$(2)),$(call eco_slice,$(1))/13_final.gds)
-	@echo "[eco $(1)] $(2) gds"
-	@mkdir -p $$(@D)/klayout && cp $$(@D)/13_final.def $$(@D)/klayout/13_final.def
-	@$(PYTHON) flow/merge_gds.py --def $$(@D)/klayout/13_final.def $(call ECO_GDS_$(2),$(1)) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --work $$(@D)/klayout --out $$@ \
-	  > $$(@D)/13_final.gds.log 2>&1 || (tail -20 $$(@D)/13_final.gds.log; exit 1)
-
-$(ECO)/$(1)/$(2)/masks.txt: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_masks.py signoff/$(2)_$(1).toml
-	@$(PYTHON) flow/eco_masks.py --base-def $(BUILD)/$(2)/13_final.def --eco-def $$(@D)/13_final.def \
-	  --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) --changes $$(@D)/changes.txt \
-	  --config signoff/$(2)_$(1).toml --out $$@ || (cat $$@; exit 1)
-
-# The revision's chains are the release's, traced again through its netlist
-# from each scan input port, with the spare flops that it splices in.
-$(ECO)/$(1)/$(2)/scan_chains.rpt: $(ECO)/$(1)/$(2)/13_final.odb $(BUILD)/$(2)/scan_chains.rpt signoff/checks/scan_chains.py
-	@python3 signoff/checks/scan_chains.py --netlist $$(@D)/13_final.v --top $(2) --base $(BUILD)/$(2)/scan_chains.rpt \
-	  --changes $$(@D)/changes.txt --port-first $(call flow_setting,$(2),scan_port_first) \
-	  --max-length $(call flow_setting,$(2),scan_max_length) --spare-prefix $(SPARE_PREFIX) --out $$@
-
-# The picture shows the wires that the ECO adds and removes on M2 and M3 over
-# the release's, around the changes.
-$(ECO)/$(1)/$(2)/changes.png: $(ECO)/$(1)/$(2)/13_final.gds $(BUILD)/$(2)/13_final.gds flow/eco_picture.py
-	@$(PYTHON) flow/eco_picture.py --base-gds $(BUILD)/$(2)/13_final.gds --eco-gds $$< --lyp $(LAYER_PROPERTIES) \
-	  --layers M2 M3 --out $$@
-
-eco-$(1)-$(2): $(ECO)/$(1)/$(2)/masks.txt $(ECO)/$(1)/$(2)/scan_chains.rpt $(if $(filter qm_slice,$(2)),$(addprefix $(ECO)/$(1)/qm_slice/views/,qm_slice_ss.lib qm_slice_tt.lib qm_slice_ff.lib qm_slice.lef))
-endef
-
-# The slice's views are written from the ECO's database as slice_view does
-# from the release's.
-# eco_slice_view NAME CORNER SUFFIX
-define eco_slice_view
-$(ECO)/$(1)/qm_slice/views/qm_slice_$(3).lib: $(ECO)/$(1)/qm_slice/13_final.odb flow/views.tcl $(FLOW_COMMON) flow/qm_slice.tcl \
-  flow/corners.tcl $(S)/abstract_sdc/flow.sdc
-	@echo "[eco $(1)] qm_slice view $(3)"
-	@LEVEL=qm_slice BUILD=$(ECO)/$(1)/qm_slice CORNER=$(2) SDC=$(S)/abstract_sdc/views.sdc \
-	  $$(call run_pnr,flow/views.tcl,$(ECO)/$(1)/qm_slice/views_$(3).log) || (tail -30 $(ECO)/$(1)/qm_slice/views_$(3).log; exit 1)
-	@$$(call check_log,$(ECO)/$(1)/qm_slice/views_$(3).log)
-endef
-
-# eco_slice_views NAME
-define eco_slice_views
-$(call eco_slice_view,$(1),SS,ss)
-$(call eco_slice_view,$(1),TT,tt)
-$(call eco_slice_view,$(1),FF,ff)
-$(ECO)/$(1)/qm_slice/views/qm_slice.lef: $(ECO)/$(1)/qm_slice/views/qm_slice_ss.lib ;
-endef
-
-$(foreach name,$(ECO_NAMES),$(eval $(call eco_sources,$(name))))
-$(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_synth,$(name),$(level)))))
-$(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),$(eval $(call eco_level,$(name),$(level)))))
-$(foreach name,$(ECO_NAMES),$(if $(filter qm_slice,$(ECO_LEVELS_$(name))),$(eval $(call eco_slice_views,$(name)))))
-
-# OWN CHECKS OF A REVISION
-# make own-checks ECO_CHECK=NAME, or make own-checks-NAME, checks the
-# revision's databases. The chain reports and the copy of the RTL are made
-# first, and the sign-off runs of the revision must exist.
-ifneq ($(ECO_CHECK),)
-ifeq ($(filter $(ECO_CHECK),$(ECO_NAMES)),)
-$(error ECO_CHECK=$(ECO_CHECK) is not among the ECOs $(ECO_NAMES))
-endif
-own-checks check-scan-shift check-scan-complete: $(filter $(BUILD)/eco/%,$(SLICE_CHAINS) $(TOP_CHAINS))
-own-checks check-reset-known check-gates check-bench-starts: $(CHECK_DESIGN)
-endif
-
-.PHONY: $(addprefix own-checks-,$(ECO_NAMES))
-$(addprefix own-checks-,$(ECO_NAMES)):
-	@$(MAKE) --no-print-directory own-checks ECO_CHECK=$(@:own-checks-%=%)
-
-# BENCH OF A REVISION
-# make eco-bench-NAME runs the revision's own bench, eco/NAME/qm_NAME_tb.sv,
-# with each run that its sign-off configuration names, on the revision's copy
-# of the RTL, on the release's RTL and on the revision's routed netlists at
-# gate level. Every run must pass on the copy and the netlists and fail on
-# the release, but for the runs of ECO_BENCH_MAY_PASS_NAME (run names such
-# as test=full), which may pass there. A run that times out, ends the
-# simulator with an error or leaves no verdict line fails in every set. The
-# routed netlists are read as they are (make eco-NAME-LEVEL writes them), and
-# a level that the revision leaves alone runs the release's.
-ECO_BENCH_NAMES := $(foreach name,$(ECO_NAMES),$(if $(wildcard eco/$(name)/qm_$(name)_tb.sv),$(name)))
-ECO_BENCH_TIMEOUT := 600
-ECO_BENCH_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(RTL_qm_slice) $(RTL_qm_top)))
-eco_bench_level = $(if $(filter $(2),$(ECO_LEVELS_$(1))),$(ECO)/$(1)/$(2),$(BUILD)/$(2))
-eco_bench_files = (ls $(CHECK_CELLS)/*.v; for file in $(MACRO_MODELS) $(1); do echo $$file; done) > $(2)
-
-.PHONY: $(addprefix eco-bench-,$(ECO_BENCH_NAMES))
-
-# eco_bench_runs NAME SET RUNNER
-define eco_bench_runs
-	@while read -r plusargs; do \
-	  name=$(2).$$$$(echo "$$$$plusargs" | tr -d '+' | tr ' ' ','); \
-	  (cat $(ECO)/$(1)/bench/$(2).f; for arg in $$$$plusargs; do echo $$$$arg; done) > $(ECO)/$(1)/bench/$$$$name.f; \
-	  started=$$$$(date +%s); \
-	  timeout $(ECO_BENCH_TIMEOUT) $$(call $(3),$(ECO)/$(1)/bench/$$$$name.f,qm_$(1)_tb,$(ECO)/$(1)/bench/$$$$name.log); \
-	  echo "$(2) $$$$? $$$$(( $$$$(date +%s) - started )) $$$$plusargs" >> $(ECO)/$(1)/bench/status.txt; \
-	done < $(ECO)/$(1)/bench/runs.txt
-endef
-
-# eco_bench NAME
-define eco_bench
-eco-bench-$(1): eco-$(1)-rtl check-cells
-	@rm -rf $(ECO)/$(1)/bench && mkdir -p $(ECO)/$(1)/bench
-	@python3 flow/eco_bench.py runs --top qm_$(1)_tb $(foreach level,$(ECO_LEVELS_$(1)),signoff/$(level)_$(1).toml) \
-	  > $(ECO)/$(1)/bench/runs.txt
-	@$$(call eco_bench_files,$(patsubst rtl/%,$(ECO)/$(1)/rtl/%,$(ECO_BENCH_RTL)) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/rtl.f)
-	@$$(call eco_bench_files,$(ECO_BENCH_RTL) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/release.f)
-	@$$(call eco_bench_files,$(call eco_bench_level,$(1),qm_slice)/13_final.v $(call eco_bench_level,$(1),qm_top)/13_final.v \
-	  $(ECO)/$(1)/$(RTL_PACKAGE) eco/$(1)/qm_$(1)_tb.sv,$(ECO)/$(1)/bench/netlist.f)
-	$(call eco_bench_runs,$(1),rtl,run_sim_check)
-	$(call eco_bench_runs,$(1),release,run_sim_check)
-	$(call eco_bench_runs,$(1),netlist,run_gate_sim_check)
-	@python3 flow/eco_bench.py judge --name $(1) --work $(ECO)/$(1)/bench --may-pass "$(ECO_BENCH_MAY_PASS_$(1))" \
-	  --out $(ECO)/$(1)/bench/summary.txt
-endef
-
-$(foreach name,$(ECO_BENCH_NAMES),$(eval $(call eco_bench,$(name))))
-
-# PICTURES OF THE REVISION
-runs/%_$(REVISION).png: $(ECO)/$(REVISION)/%/changes.png
-	cp $< $@
-
-eco-pictures: runs/qm_slice_$(REVISION).png runs/qm_top_$(REVISION).png
-

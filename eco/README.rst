@@ -1,6 +1,12 @@
 Metal-only ECOs
 ===============
 
+The stage below and the two ECOs in this folder, the trial and revision 0x02, were made on the
+layout of release 1.3. They run at the commit that the README names, whose Makefile holds their
+targets and whose ``signoff/`` holds their configurations, now kept here as
+``eco/NAME/LEVEL.toml``. Release 1.5 carries revision 0x02's function in its RTL and is laid out
+anew, so the build and CI no longer run them.
+
 A metal-only ECO changes the function of a released level without touching
 its base layers. The cells stay as they were placed, fill included, and the
 change is made by rewiring cells that the release already holds:

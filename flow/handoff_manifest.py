@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--equivalence", required=True)
     parser.add_argument("--read-back", required=True)
     parser.add_argument("--note", action="append", default=[])
-    parser.add_argument("--revision", help="the metal revision of the base that the databases carry")
+    parser.add_argument("--revision", help="the revision that the databases carry")
     parser.add_argument("--revision-id", help="the value that ID reads on that revision")
     args = parser.parse_args()
 
@@ -108,13 +108,12 @@ def main():
         lines += ["[[signoff]]", f"level = {quoted(level)}", f"report = {quoted(report)}",
                   f"verdict_line = {number}", f"verdict = {quoted(verdict)}"]
         # The level's netlist against its reference netlist and against the RTL, which with the
-        # flat netlist's own proof carry the hand-off back to the RTL of the revision.
+        # flat netlist's own proof carry the hand-off back to the RTL.
         for check in ("equiv", "rtl"):
             lines.append(f"{check} = {quoted(report_check(report, check))}")
         # The run names its layout files by their path in the build that it judged.
         for name in ("13_final.def", "13_final.gds"):
-            build_path = f"build/eco/{args.revision}/{level}" if args.revision else f"build/{level}"
-            recorded = inputs.get(f"{build_path}/{name}")
+            recorded = inputs.get(f"build/{level}/{name}")
             local = os.path.join(folders.get(level, ""), name)
             if recorded is None or not os.path.exists(local):
                 lines.append(f"{quoted(name + '_matches_run')} = \"not known\"")

@@ -14,3 +14,9 @@ top_layout = "build/qm_top"
 synth = "$top_layout/1_synth.v"
 def = "$top_layout/13_final.def"
 gds = "$top_layout/13_final.gds"
+
+# ID, STATUS bit 9 and the early end of a data bank's failing BIST
+[[extra_bench]]
+top = "qm_stop_drop_tb"
+files = ["tb/qm_stop_drop_tb.sv"]
+plusargs = ["+test=drop", "+test=banks", "+test=full"]

@@ -1,11 +1,11 @@
 // Half of the 1.0667 ns main clock period is 533.35 ps, so the bench resolves 10 fs.
 `timescale 1ns / 10fs
 
-module qm_rev02_tb;
+module qm_stop_drop_tb;
   import qm_pkg::*;
 
   // EXPECTED VALUES
-  localparam logic [31:0] REVISION_ID = 32'h4B51_4D02;
+  localparam logic [31:0] REVISION_ID = 32'h4B51_4D03;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
   localparam int DROP_SEEN = 9;                      // STATUS bit
   localparam int DATA_BANKS = SLICES * BANKS;
