@@ -9,11 +9,12 @@ synth = "build/qm_slice/1_synth.v"
 def = "build/qm_slice/13_final.def"
 gds = "build/qm_slice/13_final.gds"
 
-# ID, STATUS bit 9 and the early end of a data bank's failing BIST. The
-# slice's bench is the top's, so it brings the top's RTL and the register
-# file models, which the slice's own files lack.
+# ID, STATUS bit 9, the early end of a data bank's failing BIST and the
+# scheduler's round robin across outputs. The slice's bench is the top's, so
+# it brings the top's RTL and the register file models, which the slice's own
+# files lack.
 [[extra_bench]]
-top = "qm_stop_drop_tb"
+top = "qm_directed_tb"
 files = [
   "rtl/qm_sync.sv",
   "rtl/qm_reset_sync.sv",
@@ -37,6 +38,6 @@ files = [
   "rtl/qm_top.sv",
   "tb/models/fakeregfile_128x64.sv",
   "tb/models/fakeregfile_64x64.sv",
-  "tb/qm_stop_drop_tb.sv",
+  "tb/qm_directed_tb.sv",
 ]
-plusargs = ["+test=drop", "+test=banks", "+test=full"]
+plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order"]

@@ -15,8 +15,9 @@ synth = "$top_layout/1_synth.v"
 def = "$top_layout/13_final.def"
 gds = "$top_layout/13_final.gds"
 
-# ID, STATUS bit 9 and the early end of a data bank's failing BIST
+# ID, STATUS bit 9, the early end of a data bank's failing BIST and the
+# scheduler's round robin across outputs
 [[extra_bench]]
-top = "qm_stop_drop_tb"
-files = ["tb/qm_stop_drop_tb.sv"]
-plusargs = ["+test=drop", "+test=banks", "+test=full"]
+top = "qm_directed_tb"
+files = ["tb/qm_directed_tb.sv"]
+plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order"]

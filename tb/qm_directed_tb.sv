@@ -1,7 +1,7 @@
 // Half of the 1.0667 ns main clock period is 533.35 ps, so the bench resolves 10 fs.
 `timescale 1ns / 10fs
 
-module qm_stop_drop_tb;
+module qm_directed_tb;
   import qm_pkg::*;
 
   // EXPECTED VALUES
@@ -709,6 +709,73 @@ module qm_stop_drop_tb;
     expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, what);
   endtask
 
+  // EGRESS MONITOR
+  // Each output's cell starts at the edge at which tx_first rises, and its beats must carry the
+  // tag it was sent with, class 0 and the beat number, in eight consecutive cycles.
+  logic        egress_watch = 1'b0;
+  int unsigned expected_tag [PORTS];
+  int          starts [PORTS];
+  longint      start_edge [PORTS];
+  int          beats_out [PORTS];
+
+  function automatic void clear_egress();
+    for (int o = 0; o < PORTS; o++) begin
+      starts[o] = 0;
+      start_edge[o] = -1;
+      beats_out[o] = 0;
+    end
+  endfunction
+
+  function automatic bit egress_busy();
+    for (int o = 0; o < PORTS; o++) begin
+      if (beats_out[o] > 0 && beats_out[o] < BEATS) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (egress_watch) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (tx_valid[o] && tx_first[o]) begin
+          check(beats_out[o] == 0 || beats_out[o] == BEATS,
+                $sformatf("output %0d: a cell starts after %0d beats of the one before", o, beats_out[o]));
+          starts[o]++;
+          start_edge[o] = cycle;
+          beats_out[o] = 0;
+        end
+        if (tx_valid[o]) begin
+          check(beats_out[o] < BEATS && tx_class[o] == 2'd0 &&
+                tx_data[o] == {32'(expected_tag[o]), 29'd0, 3'(beats_out[o])},
+                $sformatf("output %0d: beat %0d reads %h class %0d, expected %h class 0", o, beats_out[o], tx_data[o],
+                          tx_class[o], {32'(expected_tag[o]), 29'd0, 3'(beats_out[o])}));
+          beats_out[o]++;
+        end else begin
+          check(beats_out[o] == 0 || beats_out[o] == BEATS,
+                $sformatf("output %0d: tx_valid low after %0d beats", o, beats_out[o]));
+        end
+      end
+    end
+  end
+
+  // one class 0 cell from input 0, which gives every cell its own tag
+  task automatic send_one(input int dest);
+    expected_tag[dest] = cell_tag[0];
+    send_cells(0, dest, 0, 1);
+    wait_senders(100, $sformatf("cell for output %0d", dest));
+  endtask
+
+  task automatic wait_egress(input int cells, input int max_cycles, input string what);
+    longint started;
+    int     total;
+    started = cycle;
+    do begin
+      @(negedge clk);
+      total = 0;
+      for (int o = 0; o < PORTS; o++) total += starts[o];
+    end while ((total < cells || egress_busy()) && cycle < started + max_cycles);
+    check(total == cells && !egress_busy(), $sformatf("%s: %0d of %0d cells sent after %0d cycles", what, total, cells, max_cycles));
+  endtask
+
   // RUNS
   task automatic run_drop();
     int busy_reads;
@@ -798,6 +865,65 @@ module qm_stop_drop_tb;
     traffic_round("traffic after the full tests");
   endtask
 
+  // The first cell moves the round-robin start past output ORDER_FIRST. The eight cells that wait
+  // next get their credits at one edge, so the outputs must start in turn from ORDER_FIRST + 1.
+  localparam int ORDER_FIRST = 4;
+
+  task automatic run_order();
+    int     order [PORTS];
+    int     seen [$];
+    longint credit_edge;
+    string  line;
+
+    // one cell through ORDER_FIRST
+    clear_egress();
+    egress_watch = 1'b1;
+    send_one(ORDER_FIRST);
+    wait_cycles(30);
+    give_credits(ORDER_FIRST, 1);
+    wait_egress(1, 100, "first cell");
+    check(starts[ORDER_FIRST] == 1, $sformatf("first cell: output %0d sent %0d cells", ORDER_FIRST, starts[ORDER_FIRST]));
+
+    // one cell waiting for each output
+    clear_egress();
+    for (int o = 0; o < PORTS; o++) send_one(o);
+    wait_cycles(30);
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(REG_QUEUE_BASE + 16'(4 * CLASSES * o), 32'd1, 32'h0003_07FF,
+                      $sformatf("queue %0d before the credits", CLASSES * o));
+      expect_register(REG_CREDIT_BASE + 16'(4 * o), 32'd0, 32'hFFFF_FFFF, $sformatf("output %0d before the credits", o));
+    end
+    for (int o = 0; o < PORTS; o++) check(starts[o] == 0, $sformatf("output %0d sent a cell without a credit", o));
+
+    // every credit at one edge
+    @(posedge clk);
+    #(clk_period / 4.0);
+    tx_credit = '1;
+    credit_edge = cycle + 1;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    tx_credit = '0;
+    wait_egress(PORTS, 200, "cells after the credits");
+    egress_watch = 1'b0;
+
+    // order of the first beats
+    for (int o = 0; o < PORTS; o++) if (starts[o] == 1) seen.push_back(o);
+    seen.sort() with (start_edge[item]);
+    line = "";
+    foreach (seen[i]) line = {line, $sformatf(" %0d@%0d", seen[i], start_edge[seen[i]])};
+    $display("order: credits at edge %0d, tx_first (output@edge)%s", credit_edge, line);
+    for (int i = 0; i < PORTS; i++) begin
+      order[i] = (ORDER_FIRST + 1 + i) % PORTS;
+      check(starts[order[i]] == 1, $sformatf("output %0d sent %0d cells after the credits, expected 1", order[i], starts[order[i]]));
+      if (i > 0) begin
+        check(start_edge[order[i]] > start_edge[order[i - 1]],
+              $sformatf("output %0d starts at edge %0d, not after output %0d at edge %0d", order[i], start_edge[order[i]],
+                        order[i - 1], start_edge[order[i - 1]]));
+      end
+    end
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "buffer after the order run");
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] data;
@@ -805,6 +931,7 @@ module qm_stop_drop_tb;
     case (test_name)
       "banks": watchdog_cycles = 50000;
       "full": watchdog_cycles = 30000;
+      "order": watchdog_cycles = 5000;
       default: watchdog_cycles = 30000;
     endcase
     for (int p = 0; p < PORTS; p++) begin
@@ -836,6 +963,7 @@ module qm_stop_drop_tb;
       "drop": run_drop();
       "banks": run_banks();
       "full": run_full();
+      "order": run_order();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
