@@ -79,6 +79,58 @@ if {[info exists eco_slew_upsize] && $eco_slew_upsize} {
   }
 }
 
+# HOLD BUFFERS OFF SETUP PATHS
+# The hold repairs before routing put some buffers on paths that miss setup on
+# the routed wires, where hold no longer needs them (a port input's trunk ahead
+# of its fanout, for one). Such a buffer is removed when the worst hold path
+# through it keeps the margin without the buffer's delay at the fast corner.
+# One buffer goes at a time, so each test sees the ones removed before it.
+set unbuffered {}
+if {[info exists eco_unbuffer_slack]} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_unbuffer_slack] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match hold* [get_full_name $cell]] && [lsearch $candidates [get_full_name $cell]] < 0} {
+        lappend candidates [get_full_name $cell]
+      }
+    }
+  }
+  foreach name $candidates {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set hold_path [lindex [find_timing_paths -through $output -path_delay min -corner ff] 0]
+    set slack [get_property $hold_path slack]
+    set before ""
+    set saved ""
+    foreach point [get_property $hold_path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name [get_cells -quiet -of_objects $pin]] eq $name && [get_property $pin direction] eq "output"} {
+        set saved [expr {[get_property $point arrival] - $before}]
+        break
+      }
+      if {[get_full_name [get_cells -quiet -of_objects $pin]] ne $name} {
+        set before [get_property $point arrival]
+      }
+    }
+    if {$saved eq "" || $slack - $saved < $eco_unbuffer_hold_margin} {
+      puts "eco: $name stays (hold [format %.1f $slack] ps, delay [expr {$saved eq "" ? "unknown" : [format %.1f $saved]}] ps)"
+      continue
+    }
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    remove_buffers $name
+    lappend unbuffered {*}$nets
+    puts "eco: $name removed (hold [format %.1f $slack] ps, delay [format %.1f $saved] ps)"
+  }
+  puts "eco: [expr {[llength $unbuffered] / 2}] hold buffers removed"
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
@@ -100,6 +152,16 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+foreach name $unbuffered {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 puts "eco: [dict size $touched] nets routed again"

@@ -1,7 +1,9 @@
 # FLOORPLAN
 # The routed slice came to 57.3% from a floorplan sized at 54%, because scan,
 # the clock tree and repair add about 3 points; sizing at 51% lands it on 54%.
-set utilization 0.51
+# At 51.05% the die stays at 111.24 x 165.78 um, inside the 18,450 um2 goal,
+# where 51% rounds the core one site wider for the early-stopping BIST.
+set utilization 0.5105
 set aspect_ratio 1.5
 set core_margin 1.08
 set macro_master fakeram_256x128

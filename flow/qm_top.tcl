@@ -138,6 +138,10 @@ set eco_hold_margin 6
 set eco_slew_upsize 1
 set eco_slew_target 300
 set eco_clock_delays {{u_core.g_ingress[7].u_ingress.cell_allowed$_SDFF_PP1_/CLK} BUFx2_ASAP7_75t_L}
+# Hold buffers on paths under this setup slack (ps) go when the hold margin
+# below (ps) stays without them.
+set eco_unbuffer_slack 10
+set eco_unbuffer_hold_margin 15
 
 # GLOBAL ROUTE
 set route_adjustment 0.15
