@@ -386,18 +386,15 @@ the register port (``BIST[i]`` at 0x0100 + 4i). Macros 0 to 15 are the slice ban
 traffic disabled and the block idle, any number of macros may run together, and a
 reinitialization must follow before traffic is enabled again. The register sequence, the time
 limits and the refusals are in ``doc/interface.rst`` (section Memory BIST), and the register map
-in ``doc/bist_registers.rst``, which ``make bist-registers`` writes from revision 0x02's RTL. BIST runs in the
+in ``doc/bist_registers.rst``, which ``make bist-registers`` writes from the RTL. BIST runs in the
 ``mbist`` mode, which is the functional clocking with ``scan_en`` at 0, so the chip needs no test
 clock for it.
 
 Scan
 ----
 
-Every functional flip-flop of both levels is on a chain, the flag ``drop_seen`` that revision
-0x02 builds from a spare flip-flop included. It sits in chain 5 of the top, between
-``u_core.u_list.gen_bank[2].u_bank.u_march.step[7]`` and ``.element[2]``, which grows to 645
-flip-flops. The unused spare flip-flops are not on any chain (section Spare cells and metal-only
-ECOs). In ``scan_shift`` both clocks run at 10 ns and
+Every functional flip-flop of both levels is on a chain. The spare flip-flops are not on any
+chain (section Spare cells and metal-only ECOs). In ``scan_shift`` both clocks run at 10 ns and
 ``scan_en`` is 1. Everywhere else ``scan_en`` must be held at 0. Clock gates take ``scan_en`` as
 their test enable, so they pass the clock while shifting. Each chain holds the flip-flops of one
 clock, and no chain ends on the first stage of a synchronizer.
@@ -420,13 +417,13 @@ clock, and no chain ends on the first stage of a synchronizer.
      - ``clk``
      - 608
      - no
-   * - 48, 50, 52, 54
-     - top chains 0, 2, 4, 6
+   * - 48, 51, 54
+     - top chains 0, 3, 6
      - ``clk``
      - 643
      - yes
-   * - 49, 51, 53, 55, 56
-     - top chains 1, 3, 5, 7, 8
+   * - 49, 50, 52, 53, 55, 56
+     - top chains 1, 2, 4, 5, 7, 8
      - ``clk``
      - 644
      - no
@@ -485,20 +482,16 @@ change can set any revision.
 
 A metal-only ECO of a level is a patch file that reconnects spares and tie cells in the level's
 routed database, an RTL patch applied to a copy of the RTL, and a sign-off configuration of its
-own (``eco/README.rst``). ``make eco-NAME`` runs it: the patched RTL is synthesized as the
-reference netlist, the patched database is timed ahead of the router, the stage routes the new
-nets and the changed branches of the patch's nets on M2 and M3 and holds every other wire, and the
-result is compared with the release mask by mask. Revision 0x02 is such an ECO of both levels,
-and the hand-off carries it. An ECO that holds to the rule
-changes only the M1, V1, M2, V2 and M3 masks. A slice ECO gives new slice views, which a top ECO
-reads.
+own. The stage routes the new nets and the changed branches of the patch's nets on M2 and M3,
+holds every other wire and compares the result with the release mask by mask, so only the M1, V1,
+M2, V2 and M3 masks change (``eco/README.rst``). Revision 0x02 was such an ECO of release 1.3.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from RTL to GDS, applies revision 0x02, and writes the views
-into ``build/handoff``. Each view is written from the revision's database of its level, and the
-manifest names the revision and the ``ID`` that it reads.
+``make handoff`` builds both levels from RTL to GDS and writes the views into ``build/handoff``.
+Each view is written from the final database of its level, and the manifest names the revision
+and the ``ID`` that it reads.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Kavieng-QM interface
 Kavieng-QM is the shared-buffer queue manager of one switch port group. It takes cells from eight
 ingress ports, holds them in a buffer of 1,024 cells as 32 queues (four classes for each of eight
 outputs) and sends them to eight egress ports. This note gives what is seen at the ports and the
-registers of ``qm_top`` in revision 0x02, which is release 1.4. All timing is in cycles of
+registers of ``qm_top`` in revision 0x03, which is release 1.5. All timing is in cycles of
 ``clk`` (937.5 MHz) unless ``reg_clk`` is named.
 
 Ports
@@ -323,9 +323,9 @@ Registers
 
 Bits not listed read as 0 and ignore writes.
 
-``REVISION`` is 0x02. Each of its bits is driven by one of a pair of tie cells, so that a change
-in metal alone can set any revision (Kavieng-QM specification, "Spare cells"). Revision 0x02 is
-such a change of revision 0x01, which is release 1.3.
+``REVISION`` is 0x03. Each of its bits is driven by one of a pair of tie cells, so that a change
+in metal alone can set any revision (Kavieng-QM specification, "Spare cells"). Earlier revisions
+are listed under "Revisions" below.
 
 ``STATUS`` bits:
 
@@ -509,8 +509,8 @@ The testbench's ``bistreport`` test runs this sequence on the RTL and on the net
 one line for each result it reads. A line starts with ``BIST-REPORT`` and the name of its round,
 followed by fields ``name=value`` separated by blanks, and ends with ``pass``, or ``FAIL`` when
 the register differs from what the planted fault gives. The test fails on any ``FAIL``. A bank
-test that stops early reports the same ``FAIL_ROW`` as a full one, so the lines of revision 0x02
-are those of revision 0x01.
+test that stops early reports the same ``FAIL_ROW`` as a full one, so the lines are those of
+revision 0x01.
 
 .. list-table::
    :header-rows: 1
@@ -682,27 +682,38 @@ macro index follows the BIST numbering.
      - reads of a row in the cycle in which it is written; every such read returns X and must
        never be used, so the testbench checks that this stays 0
 
-Differences from revision 0x01
-------------------------------
+Revisions
+---------
 
-Revision 0x02 is made in metal alone from release 1.3. The ports, their timing and every register
-not listed below are unchanged, and the reset value of ``STATUS`` stays 0x2.
+Revision 0x01 is release 1.3. Revision 0x02, release 1.4, was made from it in metal alone.
+Revision 0x03, release 1.5, is laid out anew from RTL that holds revision 0x02's changes and the
+write arbiter's sharing rule. The ports, their timing and every register not listed below are the
+same in all three, and the reset value of ``STATUS`` stays 0x2.
 
 .. list-table::
    :header-rows: 1
 
-   * - register or field
+   * - register, field or rule
      - revision 0x01
      - revision 0x02
+     - revision 0x03
    * - ``ID``
      - 0x4B514D01
      - 0x4B514D02
+     - 0x4B514D03
    * - ``STATUS`` bit 9, ``DROP_SEEN`` (RO)
      - reads 0
      - reads 1 exactly when ``DROP_COUNT`` is not 0
+     - as revision 0x02
    * - ``BIST[i]`` of a data bank (i = 0 to 15), a test that finds a mismatch
      - runs to its end
      - stops early with the same result and frees the bank for a new start
+     - as revision 0x02
    * - ``BIST[i]`` of the other macros (i = 16 to 23), and every passing test
      - as specified
      - unchanged, cycle for cycle
+     - unchanged, cycle for cycle
+   * - inputs that wait for rows of one output ("Ordering and integrity")
+     - the input after one that writes alone between those rows can take nearly all of them
+     - as revision 0x01
+     - take the rows it frees in turn

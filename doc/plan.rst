@@ -779,11 +779,12 @@ the clock tree (or to the gated clock of the register it joins), and scans it by
 between two neighbouring flip-flops: the spare's ``SI`` takes the first one's output, the second
 one's ``SI`` takes the spare's ``QN``, ``SE`` joins the nearest ``scan_en`` net, and the chain
 report grows by one. ``SDFHx1`` has only ``QN``, so the chain inverts once more past the spare.
-Revision 0x02 takes one flip-flop so at the top. In the slice it takes the NOR2, INV, AO22, AND2,
-NAND2 and XNOR2 of the cluster nearest each bank engine and no flip-flop. A change that forces an
-engine's sequencer needs six OR-type and two AND-type gates an engine, which one cluster cannot
-give, so a later base should hold two clusters within 10 um of each bank engine, or clusters with
-two AO22 and two AND2 there ("Revision 0x02", section "Spares for a later base").
+Revision 0x02 was made so from release 1.3, with one flip-flop at the top and, in the slice, the
+NOR2, INV, AO22, AND2, NAND2 and XNOR2 of the cluster nearest each bank engine. Release 1.5 holds
+that change in its RTL, so every spare is unused again. A change that forces an engine's sequencer
+needs six OR-type and two AND-type gates an engine, which one cluster cannot give. That would take
+two clusters within 10 um of each bank engine, or clusters with two AO22 and two AND2 there, and
+release 1.5 keeps release 1.3's clusters ("Revision 0x02", section "Spares for a later base").
 
 Clusters stand on a regular grid over each level's cell rows, at a pitch chosen so that no cell is
 farther from a cluster than the limit, with extra clusters where a fix is likeliest. No cluster
