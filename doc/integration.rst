@@ -172,32 +172,32 @@ any phase between them. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` a
      - limit
      - record
    * - insertion delay, latest sink, flat at SS
-     - 381.0 ps
+     - 394.1 ps
      - 595 ps
-     - ``runs/closure_1_3.rst``
-   * - skew over 34,968 sinks, flat
-     - 52.7 ps at SS, 42.2 ps at FF
+     - ``runs/closure_1_5.rst``
+   * - skew over 34,969 sinks, flat
+     - 52.0 ps at SS, 47.2 ps at FF
      - 100 ps
-     - ``runs/closure_1_3.rst``
+     - ``runs/closure_1_5.rst``
    * - top tree, ``clk`` pin to the slice clock pins
-     - 156.6 ps
+     - 172.6 ps
      - 300 ps
-     - ``runs/closure_1_3.rst``
+     - ``runs/closure_1_5.rst``
    * - slice tree
-     - 212.3 ps
+     - 219.2 ps
      - 250 ps
-     - ``runs/closure_1_3.rst``
+     - ``runs/closure_1_5.rst``
    * - mean arrival at the top's port registers, ``clk``
-     - 359.7 ps at SS, 217.3 ps at FF
+     - 368.2 ps at SS, 225.1 ps at FF
      -
-     - top sign-off report, release 1.3
+     - top sign-off report, ``runs/closure_1_5.rst``
    * - mean arrival at the top's port registers, ``reg_clk``
-     - 56.9 ps at SS
+     - 74.1 ps at SS
      -
-     - top sign-off report, release 1.3
+     - top sign-off report, ``runs/closure_1_5.rst``
 
 Because every port delay counts from the mean register arrival, the chip's registers on the other
-side of the ports must be clocked with the same insertion, about 360 ps at SS and 217 ps at FF
+side of the ports must be clocked with the same insertion, about 368 ps at SS and 225 ps at FF
 after the block's ``clk`` pin, or the difference must be taken out of the port budgets. The
 595 ps limit and every figure above count from the block's ``clk`` pin, so the chip's own tree up
 to the pin is not part of them.
@@ -276,8 +276,8 @@ IR drop
 Static IR drop may take 3% of the supply on each rail over both levels together. The slice's
 share is 0.8%. The top's own cells see only the top's drop, limited to 3.0%; a cell of a slice sees
 the top's drop at the slice's power pins plus the slice's own, which the project's check ``ir_sum``
-holds to 3.0%. Figures are at the workload of record (below), from the release 1.2 closure run
-(``runs/closure_1_2.rst``).
+holds to 3.0%. Figures are at the workload of record (below), from the release 1.5 closure run
+(``runs/closure_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -289,22 +289,22 @@ holds to 3.0%. Figures are at the workload of record (below), from the release 1
      - release 1.1 (``fullbuffer`` with ``allrows``)
    * - inside ``qm_slice``
      - 0.8%
-     - 0.56% (3.9 mV)
+     - 0.46% (3.2 mV)
      - 0.46% (3.2 mV)
      - 0.59% / 0.46%
    * - ``qm_top``, worst anywhere
      - 3.0%
-     - 2.42% (16.9 mV), at pointer bank 0
-     - 1.88% (13.1 mV), at ``u_slice1``
+     - 2.43% (17.0 mV), at pointer bank 0
+     - 1.88% (13.2 mV), at ``u_slice1``
      - 2.33% / 1.88%
    * - ``qm_top`` at the slices' power pins
      - 
-     - 2.10% (``u_slice2``)
+     - 2.11% (``u_slice2``)
      - 1.88% (``u_slice1``)
      - 2.10% / 1.88%
    * - a cell of a slice (``ir_sum``)
      - 3.0%
-     - 2.66%
+     - 2.57%
      - 2.34%
      - 2.68% / 2.34%
 
@@ -312,10 +312,10 @@ The workload of record is the bench run ``sustained`` from the time its queues s
 its held traffic (1.40 to 21.65 us), the heaviest traffic that can last: every input at line rate
 with a queue standing at every output. The buffer banks are then accessed in 20.8% of cycles, the
 pointer register files in 41.7% and the free lists in 2.6%, for reads and writes alike
-(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 216.0 mW
-for the block at TT on the macro models, of which each slice draws 43.54 mW and the top's own
-cells 21.86 mW. At release 1.0's workload, at which no queue holds more than one cell, the
-register files draw 1.66 mW of Liberty power in all against 10.07 mW at the workload of record,
+(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 217.1 mW
+for the block at TT on the macro models, of which each slice draws 43.65 mW and the top's own
+cells 22.52 mW. At release 1.0's workload, at which no queue holds more than one cell, the
+register files draw 1.66 mW of Liberty power in all against 10.06 mW at the workload of record,
 and the top's worst VDD drop moves from the slices to the pointer banks in the north strip. With a
 bump of each rail every 50 um, the register files clocked in every cycle read 2.01% and 1.35% at
 the top (a scratch configuration of release 1.0, not a run of record).
@@ -363,11 +363,11 @@ file two. Sign-off adds the specification's 6, 3 and 2 mW to each instance on to
 
 The Liberty figures are those of each instance clocked in every cycle. The register files' read
 and write clocks pass through clock gates enabled by their enables, so at the workload of record
-they draw 10.07 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
+they draw 10.06 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
 for each pointer bank and 2 mW for each free list) stand for most of their power. The block draws
-216.0 mW at the workload of record at TT, the four slices 43.54 mW each of it
-(``runs/closure_1_2.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following figures rest on the macro models
-and are estimates:
+217.1 mW at the workload of record at TT, the four slices 43.65 mW each of it
+(``runs/closure_1_5.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following
+figures rest on the macro models and are estimates:
 
 - the power of both levels;
 - the static IR drop of both levels, and most of all the drop at the register files;
@@ -465,12 +465,12 @@ each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
      - five columns of three below the banks, three in each bank channel, and four more at the
        BIST, read, capture and send logic
    * - ``qm_top``
-     - 53
-     - 636
-     - 106
+     - 55
+     - 660
+     - 110
      - two rows in the strip, one in the port band, four in each slice channel away from its
-       ends, one in each register-file pin channel, and six more at the list engine, the register
-       port and repair, and the free lists' BIST
+       ends, one in each register-file pin channel, and eight more at the list engine, the
+       register port and repair, and the free lists' BIST
 
 Spares are named ``spare_cNN_KIND_I``, and their inputs are on their cluster's net
 ``spare_cNN_tie``. They are in the netlist, the DEF and the GDS of each level, and not in the
@@ -530,7 +530,7 @@ What integration must confirm
 -----------------------------
 
 - The bump pitch over the block. At a 100 um pitch the top is within its 3.0% at the workload of
-  record (2.42%), with 0.58 points to spare; the chip's own IR run must use its real bumps.
+  record (2.43%), with 0.57 points to spare; the chip's own IR run must use its real bumps.
 - The bump phase and the 16 um pad, which are our assumptions.
 - The placement of the block in its own orientation, or else the bump sources and the IR check
   run again.

@@ -594,7 +594,7 @@ complement of what was shifted in.
 Each slice has twelve chains of 607 or 608 flip-flops (7,286 in all), brought to pins on its south
 edge directly above the top's ``scan_in`` and ``scan_out`` pins. Chain ``c`` stands with port
 ``c`` modulo 8. The top has ten chains of its own on its north edge, nine on ``clk`` of 643 or 644
-flip-flops and the last, for the register port's ``reg_clk`` flip-flops, of 79 (5,871 in all).
+flip-flops and the last, for the register port's ``reg_clk`` flip-flops, of 79 (5,872 in all).
 Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable on ``scan_en``, and the
 layout sizes them up. The slice has 217 of them. The top has 68: one for each read and write
 clock of the eight register files (sized to ``ICGx4`` to drive the macro pin), and the rest for
@@ -660,8 +660,8 @@ north edge. Every pin is on M5 at a 0.192 um pitch. Signals route on M2 to M6.
      - 13.64 um
      - 109.08 / 8
    * - routed utilization
-     - 54.3%, height over width 1.49
-     - own outline check (``runs/own_checks.rst``)
+     - 54.2%, height over width 1.49
+     - own outline check, release 1.5 closure run (``runs/closure_1_5.rst``)
 
 Top
 ~~~
@@ -783,8 +783,9 @@ Revision 0x02 was made so from release 1.3, with one flip-flop at the top and, i
 NOR2, INV, AO22, AND2, NAND2 and XNOR2 of the cluster nearest each bank engine. Release 1.5 holds
 that change in its RTL, so every spare is unused again. A change that forces an engine's sequencer
 needs six OR-type and two AND-type gates an engine, which one cluster cannot give. That would take
-two clusters within 10 um of each bank engine, or clusters with two AO22 and two AND2 there, and
-release 1.5 keeps release 1.3's clusters ("Revision 0x02", section "Spares for a later base").
+two clusters within 10 um of each bank engine, or clusters with two AO22 and two AND2 there, and the
+slice of release 1.5 keeps release 1.3's clusters ("Revision 0x02", section "Spares for a later
+base").
 
 Clusters stand on a regular grid over each level's cell rows, at a pitch chosen so that no cell is
 farther from a cluster than the limit, with extra clusters where a fix is likeliest. No cluster
@@ -810,16 +811,17 @@ points.
        channel
    * - extra clusters
      - 4, at the BIST, read, ingress capture and egress send logic
-     - 6, at the list engine (4), the register port and repair, and the free lists' BIST
+     - 8, at the list engine's queue table (4), its pointer banks with the register port and
+       repair (2), and the free lists' BIST (2)
    * - clusters, spares (flip-flops)
      - 25, 300 (50)
-     - 53, 636 (106)
+     - 55, 660 (110)
    * - share of functional cells
-     - 1.57% of 19,134
-     - 1.45% of 43,912
+     - 1.57% of 19,050
+     - 1.49% of 44,430
    * - distance to the nearest cluster, maximum and 95th percentile
      - 17.0 and 14.4 um (at most 20)
-     - 25.1 and 19.8 um (at most 30)
+     - 25.2 and 19.1 um (at most 30)
 
 The slice is hardened once, so its four instances carry the same 300 spares. The top's routes
 run through the slice channels, and the first global route of release 1.2 overflowed only at a
@@ -828,7 +830,7 @@ channels hold their input buffers, whose farthest cells lie about 34 um from any
 the 30 um distance needs one cluster in each, at mid-height, where routing was seen to close. The
 slice's utilization is 54.2% with its spares and 53.9% without, against the mission's 54%, and
 both die areas are unchanged. Figures are from the own spare distance and outline checks on the
-databases of the release 1.3 closure run (``runs/closure_1_3.rst``).
+databases of the release 1.5 closure run (``runs/closure_1_5.rst``).
 
 Clock and power
 ---------------
@@ -862,31 +864,30 @@ carries. The ECO stage delays the clock of one ingress flag (``cell_allowed`` of
      - margin
    * - insertion, flat, SS
      - 595 ps
-     - 381.0 ps (latest top register; 156.6 ps of top tree and 212.3 ps of slice tree)
-     - 214.0 ps
+     - 394.1 ps (latest top register; 172.6 ps of top tree and 219.2 ps of slice tree)
+     - 200.9 ps
    * - skew, flat
      - 100 ps
-     - 52.7 ps at SS, 42.2 ps at FF
-     - 47.3 ps
+     - 52.0 ps at SS, 47.2 ps at FF
+     - 48.0 ps
    * - top tree to the slice clock pins
      - 300 ps
-     - 156.6 ps
-     - 143.4 ps
+     - 172.6 ps
+     - 127.4 ps
    * - slice tree, in the top
      - 250 ps
-     - 212.3 ps
-     - 37.7 ps
+     - 219.2 ps
+     - 30.8 ps
    * - slice alone, insertion and skew at SS
      - 250 ps
-     - 216 ps, 25.8 ps
-     - 34 ps
+     - 234.5 ps, 24.6 ps
+     - 15.5 ps
 
-The flat figures come from the own checks of the release 1.3 closure run
-(``runs/closure_1_3.rst``), and the slice's own from its sign-off run (``runs/qm_slice_route.rst``).
-The register files' clock gates are leaves of the top's tree, so that the tree builder balances
-their clock pins with the registers and sees their load. Hung on the built tree, as up to
-release 1.2, four of them slowed one branch of the list engine by about 17 ps
-(``runs/clock_skew_1_2.rst``).
+All figures come from the release 1.5 closure run (``runs/closure_1_5.rst``), the flat ones from
+its own checks and the slice's own from the slice's sign-off report. The register files' clock
+gates are leaves of the top's tree, so that the tree builder balances their clock pins with the
+registers and sees their load. Hung on the built tree, as up to release 1.2, four of them slowed
+one branch of the list engine by about 17 ps (``runs/clock_skew_1_2.rst``).
 
 Power grid
 ~~~~~~~~~~
@@ -939,7 +940,7 @@ routed clean but took up to 89 ps of setup at the pointer banks, so neither was 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the block's 216.0 mW at the workload of record, 309 mA
+Chip integration must keep that phase. At the block's 217.1 mW at the workload of record, 310 mA
 flow through it, or 31 mA a VDD bump and 21 mA a VSS bump.
 
 Power and drop are signed off at the workload of record: the bench run ``sustained`` from the time
@@ -954,8 +955,8 @@ Before the register files' clocks were gated, the top dropped 4.61% on VDD and 2
 the register files in the middle of the north strip, which with the queue manager around them drew
 about 56 mW in a band 120 um wide. The register files' whole power is their clock pins' internal
 power, so their read and write clocks are now gated by their enables, and the top's idle
-registers with them. At the workload of record the slice drops 0.56% on VDD and 0.46% on VSS, the
-top 2.42% on VDD (at pointer bank 0) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
-is 2.66% and 2.34% (release 1.2 closure run, ``runs/closure_1_2.rst``). Spreading the register files
+registers with them. At the workload of record the slice drops 0.46% on VDD and on VSS, the
+top 2.43% on VDD (at pointer bank 0) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
+is 2.57% and 2.34% (release 1.5 closure run, ``runs/closure_1_5.rst``). Spreading the register files
 along the strip and a denser M7 were tried first, and both cost more setup than the design has
 (``runs/qm_top_power.rst``).
