@@ -8,9 +8,9 @@ notes give what the chip must provide at the block's boundary and what it must k
 the block. Ports, registers and their behaviour are specified in ``doc/interface.rst``, and the
 port budgets are derived in ``doc/budgets.rst``.
 
-The figures come from the closure run (``runs/closure.rst``): both levels built from RTL to GDS
-in a fresh clone of commit ``89c6b06``, and the whole sign-off run of each level on them. Each
-figure names the run record in ``runs/`` that holds it. Both levels sign off.
+The figures come from the release 1.5 closure run (``runs/closure_1_5.rst``): both levels built
+from RTL to GDS in a fresh clone of commit ``c7a6bab``, and the whole sign-off run of each level
+on them, unless a figure names another run record in ``runs/``. Both levels sign off.
 
 Outline and pins
 ----------------

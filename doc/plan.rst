@@ -613,9 +613,10 @@ Slice
 ~~~~~
 
 The slice core is sized from the synthesized netlist, with flip-flops counted at the size of their
-scan twins and 1% added for taps, at 51% utilization and a height of 1.5 times its width. Scan,
+scan twins and 1% added for taps, at 51.05% utilization and a height of 1.5 times its width. Scan,
 the clock tree and timing repair add about three points, so the routed slice lands near the 54%
-target. The four banks stand in one row against the north edge of the core as two facing pairs.
+target. At 51% the core of release 1.5's netlist rounds one site wider and the die passes its
+18,450 um2 goal by 0.3 um2. The four banks stand in one row against the north edge of the core as two facing pairs.
 The west bank of each pair is mirrored (``MY``) so that both banks' M4 pins face one shared
 channel, which holds the bank wrappers, the write select, the read mux and the BIST comparators.
 The pairs stand two sites apart, because the banks' M4 edge bars need the spacing of wide metal.
@@ -635,14 +636,14 @@ north edge. Every pin is on M5 at a 0.192 um pitch. Signals route on M2 to M6.
      - value
      - derivation
    * - cells, scan-twin size
-     - 3,454 um2
+     - 3,459 um2
      - synthesized netlist
    * - banks
      - 5,618 um2
      - four 16.72 x 84.00 um ``fakeram_256x128``
    * - core
      - 109.080 x 163.620 um
-     - (3,454 x 1.01 + 5,618) / 0.51 = 17,857 um2 at a height of 1.5 widths, in whole sites and
+     - (3,459 x 1.01 + 5,618) / 0.5105 = 17,848 um2 at a height of 1.5 widths, in whole sites and
        rows
    * - die
      - 111.240 x 165.780 um, 18,441 um2

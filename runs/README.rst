@@ -289,6 +289,22 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - slice 9,606, top 81,873
+   * - `release 1.5, first layout <closure_1_5.rst>`_
+     - both levels to GDS from the mended RTL, slice signed off alone (SIGNOFF FAIL on its die goal)
+     - top -42.4 (flow), slice +63.5 (sign-off)
+     - top -0.173 (flow)
+     - top +12.9 (flow), slice +12.2 (sign-off)
+     - n/a
+     - 0
+     - n/a
+   * - `closure run, release 1.5 <closure_1_5.rst>`_
+     - whole sign-off of both levels from a fresh clone, SIGNOFF PASS on both
+     - 0 (slice +54.1, top +18.1 sign-off)
+     - 0
+     - slice +13.1, top +14.0 sign-off
+     - n/a
+     - 0
+     - slice 9,600, top 81,901
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the
@@ -301,5 +317,6 @@ freeze and the routed outlines are recorded in `rtl_freeze.rst
 in `bist_two_port.rst <bist_two_port.rst>`_, the bench's failures from
 unknown starts in `unknown_starts.rst <unknown_starts.rst>`_, the bench
 run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_, the
-first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_ and the first metal revision in
-`revision_0x02.rst <revision_0x02.rst>`_.
+first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_, the first metal revision in
+`revision_0x02.rst <revision_0x02.rst>`_, and the write arbiter's mend with the layout of
+revision 0x03 in `closure_1_5.rst <closure_1_5.rst>`_.

@@ -4,18 +4,18 @@ qm_slice,bench_latency_cycles,11
 qm_slice,bench_sustained_cells_per_kcycle,833
 qm_slice,bench_sustained_end_ns,21652
 qm_slice,bench_sustained_stood_ns,1398
-qm_slice,cell_area_um2,3988.21
+qm_slice,cell_area_um2,3981.71
 qm_slice,core_area_um2,17847.7
 qm_slice,die_area_um2,18441.4
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,3
-qm_slice,hold_slack_ns,0.01342
+qm_slice,hold_slack_ns,0.013141
 qm_slice,period_ns,1.0667
-qm_slice,power_mw,43.5556
-qm_slice,setup_slack_ns,0.112902
-qm_slice,synth_cells,14176
+qm_slice,power_mw,43.6497
+qm_slice,setup_slack_ns,0.054104
+qm_slice,synth_cells,14181
 qm_slice,timed_endpoints,46575
-qm_slice,wire_length_um,190458
+qm_slice,wire_length_um,189743
 qm_slice-rev02,bench_cells_per_kcycle,1000
 qm_slice-rev02,bench_latency_cycles,11
 qm_slice-rev02,bench_sustained_cells_per_kcycle,833
@@ -38,19 +38,19 @@ qm_top,bench_latency_cycles,11
 qm_top,bench_sustained_cells_per_kcycle,833
 qm_top,bench_sustained_end_ns,21652
 qm_top,bench_sustained_stood_ns,1398
-qm_top,cell_area_um2,6047.45
+qm_top,cell_area_um2,6075.44
 qm_top,core_area_um2,102887
 qm_top,die_area_um2,104380
 qm_top,excepted_endpoints,345
 qm_top,exceptions,13
-qm_top,hold_slack_ns,0.013563
+qm_top,hold_slack_ns,0.013997
 qm_top,max_delays_ns,1.2667
 qm_top,period_ns,1.0667
-qm_top,power_mw,216.621
-qm_top,setup_slack_ns,0.019247
-qm_top,synth_cells,32191
-qm_top,timed_endpoints,43311
-qm_top,wire_length_um,499628
+qm_top,power_mw,217.119
+qm_top,setup_slack_ns,0.018051
+qm_top,synth_cells,32487
+qm_top,timed_endpoints,43317
+qm_top,wire_length_um,496997
 qm_top-rev02,bench_cells_per_kcycle,1000
 qm_top-rev02,bench_latency_cycles,11
 qm_top-rev02,bench_sustained_cells_per_kcycle,833
