@@ -11,6 +11,9 @@ those databases.
    * - release
      - commit
      - closure run
+   * - 1.5
+     - ``339b896``
+     - ``runs/closure_1_5.rst``
    * - 1.4
      - ``cf346ff``
      - ``runs/closure_1_4.rst``
@@ -26,6 +29,38 @@ those databases.
    * - 1.0
      - ``4d0bde0``
      - ``runs/closure.rst``
+
+Release 1.5
+-----------
+
+Release 1.5 is revision 0x03 at commit ``339b896``, laid out anew at both levels. Its
+closure run, ``make signoff`` with ``--record`` from a fresh clone with an empty ``build/``, gave
+SIGNOFF PASS on both levels with every own check. At the commit of record ``signoff run
+--release`` passed on both levels, the hand-off was written in that clone with a manifest naming
+the commit without local changes, and CI passed in a fresh clone (``runs/closure_1_5.rst``).
+
+What changed from release 1.4:
+
+- The write arbiter's round-robin start moves past the port that it takes only when another port
+  asked in the same cycle. Inputs that wait for the rows of one output take the rows that it frees
+  in turn (119 or 120 of 835 each in the bench's ``fairness`` test), where one input could take
+  nearly all of them before. Every figure of the bench is release 1.4's.
+- Revision 0x02's changes are in the RTL, and ``ID`` reads 0x4B514D03. A data bank's BIST stops
+  at its first mismatch and ``STATUS`` bit 9, ``DROP_SEEN``, reads 1 exactly when ``DROP_COUNT``
+  is not 0, as in revision 0x02. No spare cell is in use.
+- Both levels are laid out anew. The slice is sized at 51.05% so that its die stays at
+  111.24 x 165.78 um, and the ECO stage takes hold buffers off paths that miss setup on the routed
+  wires when hold keeps its margin without them.
+- The revision's bench is the directed bench ``tb/qm_directed_tb.sv``, the extra bench of both
+  levels' configurations, with a new run ``order`` on the scheduler's round robin across outputs.
+- ``make signoff``, ``make handoff`` and CI build and judge the two levels alone. The metal ECO of
+  release 1.3 (the trial and revision 0x02) stays in ``eco/`` and runs at commit ``c17be00``.
+- The specification's latency table follows the RTL (first beat in the output register at t+10,
+  sampled at t+11), and the interface and integration notes state what a reader had to guess
+  before: how ``IDLE`` counts a part cell, the latency limit for a lone cell at the receiver's
+  sampling edge, the first counted credit after a main reset, a credit at 63 beside a pick,
+  unlisted register bits, what a reinitialization keeps and sends, the sharing of one output's
+  rows, and that ``reg_clk`` may stop.
 
 Release 1.4
 -----------
