@@ -101,16 +101,16 @@ if {[info exists eco_unbuffer_slack]} {
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set hold_path [lindex [find_timing_paths -through $output -path_delay min -corner ff] 0]
     set slack [get_property $hold_path slack]
-    set before ""
+    set arrival_in ""
     set saved ""
     foreach point [get_property $hold_path points] {
       set pin [get_property $point pin]
       if {[get_full_name [get_cells -quiet -of_objects $pin]] eq $name && [get_property $pin direction] eq "output"} {
-        set saved [expr {[get_property $point arrival] - $before}]
+        set saved [expr {[get_property $point arrival] - $arrival_in}]
         break
       }
       if {[get_full_name [get_cells -quiet -of_objects $pin]] ne $name} {
-        set before [get_property $point arrival]
+        set arrival_in [get_property $point arrival]
       }
     }
     if {$saved eq "" || $slack - $saved < $eco_unbuffer_hold_margin} {
