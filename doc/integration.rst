@@ -172,15 +172,15 @@ any phase between them. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` a
      - limit
      - record
    * - insertion delay, latest sink, flat at SS
-     - 394.1 ps
+     - 392.5 ps
      - 595 ps
      - ``runs/closure_1_5.rst``
    * - skew over 34,969 sinks, flat
-     - 52.0 ps at SS, 47.2 ps at FF
+     - 51.6 ps at SS, 47.6 ps at FF
      - 100 ps
      - ``runs/closure_1_5.rst``
    * - top tree, ``clk`` pin to the slice clock pins
-     - 172.6 ps
+     - 171.8 ps
      - 300 ps
      - ``runs/closure_1_5.rst``
    * - slice tree
@@ -188,16 +188,16 @@ any phase between them. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` a
      - 250 ps
      - ``runs/closure_1_5.rst``
    * - mean arrival at the top's port registers, ``clk``
-     - 368.2 ps at SS, 225.1 ps at FF
+     - 366.6 ps at SS, 224.3 ps at FF
      -
      - top sign-off report, ``runs/closure_1_5.rst``
    * - mean arrival at the top's port registers, ``reg_clk``
-     - 74.1 ps at SS
+     - 73.8 ps at SS
      -
      - top sign-off report, ``runs/closure_1_5.rst``
 
 Because every port delay counts from the mean register arrival, the chip's registers on the other
-side of the ports must be clocked with the same insertion, about 368 ps at SS and 225 ps at FF
+side of the ports must be clocked with the same insertion, about 367 ps at SS and 224 ps at FF
 after the block's ``clk`` pin, or the difference must be taken out of the port budgets. The
 595 ps limit and every figure above count from the block's ``clk`` pin, so the chip's own tree up
 to the pin is not part of them.
@@ -312,9 +312,9 @@ The workload of record is the bench run ``sustained`` from the time its queues s
 its held traffic (1.40 to 21.65 us), the heaviest traffic that can last: every input at line rate
 with a queue standing at every output. The buffer banks are then accessed in 20.8% of cycles, the
 pointer register files in 41.7% and the free lists in 2.6%, for reads and writes alike
-(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 217.1 mW
+(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 217.0 mW
 for the block at TT on the macro models, of which each slice draws 43.65 mW and the top's own
-cells 22.52 mW. At release 1.0's workload, at which no queue holds more than one cell, the
+cells 22.45 mW. At release 1.0's workload, at which no queue holds more than one cell, the
 register files draw 1.66 mW of Liberty power in all against 10.06 mW at the workload of record,
 and the top's worst VDD drop moves from the slices to the pointer banks in the north strip. With a
 bump of each rail every 50 um, the register files clocked in every cycle read 2.01% and 1.35% at
@@ -365,7 +365,7 @@ The Liberty figures are those of each instance clocked in every cycle. The regis
 and write clocks pass through clock gates enabled by their enables, so at the workload of record
 they draw 10.06 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
 for each pointer bank and 2 mW for each free list) stand for most of their power. The block draws
-217.1 mW at the workload of record at TT, the four slices 43.65 mW each of it
+217.0 mW at the workload of record at TT, the four slices 43.65 mW each of it
 (``runs/closure_1_5.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following
 figures rest on the macro models and are estimates:
 

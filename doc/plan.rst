@@ -865,16 +865,16 @@ carries. The ECO stage delays the clock of one ingress flag (``cell_allowed`` of
      - margin
    * - insertion, flat, SS
      - 595 ps
-     - 394.1 ps (latest top register; 172.6 ps of top tree and 219.2 ps of slice tree)
-     - 200.9 ps
+     - 392.5 ps (latest top register; 171.8 ps of top tree and 219.2 ps of slice tree)
+     - 202.5 ps
    * - skew, flat
      - 100 ps
-     - 52.0 ps at SS, 47.2 ps at FF
-     - 48.0 ps
+     - 51.6 ps at SS, 47.6 ps at FF
+     - 48.4 ps
    * - top tree to the slice clock pins
      - 300 ps
-     - 172.6 ps
-     - 127.4 ps
+     - 171.8 ps
+     - 128.2 ps
    * - slice tree, in the top
      - 250 ps
      - 219.2 ps
@@ -941,7 +941,7 @@ routed clean but took up to 89 ps of setup at the pointer banks, so neither was 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the block's 217.1 mW at the workload of record, 310 mA
+Chip integration must keep that phase. At the block's 217.0 mW at the workload of record, 310 mA
 flow through it, or 31 mA a VDD bump and 21 mA a VSS bump.
 
 Power and drop are signed off at the workload of record: the bench run ``sustained`` from the time

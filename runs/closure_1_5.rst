@@ -47,7 +47,12 @@ threads, in about 1 minute for the slice and 4 for the top.
      - slice die over its 18,450 um2 goal, top setup missed
    * - second, slice at 51.05%, hold buffers off setup paths
      - die 111.240 x 165.780 um, sign-off setup +54.1 ps, hold +13.1 ps
-     - setup +5.6 ps, hold +14.8 ps (sign-off +18.1 ps and +14.0 ps)
+     - setup +5.6 ps, hold +14.8 ps (sign-off +18.1 ps and +14.0 ps), every net routed again in
+       the ECO stage
+     - signed off, then replaced
+   * - third, the ECO stage's table of cell places kept
+     - as the second, byte for byte
+     - setup +11.5 ps, hold +14.6 ps, 145 nets routed again in the ECO stage
      - of record
 
 The slice's early-stopping BIST added five cells to its netlist, which rounded the core one site
@@ -74,16 +79,25 @@ delay at FF, one buffer at a time (``eco_unbuffer_slack`` and ``eco_unbuffer_hol
 The second build, with the slice resized, met setup at the top before that step (0.0 ps at the
 stage's start, from -137.2 ps at global routing and -13.7 ps after its repair). The step took four
 hold buffers off near-critical paths, each with 39.5 to 51.0 ps of hold before, and the flow's
-worst setup path is now a register-file write address at +5.6 ps, under the 40 ps of extra
+worst setup path was then a register-file write address at +5.6 ps, under the 40 ps of extra
 uncertainty that the flow gives the register files.
+
+In that build the new step's variable for a path's arrival took the name of the table of cell
+places that the stage compares after its repairs, so every cell counted as changed and the stage
+routed all 46,851 nets of the top again (``eco: 46851 nets routed again``). The layout was clean
+and both levels signed off on it, at commit ``c7a6bab``, with release runs, hand-off and CI passing
+at ``339b896``. With the name changed the stage routes 145 nets again, as its rule says, and the
+top's flow timing ends at +11.5 ps setup and +14.6 ps hold with no router violation. The slice
+does not run the step and is unchanged byte for byte. Release 1.5 is the third build, and the
+closure below is its own.
 
 Closure run
 -----------
 
 The closure run is ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a fresh
-clone of commit ``c7a6bab`` with an empty ``build/``: both levels from RTL to GDS, the sign-off
-command on each and the project's own checks. Its routed DEFs of both levels are byte for byte
-those of the working build whose runs gave the figures in the documents.
+clone of commit ``91f1a28`` with an empty ``build/``: both levels from RTL to GDS, the sign-off
+command on each and the project's own checks, in 59.4 minutes. Its routed DEFs of both levels are
+byte for byte those of the working build.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +127,7 @@ The status lines are in ``excerpts/qm_slice_signoff_1_5.txt`` and
      - +0.0884
      - +0.0541
      - +0.0189
-     - +0.0181
+     - +0.0240
    * - hold slack, worst mode and corner (ns)
      - +0.0134
      - +0.0131
@@ -123,7 +137,7 @@ The status lines are in ``excerpts/qm_slice_signoff_1_5.txt`` and
      - 43.56
      - 43.65
      - 216.62
-     - 217.12
+     - 217.05
    * - static IR drop, VDD
      - 0.51%
      - 0.46%
@@ -143,7 +157,7 @@ The status lines are in ``excerpts/qm_slice_signoff_1_5.txt`` and
      - 190,666
      - 189,743
      - 499,717
-     - 496,997
+     - 497,614
    * - lines and branches covered (%)
      - 100.00, 100.00
      - 100.00, 100.00
@@ -159,10 +173,11 @@ The release 1.4 columns are revision 0x02's configurations. The top's synthesize
 cells more than release 1.3's and 129 fewer than revision 0x02's reference netlist, which was
 synthesized from release 1.3's RTL with the revision's patch. The slice's setup slack is the
 lowest of any release (release 1.3: +112.9 ps), on its ``rst_n`` port budget into the ingress
-unit's ``capture_en`` registers. The top's two surviving mutants
-are those of every release since 1.1 (``qm_regs`` line 298, ``qm_march`` line 156), which the own
-gate checks follow as shadows. The top's DRC ran on 221 of its 1,104 windows and the slice's on
-41 of 204, as the sign-off command draws them.
+unit's ``capture_en`` registers. Against the second build, whose ECO stage routed every net
+again, the top's setup rose from +18.1 to +24.0 ps and its hold stayed at +14.0 ps. The top's two
+surviving mutants are those of every release since 1.1 (``qm_regs`` line 298, ``qm_march`` line
+156), which the own gate checks follow as shadows. The top's DRC ran on 221 of its 1,104 windows
+and the slice's on 41 of 204, as the sign-off command draws them.
 
 Own checks
 ----------
@@ -171,9 +186,9 @@ The own checks ran in the same make call on the closure run's databases, and all
 
 .. code-block:: text
 
-   PASS flat_timing: setup WNS 17.3 ps, hold WNS 12.2 ps
-   PASS clock_tree: insertion 394.1 ps, skew 52.0 ps, top tree 172.6 ps, slice tree 219.2 ps
-   PASS macro_paths: macro setup slack 53.6 ps
+   PASS flat_timing: setup WNS 23.9 ps, hold WNS 12.3 ps
+   PASS clock_tree: insertion 392.5 ps, skew 51.6 ps, top tree 171.8 ps, slice tree 219.2 ps
+   PASS macro_paths: macro setup slack 52.7 ps
    PASS slvt_share: qm_slice 0.0%, qm_top 0.0%
    PASS outline: slice height/width 1.490, utilization 54.2% with spares (53.9% without, target 54%), widest top channel 8.424 um
    PASS spare_distance: qm_slice max 17.0 um, p95 14.4 um (limit 20), 25 clusters, 1.57% spares; qm_top max 25.2 um, p95 19.1 um (limit 30), 55 clusters, 1.49% spares
@@ -184,53 +199,30 @@ The own checks ran in the same make call on the closure run's databases, and all
    PASS bench_starts: 60 of 60 runs pass
    PASS ir_sum: worst 2.567% (at most 3.0)
 
-The whole make call took 48.9 minutes. The top's spare grid came to 55 clusters (660 spares, 110
-of them flip-flops) where release 1.3's had 53, and every spare is unused. ``make
-own-check-cases`` ran on the working build, whose databases are the same, and every case failed as
-it must (``excerpts/own_check_cases_1_5.txt``). The IR-sum case's bad input drops one slice's
-drop figures, and the check fails it as not judged.
+The top's spare grid came to 55 clusters (660 spares, 110 of them flip-flops) where release 1.3's
+had 53, and every spare is unused. ``make own-check-cases`` ran on the second build's working
+databases, and every case failed as it must (``excerpts/own_check_cases_1_5.txt``). The IR-sum
+case's bad input drops one slice's drop figures, and the check fails it as not judged.
 
 Release runs
 ------------
 
-The closure run's clone was moved to commit ``339b896``, which adds only this record, the figures
-of ``runs/signoff.csv`` and documents, so its working tree was clean and no input of the
-databases changed. ``signoff run -j 11 --release`` ran there on each level, each into a folder of
-its own:
-
-.. code-block:: text
-
-   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-The record check compared 19 and 20 figures with ``runs/signoff.csv`` as the closure run wrote
-it, and all lay within their bounds. The runs took about 7.5 and 26.5 minutes. The status lines
-are in ``excerpts/qm_slice_release_1_5.txt`` and ``excerpts/qm_top_release_1_5.txt``.
+The release runs at the commit of record follow this record.
 
 Hand-off
 --------
 
-``make handoff THREADS=4`` ran in the same clone at ``339b896`` on the closure run's databases,
-beside the release runs, and wrote every view. The manifest names commit ``339b896`` with no local change, revision 0x03 and ``ID``
-0x4B514D03. Its hashes of both levels' DEF and GDS match the files that the sign-off runs judged,
-the flat netlist is equivalent to the two level netlists, which the sign-off runs prove against
-their reference netlists (``equiv``) and the RTL (``rtl``), and the eight SDC files read back
-(``excerpts/handoff_1_5.txt``).
-
-``make handoff-cases THREADS=4`` then ran there as well. The flat netlist with one gate changed
-was found not equivalent, the read-back refused an SDC that sources other files and one that
-names a missing port, and the BIST register map failed as out of date on a package with its base
-moved.
+The hand-off at the commit of record follows this record.
 
 CI
 --
 
-``.ci/run`` ran with an empty ``HOME`` in a fresh clone of ``339b896`` with an empty ``build/``:
-every step of ``make ci`` passed (10 of 10) in 427 s, and the clone's working tree stayed clean.
+CI at the commit of record follows this record.
 
 Not run
 -------
 
 - No DRC beyond the sign-off command's own draw of windows (221 of 1,104 at the top, 41 of 204 in
   the slice).
+- ``make own-check-cases`` did not run on the third build's databases.
 - The metal ECO of release 1.3 (``eco/``), which this layout makes unnecessary, did not run again.

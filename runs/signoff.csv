@@ -43,14 +43,14 @@ qm_top,core_area_um2,102887
 qm_top,die_area_um2,104380
 qm_top,excepted_endpoints,345
 qm_top,exceptions,13
-qm_top,hold_slack_ns,0.013997
+qm_top,hold_slack_ns,0.013994
 qm_top,max_delays_ns,1.2667
 qm_top,period_ns,1.0667
-qm_top,power_mw,217.119
-qm_top,setup_slack_ns,0.018051
+qm_top,power_mw,217.049
+qm_top,setup_slack_ns,0.023971
 qm_top,synth_cells,32487
 qm_top,timed_endpoints,43317
-qm_top,wire_length_um,496997
+qm_top,wire_length_um,497614
 qm_top-rev02,bench_cells_per_kcycle,1000
 qm_top-rev02,bench_latency_cycles,11
 qm_top-rev02,bench_sustained_cells_per_kcycle,833
