@@ -12,7 +12,7 @@ those databases.
      - commit
      - closure run
    * - 1.5
-     - the record of its closure run
+     - ``8eb6608``
      - ``runs/closure_1_5.rst``
    * - 1.4
      - ``cf346ff``
@@ -33,9 +33,11 @@ those databases.
 Release 1.5
 -----------
 
-Release 1.5 is revision 0x03, laid out anew at both levels, at the commit that records its
-closure run. That run, ``make signoff`` with ``--record`` from a fresh clone of ``91f1a28`` with
-an empty ``build/``, gave SIGNOFF PASS on both levels with every own check
+Release 1.5 is revision 0x03 at commit ``8eb6608``, laid out anew at both levels. Its closure
+run, ``make signoff`` with ``--record`` from a fresh clone of ``91f1a28`` with an empty
+``build/``, gave SIGNOFF PASS on both levels with every own check. At the commit of record
+``signoff run --release`` passed on both levels, the hand-off was written in that clone with a
+manifest naming the commit without local changes, and CI passed in a fresh clone
 (``runs/closure_1_5.rst``).
 
 What changed from release 1.4:

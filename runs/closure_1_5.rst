@@ -200,29 +200,50 @@ The own checks ran in the same make call on the closure run's databases, and all
    PASS ir_sum: worst 2.567% (at most 3.0)
 
 The top's spare grid came to 55 clusters (660 spares, 110 of them flip-flops) where release 1.3's
-had 53, and every spare is unused. ``make own-check-cases`` ran on the second build's working
-databases, and every case failed as it must (``excerpts/own_check_cases_1_5.txt``). The IR-sum
-case's bad input drops one slice's drop figures, and the check fails it as not judged.
+had 53, and every spare is unused. ``make own-check-cases`` ran in the same clone on these
+databases, and all 12 cases failed as they must (``excerpts/own_check_cases_1_5.txt``). The
+IR-sum case's bad input drops one slice's drop figures, and the check fails it as not judged.
 
 Release runs
 ------------
 
-The release runs at the commit of record follow this record.
+The closure run's clone was moved to commit ``8eb6608``, which adds only this record, the
+figures of ``runs/signoff.csv`` and documents, so its working tree was clean and no input of the
+databases changed. ``signoff run -j 11 --release`` ran there on each level, each into a folder of
+its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared 19 and 20 figures with ``runs/signoff.csv`` as the closure run wrote
+it, and all lay within their bounds. The runs took about 10 and 29 minutes beside the hand-off and
+its cases. The status lines are in ``excerpts/qm_slice_release_1_5.txt`` and
+``excerpts/qm_top_release_1_5.txt``. The second build had passed the same runs at ``339b896``.
 
 Hand-off
 --------
 
-The hand-off at the commit of record follows this record.
+``make handoff THREADS=4`` ran in the same clone at ``8eb6608`` on the closure run's databases,
+beside the release runs, and wrote every view. The manifest names commit ``8eb6608`` with no local
+change, revision 0x03 and ``ID`` 0x4B514D03. Its hashes of both levels' DEF and GDS match the
+files that the sign-off runs judged, the flat netlist is equivalent to the two level netlists,
+which the sign-off runs prove against their reference netlists (``equiv``) and the RTL (``rtl``),
+and the eight SDC files read back (``excerpts/handoff_1_5.txt``). ``make handoff-cases`` then ran
+there as well: the flat netlist with one gate changed was found not equivalent, the read-back
+refused an SDC that sources other files and one that names a missing port, and the BIST register
+map failed as out of date on a package with its base moved.
 
 CI
 --
 
-CI at the commit of record follows this record.
+``.ci/run`` ran with an empty ``HOME`` in a fresh clone of ``8eb6608`` with an empty ``build/``:
+every step of ``make ci`` passed (10 of 10) in 329 s, and the clone's working tree stayed clean.
 
 Not run
 -------
 
 - No DRC beyond the sign-off command's own draw of windows (221 of 1,104 at the top, 41 of 204 in
   the slice).
-- ``make own-check-cases`` did not run on the third build's databases.
 - The metal ECO of release 1.3 (``eco/``), which this layout makes unnecessary, did not run again.
