@@ -9,7 +9,7 @@ the block. Ports, registers and their behaviour are specified in ``doc/interface
 port budgets are derived in ``doc/budgets.rst``.
 
 The figures come from the release 1.5 closure run (``runs/closure_1_5.rst``): both levels built
-from RTL to GDS in a fresh clone of commit ``c7a6bab``, and the whole sign-off run of each level
+from RTL to GDS in a fresh clone of commit ``91f1a28``, and the whole sign-off run of each level
 on them, unless a figure names another run record in ``runs/``. Both levels sign off.
 
 Outline and pins

@@ -297,9 +297,19 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - n/a
-   * - `closure run, release 1.5 <closure_1_5.rst>`_
-     - whole sign-off of both levels from a fresh clone, SIGNOFF PASS on both
+   * - `release 1.5, second build <closure_1_5.rst>`_
+     - whole sign-off of both levels from a fresh clone, SIGNOFF PASS on both, with every top net
+       routed again in the ECO stage; replaced
      - 0 (slice +54.1, top +18.1 sign-off)
+     - 0
+     - slice +13.1, top +14.0 sign-off
+     - n/a
+     - 0
+     - slice 9,600, top 81,901
+   * - `closure run, release 1.5 <closure_1_5.rst>`_
+     - whole sign-off of both levels from a fresh clone, SIGNOFF PASS on both, own checks, release
+       runs, hand-off and CI at the commit of record
+     - 0 (slice +54.1, top +24.0 sign-off)
      - 0
      - slice +13.1, top +14.0 sign-off
      - n/a
