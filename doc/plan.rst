@@ -175,6 +175,20 @@ Write
 
 A round-robin arbiter picks one port with a complete staged cell in each cycle. The cell's queue
 is checked (a failed queue drops it) and its output's reservation (32 rows, then the shared pool).
+The arbiter keeps one round-robin start for each set of ports that wait for the same rows, and a
+start moves only at writes of those rows, in which every port of the set that waits was asking:
+
+- Each output orders the ports whose cell goes to it from a start of its own, which moves past
+  the port taken at each write to that output. Ports that wait for one output thus take the rows
+  that it frees in turn.
+- The outputs with a port asking are ordered from a start over the outputs, which moves past the
+  output it gives at each write. An output that waits with a reserved row keeps that row, since no
+  other output can take it, so it is given within eight writes.
+- When that output holds all its reserved rows, the write takes a shared row, and the output
+  that gets it is the next, from a third start, of those that hold all their reserved rows and
+  have a port asking. That start moves only at writes of shared rows, so these outputs take the
+  shared rows that come free in turn.
+
 The top allocates a row in a bank that the read of the same cycle does not use and that has a
 free row, taking the fullest free list among the allowed banks, ties by rotation. The write
 command and the enqueue into the queue table leave in the same cycle, one cycle after the last

@@ -67,6 +67,7 @@ module qm_core
   logic [PORTS-1:0]                cell_taken;
   logic [PORTS-1:0]                cell_allowed;
   logic [PORTS-1:0]                allowed_next;
+  logic [PORTS-1:0]                reserve_full;
   logic                            reinit_clear;
   logic [PORTS-1:0]                staged;
 
@@ -129,6 +130,7 @@ module qm_core
     .cell_failed  (cell_failed),
     .cell_taken   (cell_taken),
     .cell_allowed (cell_allowed),
+    .reserve_full (reserve_full),
     .nonempty     (nonempty),
     .head_row     (head_row),
     .pop          (pop),
@@ -224,6 +226,7 @@ module qm_core
     .free_valid   (free_valid_q),
     .free_output  (free_output_q),
     .allowed_next (allowed_next),
+    .reserve_full (reserve_full),
     .buffer_used  (buffer_used)
   );
 

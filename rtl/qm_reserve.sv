@@ -12,6 +12,7 @@ module qm_reserve
   input  logic [PORT_W-1:0]   free_output,
 
   output logic [PORTS-1:0]    allowed_next,  // allowed from the next edge, unless cleared
+  output logic [PORTS-1:0]    reserve_full,  // the output's next write takes a shared row
   output logic [COUNT_W-1:0]  buffer_used
 );
 
@@ -116,11 +117,15 @@ module qm_reserve
 
   assign allowed_next = held_ok | {PORTS{shared_ok}};
 
+  // The write arbiter orders the outputs that take shared rows apart from the others. The flag
+  // has the same timing as the admission flags, and like them it assumes a write in this cycle.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       allowed <= '1;
+      reserve_full <= '0;
     end else begin
       allowed <= allowed_next;
+      reserve_full <= ~held_ok;
     end
   end
 

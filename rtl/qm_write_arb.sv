@@ -15,6 +15,7 @@ module qm_write_arb
   output logic [PORTS-1:0]                cell_taken,
 
   input  logic [PORTS-1:0]                cell_allowed,
+  input  logic [PORTS-1:0]                reserve_full,    // by output: a write takes a shared row
 
   // FREE LISTS
   input  logic [BANKS-1:0]                nonempty,
@@ -36,7 +37,9 @@ module qm_write_arb
   output logic                            drop
 );
 
-  logic [PORT_W-1:0]              next_port_q;     // round-robin start
+  logic [PORTS-1:0][PORT_W-1:0]   port_start_q;    // by output: first port in round-robin order
+  logic [PORT_W-1:0]              output_start_q;  // first output in round-robin order
+  logic [PORT_W-1:0]              shared_start_q;  // first output for a shared row
   logic [BANK_W-1:0]              bank_turn_q;     // first bank on equal counts
 
   logic [BANKS-1:0][BANKS-1:0]    prefer_q;        // bank a beats bank b, by free rows and then by turn
@@ -49,11 +52,17 @@ module qm_write_arb
   logic [PORTS-1:0]               failed;
   logic [PORTS-1:0]               write_request;
   logic [PORTS-1:0]               drop_request;
-  logic [PORTS-1:0]               upper;
-  logic [PORTS-1:0]               first_upper;
-  logic [PORTS-1:0]               first_any;
+  logic                           write_open;
+  logic [PORTS-1:0][PORTS-1:0]    asks_for;        // by output, the ports that ask for it
+  logic [PORTS-1:0]               output_asks;
+  logic [PORTS-1:0][PORTS-1:0]    port_first;      // by output, the port its round robin takes
+  logic [PORTS-1:0]               output_first;
+  logic [PORTS-1:0]               shared_first;
+  logic                           shared_turn;
+  logic [PORTS-1:0]               output_taken;
+  logic [PORT_W-1:0]              output_index;
+  logic [PORT_W-1:0]              first_index;
   logic [PORTS-1:0]               write_taken;
-  logic                           contested;
   logic [PORTS-1:0]               drop_taken;
   logic [PORT_W-1:0]              port;
 
@@ -143,34 +152,59 @@ module qm_write_arb
   // REQUESTS
   // A cell of a failed queue needs no row and leaves staging as a drop.
   always_comb begin
+    write_open = !stop && any_bank;
     for (int p = 0; p < PORTS; p++) begin
       failed[p] = cell_failed[p];
-      write_request[p] = cell_valid[p] && !stop && !failed[p] && cell_allowed[p] && any_bank;
+      write_request[p] = cell_valid[p] && !failed[p] && cell_allowed[p];
       drop_request[p] = cell_valid[p] && !stop && failed[p];
     end
   end
 
   // ROUND ROBIN OF WRITES
-  // Ports from next_port_q upwards go first, then the rest from port 0. The start moves past the
-  // port taken only when another port asked in the same cycle. A port that asks and loses then
-  // comes nearer the start at each write, so it is taken at its eighth request at the latest, even
-  // when it asks only in the cycles in which its output frees a row.
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      upper[p] = PORT_W'(p) >= next_port_q;
-    end
+  // Ports ask only while their output may take a row, so a start that any write moved could pass
+  // a waiting port at writes for which it could not ask. Each start therefore orders the ports or
+  // outputs that wait for the same rows, and moves only at writes of those rows. Each output has
+  // a start over its own ports. The outputs asking are taken from a start over outputs that
+  // moves at every write, since an output that loses keeps its reserved rows. When the output it
+  // gives holds all of them, the shared row goes to the next output of those that hold all theirs,
+  // from a start that moves only at writes of shared rows.
+  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request,
+                                                   input logic [PORT_W-1:0] start);
+    logic [PORTS-1:0] first_upper;
+    logic [PORTS-1:0] first_any;
     first_upper = '0;
     first_any = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (write_request[p] && upper[p]) begin
-        first_upper = PORTS'(1) << p;
+    for (int i = PORTS - 1; i >= 0; i--) begin
+      if (request[i] && PORT_W'(i) >= start) begin
+        first_upper = PORTS'(1) << i;
       end
-      if (write_request[p]) begin
-        first_any = PORTS'(1) << p;
+      if (request[i]) begin
+        first_any = PORTS'(1) << i;
       end
     end
-    write_taken = (|(write_request & upper)) ? first_upper : first_any;
-    contested = |(write_request & ~write_taken);
+    return (first_upper != '0) ? first_upper : first_any;
+  endfunction
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        asks_for[o][p] = write_request[p] && cell_queue[p][QUEUE_W-1 -: PORT_W] == PORT_W'(o);
+      end
+      output_asks[o] = |asks_for[o];
+      port_first[o] = round_robin(asks_for[o], port_start_q[o]);
+    end
+    output_first = round_robin(output_asks, output_start_q);
+    shared_first = round_robin(output_asks & reserve_full, shared_start_q);
+    shared_turn = |(output_first & reserve_full);
+    output_taken = shared_turn ? shared_first : output_first;
+    write_taken = '0;
+    output_index = '0;
+    first_index = '0;
+    for (int o = 0; o < PORTS; o++) begin
+      write_taken = write_taken | ({PORTS{output_taken[o] && write_open}} & port_first[o]);
+      output_index = output_index | ({PORT_W{output_taken[o]}} & PORT_W'(o));
+      first_index = first_index | ({PORT_W{output_first[o]}} & PORT_W'(o));
+    end
   end
 
   // DROPS
@@ -199,7 +233,7 @@ module qm_write_arb
     end
   end
 
-  assign wr_en = |write_request;
+  assign wr_en = write_open && |write_request;
   assign drop = |drop_request;
   assign wr_port = port;
   assign wr_row = head_row[wr_bank];
@@ -231,11 +265,17 @@ module qm_write_arb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_port_q <= '0;
+      port_start_q <= '0;
+      output_start_q <= '0;
+      shared_start_q <= '0;
       bank_turn_q <= '0;
     end else begin
-      if (wr_en && contested) begin
-        next_port_q <= port + 3'd1;
+      if (wr_en) begin
+        port_start_q[output_index] <= port + 3'd1;
+        output_start_q <= first_index + 3'd1;
+      end
+      if (wr_en && shared_turn) begin
+        shared_start_q <= output_index + 3'd1;
       end
       if (wr_en) begin
         bank_turn_q <= wr_bank + 2'd1;

@@ -1931,11 +1931,13 @@ module qm_tb;
   endtask
 
   // TEST: FAIRNESS
-  // One input sends at line rate to its own output and the seven others to one hot output. Once
-  // the hot output holds its reserved rows and the whole shared pool it drains at line rate, so
-  // all seven inputs wait for each row that it frees, and each must take its share of them.
-  task automatic test_fairness();
-    int busy;
+  // Busy inputs send at line rate to their own outputs, on one schedule, and the other inputs to
+  // one hot output. Once the hot output holds its reserved rows and the whole shared pool it
+  // drains at line rate, so the waiting inputs ask for each row that it frees, and each must take
+  // its share of them. A pass with one busy input is followed by one with two, whose cells
+  // complete at the same edges.
+  task automatic fairness_pass(input int busy_count);
+    int busy [2];
     int hot;
     int freed;
     longint first_due;
@@ -1945,16 +1947,20 @@ module qm_tb;
     logic [31:0] used;
     string counts;
     main_reset(8, 1'b0);
-    busy = rnd_range(RNG_TEST, 0, PORTS - 1);
-    hot = (busy + rnd_range(RNG_TEST, 1, PORTS - 1)) % PORTS;
+    busy[0] = rnd_range(RNG_TEST, 0, PORTS - 1);
+    busy[1] = busy[0];
+    if (busy_count > 1) begin
+      busy[1] = (busy[0] + rnd_range(RNG_TEST, 1, PORTS - 1)) % PORTS;
+    end
+    do hot = (busy[0] + rnd_range(RNG_TEST, 1, PORTS - 1)) % PORTS; while (hot == busy[1]);
     set_receivers(RCV_AT_ONCE, 16);
     set_receiver(hot, RCV_MANUAL, 0);
     announce_credits();
     first_due = cycle + 20;
     /* verilator unroll_disable */
     for (int p = 0; p < PORTS; p++) begin
-      if (p == busy) begin
-        queue_line_rate(p, 1200, 8'd1 << busy, first_due);
+      if (p == busy[0] || p == busy[1]) begin
+        queue_line_rate(p, 1200, 8'd1 << p, first_due);
       end else begin
         /* verilator unroll_disable */
         for (int i = 0; i < 1000; i++) begin
@@ -1985,13 +1991,14 @@ module qm_tb;
     for (int p = 0; p < PORTS; p++) begin
       counts = {counts, $sformatf(" %0d", accepted_by_port[p] - accepted_before[p])};
     end
-    $display("fairness: busy input %0d, hot output %0d sent %0d cells; cells taken by inputs 0 to 7:%s", busy, hot, freed, counts);
+    $display("fairness: busy inputs %0d and %0d, hot output %0d sent %0d cells; cells taken by inputs 0 to 7:%s",
+             busy[0], busy[1], hot, freed, counts);
     /* verilator unroll_disable */
     for (int p = 0; p < PORTS; p++) begin
       taken = accepted_by_port[p] - accepted_before[p];
-      if (p != busy && taken * 2 * (PORTS - 1) < longint'(freed)) begin
+      if (p != busy[0] && p != busy[1] && taken * 2 * (PORTS - busy_count) < longint'(freed)) begin
         fail($sformatf("fairness: input %0d took %0d cells while output %0d freed %0d rows for %0d waiting inputs",
-                       p, taken, hot, freed, PORTS - 1));
+                       p, taken, hot, freed, PORTS - busy_count));
       end
     end
 
@@ -2000,6 +2007,11 @@ module qm_tb;
     set_receiver(hot, RCV_AT_ONCE, 16);
     give_credits(hot, 16);
     wait_drain(12000, "fairness");
+  endtask
+
+  task automatic test_fairness();
+    fairness_pass(1);
+    fairness_pass(2);
   endtask
 
   // TEST: REQUESTS THAT MEET
@@ -2243,7 +2255,7 @@ module qm_tb;
           test_latency();
         end
         "fairness": begin
-          watchdog_cycles = cycle + 40000;
+          watchdog_cycles = cycle + 80000;
           test_fairness();
         end
         default: fail($sformatf("unknown test %s", test_name));
