@@ -218,6 +218,7 @@ module qm_directed_tb;
   int          beat [PORTS];
   int unsigned cell_tag [PORTS];
   int unsigned next_tag = 0;
+  int          cells_in [PORTS];                     // accepted, by input
   int          cells_out [QUEUES];
 
   always @(posedge clk) begin
@@ -226,6 +227,7 @@ module qm_directed_tb;
         if (beat[p] == BEATS - 1) begin
           beat[p] = 0;
           cells_left[p]--;
+          cells_in[p]++;
           next_tag++;
           cell_tag[p] = next_tag;
         end else begin
@@ -776,6 +778,63 @@ module qm_directed_tb;
     check(total == cells && !egress_busy(), $sformatf("%s: %0d of %0d cells sent after %0d cycles", what, total, cells, max_cycles));
   endtask
 
+  // RECEIVERS
+  // These drive tx_credit only while receivers_on is set, so runs that use give_credits keep it.
+  localparam int RECEIVE_NONE = 0;
+  localparam int RECEIVE_AT_ONCE = 1;                // a credit back at the first beat of each cell
+  localparam int RECEIVE_LINE_RATE = 2;              // 5 credits in 48 cycles, one cell in 9.6
+
+  logic receivers_on = 1'b0;
+  int   receive_mode [PORTS];
+  int   credits_due [PORTS];
+  int   line_credits [PORTS];
+  int   cells_received [PORTS];
+  int   line_phase [PORTS];
+
+  always @(negedge clk) begin
+    if (receivers_on) begin
+      for (int o = 0; o < PORTS; o++) begin
+        line_phase[o] += 5;
+        if (tx_valid[o] && tx_first[o]) begin
+          cells_received[o]++;
+          if (receive_mode[o] == RECEIVE_AT_ONCE) credits_due[o]++;
+        end
+        if (line_phase[o] >= 48) begin
+          line_phase[o] -= 48;
+          if (receive_mode[o] == RECEIVE_LINE_RATE) begin
+            credits_due[o]++;
+            line_credits[o]++;
+          end
+        end
+        tx_credit[o] = credits_due[o] > 0;
+        if (credits_due[o] > 0) credits_due[o]--;
+      end
+    end
+  end
+
+  function automatic void start_receivers();
+    for (int o = 0; o < PORTS; o++) begin
+      receive_mode[o] = RECEIVE_NONE;
+      credits_due[o] = 0;
+      line_credits[o] = 0;
+      cells_received[o] = 0;
+      line_phase[o] = 0;
+    end
+    receivers_on = 1'b1;
+  endfunction
+
+  function automatic void set_receiver(input int output_index, input int mode, input int buffers);
+    receive_mode[output_index] = mode;
+    line_phase[output_index] = 0;
+    credits_due[output_index] += buffers;
+  endfunction
+
+  task automatic stop_receivers();
+    @(negedge clk);
+    receivers_on = 1'b0;
+    tx_credit = '0;
+  endtask
+
   // RUNS
   task automatic run_drop();
     int busy_reads;
@@ -924,6 +983,478 @@ module qm_directed_tb;
     expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "buffer after the order run");
   endtask
 
+  // SHARED ROWS
+  // Two busy inputs send back to back to their own outputs from one edge, and the other six to two
+  // hot outputs whose receivers hold back their credits until the buffer is full. The busy outputs
+  // lie just below hot output 2, so a turn over the outputs that restarts after every write hands
+  // output 2 more than its share of the freed shared rows.
+  localparam int BUSY_FIRST = 0;
+  localparam int BUSY_SECOND = 1;
+  localparam int HOT_FIRST = 2;                      // from inputs 2 to 4
+  localparam int HOT_SECOND = 5;                     // from inputs 5 to 7
+
+  // The second hot receiver starts half a cell time after the first. On the same edges both rows
+  // come free back to back, and even a turn that restarts after every write then alternates them.
+  localparam int HOT_LAG = 5;                        // cycles
+
+  localparam int FULL_USED = 800;                    // BUFFER_USED that counts as full
+  localparam int SHARE_WINDOW = 10000;               // cycles of line-rate drain
+  localparam int ENDLESS = 1000000;                  // cells, cut short after the window
+
+  // Both hot outputs free rows at the same rate and take the freed shared rows in turn, so each
+  // ends within a few rows of where it started (egress slots, dequeues in flight and the skew of
+  // two register reads). A bias of one turn in ten moves about 200 rows in the window.
+  localparam int SHARE_TOLERANCE = 64;               // rows
+
+  task automatic read_rows(input int output_index, output int rows);
+    logic [31:0] data;
+    register_read(REG_QUEUE_BASE + 16'(4 * CLASSES * output_index), data);
+    rows = int'(data[10:0]);
+  endtask
+
+  task automatic run_sharing();
+    int          hot [2];
+    int          target [PORTS];
+    int          rows_before [2];
+    int          rows_after [2];
+    int          sent [2];
+    int          credits [2];
+    int          gained [2];
+    int          taken [PORTS];
+    int          expected [QUEUES];
+    int          hot_inputs;
+    logic [31:0] used;
+    logic        waiting;
+    longint      started;
+    string       counts;
+    hot = '{HOT_FIRST, HOT_SECOND};
+
+    // inputs and receivers
+    main_reset();
+    hot_inputs = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == BUSY_FIRST || p == BUSY_SECOND) begin
+        target[p] = p;
+      end else begin
+        target[p] = hot[hot_inputs / 3];
+        hot_inputs++;
+      end
+    end
+    start_receivers();
+    for (int o = 0; o < PORTS; o++) begin
+      if (o != HOT_FIRST && o != HOT_SECOND) set_receiver(o, RECEIVE_AT_ONCE, 16);
+    end
+    wait_cycles(30);
+    @(negedge clk);
+    for (int p = 0; p < PORTS; p++) send_cells(p, target[p], 0, ENDLESS);
+
+    // fill
+    started = cycle;
+    do begin
+      wait_cycles(50);
+      register_read(REG_BUFFER_USED, used);
+      for (int h = 0; h < 2; h++) read_rows(hot[h], rows_before[h]);
+      @(negedge clk);
+      waiting = 1'b1;
+      for (int p = 0; p < PORTS; p++) if (target[p] != p && rx_ready[p]) waiting = 1'b0;
+    end while (!(used >= FULL_USED && rows_before[0] >= RESERVED_ROWS && rows_before[1] >= RESERVED_ROWS && waiting) &&
+               cycle < started + 6000);
+    check(used >= FULL_USED && waiting,
+          $sformatf("sharing set-up: BUFFER_USED reads %0d after %0d cycles, hot inputs waiting %0d", used, cycle - started,
+                    waiting));
+    check(rows_before[0] + rows_before[1] == 2 * RESERVED_ROWS + SHARED_ROWS,
+          $sformatf("sharing: full buffer, hot outputs %0d and %0d hold %0d and %0d rows, expected %0d together", hot[0],
+                    hot[1], rows_before[0], rows_before[1], 2 * RESERVED_ROWS + SHARED_ROWS));
+
+    // both hot outputs drain at line rate
+    for (int p = 0; p < PORTS; p++) taken[p] = cells_in[p];
+    for (int h = 0; h < 2; h++) begin
+      sent[h] = cells_received[hot[h]];
+      credits[h] = line_credits[hot[h]];
+    end
+    @(negedge clk);
+    set_receiver(hot[0], RECEIVE_LINE_RATE, 0);
+    repeat (HOT_LAG) @(negedge clk);
+    set_receiver(hot[1], RECEIVE_LINE_RATE, 0);
+    wait_cycles(SHARE_WINDOW - HOT_LAG);
+    @(negedge clk);
+    for (int p = 0; p < PORTS; p++) taken[p] = cells_in[p] - taken[p];
+    for (int h = 0; h < 2; h++) begin
+      sent[h] = cells_received[hot[h]] - sent[h];
+      credits[h] = line_credits[hot[h]] - credits[h];
+      gained[h] = 0;
+      for (int p = 0; p < PORTS; p++) if (target[p] == hot[h]) gained[h] += taken[p];
+    end
+    for (int h = 0; h < 2; h++) read_rows(hot[h], rows_after[h]);
+    counts = "";
+    for (int p = 0; p < PORTS; p++) counts = {counts, $sformatf(" %0d", taken[p])};
+    $display("sharing: busy inputs %0d and %0d, hot outputs %0d and %0d held %0d and %0d rows, sent %0d and %0d cells in %0d cycles, took %0d and %0d, then held %0d and %0d rows; cells taken by inputs 0 to 7:%s",
+             BUSY_FIRST, BUSY_SECOND, hot[0], hot[1], rows_before[0], rows_before[1], sent[0], sent[1], SHARE_WINDOW,
+             gained[0], gained[1], rows_after[0], rows_after[1], counts);
+
+    // shares of the pool and of each output
+    check(taken[BUSY_FIRST] == taken[BUSY_SECOND],
+          $sformatf("sharing set-up: busy inputs took %0d and %0d cells, not in step", taken[BUSY_FIRST], taken[BUSY_SECOND]));
+    for (int h = 0; h < 2; h++) begin
+      check(sent[h] + 2 * STAGE_DEPTH >= credits[h],
+            $sformatf("sharing set-up: hot output %0d sent %0d cells for %0d credits", hot[h], sent[h], credits[h]));
+      check(rows_after[h] >= rows_before[h] - SHARE_TOLERANCE && rows_after[h] <= rows_before[h] + SHARE_TOLERANCE,
+            $sformatf("sharing: hot output %0d went from %0d to %0d rows, more than %0d off, while output %0d went from %0d to %0d",
+                      hot[h], rows_before[h], rows_after[h], SHARE_TOLERANCE, hot[1 - h], rows_before[1 - h],
+                      rows_after[1 - h]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (target[p] == hot[h]) begin
+          check(6 * taken[p] >= gained[h], $sformatf("sharing: input %0d took %0d of the %0d rows that output %0d took for 3 inputs",
+                                                    p, taken[p], gained[h], hot[h]));
+        end
+      end
+    end
+
+    // every accepted cell leaves
+    @(negedge clk);
+    for (int p = 0; p < PORTS; p++) if (cells_left[p] > 1) cells_left[p] = 1;
+    for (int h = 0; h < 2; h++) set_receiver(hot[h], RECEIVE_AT_ONCE, 16);
+    wait_senders(2000, "sharing drain");
+    for (int q = 0; q < QUEUES; q++) expected[q] = 0;
+    for (int p = 0; p < PORTS; p++) expected[CLASSES * target[p]] += cells_in[p];
+    started = cycle;
+    while (cells_out != expected && cycle < started + 8000) @(negedge clk);
+    wait_cycles(50);
+    stop_receivers();
+    for (int q = 0; q < QUEUES; q++) begin
+      check(cells_out[q] == expected[q], $sformatf("sharing drain: queue %0d sent %0d of %0d cells", q, cells_out[q], expected[q]));
+    end
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "buffer after the sharing run");
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after the sharing run");
+  endtask
+
+  // RECYCLED ROWS
+  // Outputs 0 to 3 hold only their reserved rows, each output's rows in a bank of its own, while
+  // every other row is in use. The rows that one of them frees as it drains therefore pile up in
+  // one bank's list with no pop, and one cell for that output, sent at a swept offset from its
+  // first credit, takes its row from that list. Each offset is tried on all four outputs.
+  localparam int REFILL_INPUTS = 4;                  // inputs and outputs 0 to 3, never left waiting
+  localparam int BUFFER_ROWS = BANKS * ROWS;
+  localparam int DRAIN_CREDITS = RESERVED_ROWS + 1;
+  localparam int WAITING_CELLS = 1000000;            // cells, stopped by hand
+  localparam int EXTRA_CREDITS = 5;                  // cells drained past the offset
+  localparam int NEAR_CYCLES = 8;                    // pops at the pins this soon after an eighth row
+  int offset_first = 0;
+  int offset_last = 279;
+  initial begin
+    void'($value$plusargs("offset_first=%d", offset_first));
+    void'($value$plusargs("offset_last=%d", offset_last));
+  end
+
+  // CELL SCOREBOARD
+  // Every accepted cell is held by output and tag until it leaves. The first cell of each input
+  // carries tag 0, so a tag can be held more than once.
+  logic        score_on = 1'b0;
+  int          score_cells [longint];
+  int          score_held [PORTS];
+  int          score_started [PORTS];
+  int          score_beat [PORTS];
+  int unsigned score_tag [PORTS];
+  int          score_errors = 0;
+
+  function automatic longint score_key(input int output_index, input int unsigned tag);
+    return (longint'(output_index) << 32) | longint'(tag);
+  endfunction
+
+  function automatic void clear_score();
+    score_cells.delete();
+    for (int o = 0; o < PORTS; o++) begin
+      score_held[o] = 0;
+      score_started[o] = 0;
+      score_beat[o] = 0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    longint key;
+    if (score_on) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_valid[p] && rx_ready[p] && beat[p] == BEATS - 1) begin
+          key = score_key(cell_dest[p], rx_data[p][63:32]);
+          if (score_cells.exists(key)) score_cells[key]++;
+          else score_cells[key] = 1;
+          score_held[cell_dest[p]]++;
+        end
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        if (tx_valid[o] && tx_first[o]) begin
+          check(score_beat[o] == 0 || score_beat[o] == BEATS,
+                $sformatf("output %0d: a cell starts after %0d beats of the one before", o, score_beat[o]));
+          score_beat[o] = 0;
+          score_started[o]++;
+          score_tag[o] = tx_data[o][63:32];
+          key = score_key(o, score_tag[o]);
+          if (score_cells.exists(key)) begin
+            score_held[o]--;
+            if (--score_cells[key] == 0) score_cells.delete(key);
+          end else begin
+            score_errors++;
+            check(1'b0, $sformatf("output %0d: cell with tag %0d is not held for it, so a row was lost or sent twice",
+                                  o, score_tag[o]));
+          end
+        end
+        if (tx_valid[o]) begin
+          if (score_beat[o] >= BEATS || tx_class[o] != 2'd0 ||
+              tx_data[o] != {32'(score_tag[o]), 29'd0, 3'(score_beat[o])}) begin
+            score_errors++;
+            check(1'b0, $sformatf("output %0d: beat %0d reads %h class %0d, expected %h class 0", o, score_beat[o],
+                                  tx_data[o], tx_class[o], {32'(score_tag[o]), 29'd0, 3'(score_beat[o])}));
+          end
+          score_beat[o]++;
+        end else begin
+          check(score_beat[o] == 0 || score_beat[o] == BEATS,
+                $sformatf("output %0d: tx_valid low after %0d beats", o, score_beat[o]));
+        end
+      end
+    end
+  end
+
+  function automatic int cells_held();
+    int total = 0;
+    for (int o = 0; o < PORTS; o++) total += score_held[o];
+    return total;
+  endfunction
+
+  function automatic bit score_busy();
+    for (int o = 0; o < PORTS; o++) if (score_beat[o] > 0 && score_beat[o] < BEATS) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // FREE LIST COVERAGE
+  // Slice 0's bank pins show every allocation as a write and every free as a read, since no
+  // dequeue is squashed in this run. A burst counts the rows that a bank gets back from an empty
+  // list with no pop between them. The delay from its eighth row to the next pop is binned in
+  // cycles at the pins, which trail the list by a few cycles.
+  localparam int DELAY_BINS = 16;
+  logic    row_used [BANKS][ROWS];
+  int      list_rows [BANKS];
+  logic    burst_armed [BANKS];
+  int      burst_rows [BANKS];
+  longint  eighth_cycle [BANKS];
+  int      pop_delays [BANKS][DELAY_BINS];
+  realtime list_seen [BANKS];
+
+  function automatic void clear_lists();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < ROWS; r++) row_used[b][r] = 1'b0;
+      for (int d = 0; d < DELAY_BINS; d++) pop_delays[b][d] = 0;
+      list_rows[b] = 0;
+      burst_armed[b] = 1'b1;
+      burst_rows[b] = 0;
+      list_seen[b] = qm_fault_pkg::pins_time[b];
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    int row;
+    if (score_on) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (qm_fault_pkg::pins_time[b] != list_seen[b]) begin
+          list_seen[b] = qm_fault_pkg::pins_time[b];
+          row = qm_fault_pkg::pins_row[b];
+          if (!qm_fault_pkg::pins_we[b]) begin
+            list_rows[b]++;
+            if (burst_armed[b]) begin
+              burst_rows[b]++;
+              if (burst_rows[b] == 8) eighth_cycle[b] = cycle;
+            end
+          end else if (!row_used[b][row]) begin
+            row_used[b][row] = 1'b1;
+          end else begin
+            list_rows[b]--;
+            if (burst_armed[b] && burst_rows[b] >= 8)
+              pop_delays[b][(cycle - eighth_cycle[b] < DELAY_BINS) ? int'(cycle - eighth_cycle[b]) : DELAY_BINS - 1]++;
+            burst_armed[b] = list_rows[b] == 0;
+            burst_rows[b] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // FULL BUFFER
+  task automatic wait_full(input int max_cycles, input string what);
+    logic [31:0] used;
+    longint      started;
+    logic        waiting;
+    started = cycle;
+    do begin
+      wait_cycles(40);
+      register_read(REG_BUFFER_USED, used);
+      @(negedge clk);
+      waiting = 1'b1;
+      for (int p = REFILL_INPUTS; p < PORTS; p++) if (rx_ready[p]) waiting = 1'b0;
+    end while (!(used == BUFFER_ROWS && waiting) && cycle < started + max_cycles);
+    check(used == BUFFER_ROWS && waiting,
+          $sformatf("%s: BUFFER_USED %0d, inputs %0d to %0d waiting %0d after %0d cycles", what, used, REFILL_INPUTS, PORTS - 1,
+                    waiting, cycle - started));
+  endtask
+
+  // one output, or every output for -1
+  task automatic wait_drained(input int output_index, input int max_cycles, input string what);
+    longint started;
+    int     held;
+    started = cycle;
+    do begin
+      @(negedge clk);
+      held = output_index < 0 ? cells_held() : score_held[output_index];
+    end while ((held > 0 || score_busy()) && cycle < started + max_cycles);
+    check(held == 0 && !score_busy(), $sformatf("%s: %0d cells still held after %0d cycles", what, held, max_cycles));
+  endtask
+
+  // EXACT CREDITS
+  // Each output is given the credits it is owed, one a cycle while it holds fewer than
+  // CREDITS_AHEAD unused ones, so that none is left over and the count never passes 63.
+  localparam int CREDITS_AHEAD = 16;
+  int credits_owed [PORTS] = '{default: 0};
+  int credits_given [PORTS] = '{default: 0};
+
+  always @(negedge clk) begin
+    if (receivers_on) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (credits_owed[o] > 0 && credits_due[o] == 0 && credits_given[o] - score_started[o] < CREDITS_AHEAD) begin
+          credits_due[o]++;
+          credits_owed[o]--;
+          credits_given[o]++;
+        end
+      end
+    end
+  end
+
+  // Senders finish the cell they are on, and every output is owed one credit for each cell held
+  // for it or still to come.
+  task automatic drain_everything(input int max_cycles, input string what);
+    @(negedge clk);
+    for (int p = 0; p < PORTS; p++) if (cells_left[p] > 1) cells_left[p] = 1;
+    for (int o = 0; o < PORTS; o++) begin
+      receive_mode[o] = RECEIVE_NONE;
+      credits_given[o] = score_started[o];
+      credits_owed[o] = score_held[o];
+    end
+    for (int p = 0; p < PORTS; p++) credits_owed[cell_dest[p]] += cells_left[p];
+    wait_senders(max_cycles, what);
+    wait_drained(-1, max_cycles, what);
+    wait_cycles(20);
+    for (int o = 0; o < PORTS; o++) begin
+      check(credits_owed[o] == 0, $sformatf("%s: output %0d still owed %0d credits", what, o, credits_owed[o]));
+    end
+  endtask
+
+  task automatic fill_for_recycle();
+    // every never-used row once
+    for (int p = 0; p < PORTS; p++) send_cells(p, p, 0, WAITING_CELLS);
+    wait_full(3000, "recycle first fill");
+    drain_everything(3000, "recycle first drain");
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "buffer after the first drain");
+
+    // Inputs 0 to 3 send in step, so their cells are written in the same order in every
+    // group of four, and the fullest list moves round the banks in step with them. Each
+    // output then holds its 32 rows in one bank, and refills only from that bank.
+    @(negedge clk);
+    for (int p = 0; p < REFILL_INPUTS; p++) send_cells(p, p, 0, RESERVED_ROWS);
+    wait_senders(RESERVED_ROWS * BEATS + 100, "reserved rows of outputs 0 to 3");
+    wait_cycles(20);
+
+    // shared rows
+    for (int p = REFILL_INPUTS; p < PORTS; p++) send_cells(p, p, 0, WAITING_CELLS);
+    wait_full(3000, "recycle fill");
+  endtask
+
+  // DRAIN AND REFILL
+  // Inputs from REFILL_INPUTS on keep cells waiting, so only the others are waited for.
+  task automatic wait_refill(input int max_cycles, input string what);
+    longint started;
+    logic   busy;
+    started = cycle;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int p = 0; p < REFILL_INPUTS; p++) if (cells_left[p] > 0) busy = 1'b1;
+    end while (busy && cycle < started + max_cycles);
+    check(!busy, $sformatf("%s: cells still waiting at inputs 0 to %0d after %0d cycles", what, REFILL_INPUTS - 1, max_cycles));
+  endtask
+
+  // The output is given enough credits to drain a few cells past the offset, and the cells it
+  // keeps stay queued ahead of the refill.
+  task automatic recycle_trial(input int output_index, input int offset);
+    longint started;
+    int     credits;
+    int     sent;
+    int     refill;
+    credits = offset / BEATS + EXTRA_CREDITS;
+    if (credits > DRAIN_CREDITS) credits = DRAIN_CREDITS;
+    sent = score_started[output_index] + credits;
+    @(negedge clk);
+    started = cycle;
+    set_receiver(output_index, RECEIVE_NONE, credits);
+    wait_until_cycle(started + offset);
+    send_cells(0, output_index, 0, 1);
+    wait_cycles(BEATS + 4);
+    while ((score_started[output_index] < sent || score_busy()) && cycle < started + DRAIN_CREDITS * BEATS + 200) @(negedge clk);
+    check(score_started[output_index] == sent && !score_busy(),
+          $sformatf("recycle drain of output %0d at offset %0d: %0d of %0d cells sent", output_index, offset,
+                    score_started[output_index] - sent + credits, credits));
+    wait_cycles(8);
+
+    refill = RESERVED_ROWS - score_held[output_index];
+    for (int p = 0; p < REFILL_INPUTS; p++) send_cells(p, output_index, 0, (refill + p) / REFILL_INPUTS);
+    wait_refill(refill / REFILL_INPUTS * BEATS + 100,
+                $sformatf("recycle refill of output %0d at offset %0d", output_index, offset));
+  endtask
+
+  task automatic run_recycle();
+    logic [31:0] data;
+    int    total;
+    string line;
+    watchdog_cycles = 600000;
+    clear_score();
+    clear_lists();
+    score_on = 1'b1;
+    start_receivers();
+    wait_cycles(10);
+
+    fill_for_recycle();
+    for (int offset = offset_first; offset <= offset_last; offset++) begin
+      for (int o = 0; o < REFILL_INPUTS; o++) recycle_trial(o, offset);
+      wait_cycles(16);
+      register_read(REG_BUFFER_USED, data);
+      check(data == BUFFER_ROWS, $sformatf("recycle refill at offset %0d: BUFFER_USED reads %0d", offset, data));
+    end
+
+    // everything out
+    drain_everything(3000, "recycle final drain");
+    stop_receivers();
+    check(score_cells.num() == 0, $sformatf("recycle: %0d tags still held after the drain", score_cells.num()));
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, "buffer after the recycle run");
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after the recycle run");
+
+    // coverage
+    for (int b = 0; b < BANKS; b++) begin
+      line = "";
+      for (int d = 0; d < DELAY_BINS; d++) line = {line, $sformatf(" %0d", pop_delays[b][d])};
+      $display("recycle: bank %0d, pops by cycles after an eighth returned row at the pins, 0 to %0d and more:%s", b,
+               DELAY_BINS - 1, line);
+      if (offset_first == 0 && offset_last >= 279) begin
+        for (int d = 1; d < NEAR_CYCLES; d++) begin
+          check(pop_delays[b][d] > 0,
+                $sformatf("recycle set-up: bank %0d never popped %0d cycles after an eighth returned row", b, d));
+        end
+      end
+    end
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += cells_in[p];
+    $display("recycle: offsets %0d to %0d on outputs 0 to %0d, %0d cells, %0d data errors", offset_first, offset_last,
+             REFILL_INPUTS - 1, total, score_errors);
+    score_on = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] data;
@@ -932,6 +1463,7 @@ module qm_directed_tb;
       "banks": watchdog_cycles = 50000;
       "full": watchdog_cycles = 30000;
       "order": watchdog_cycles = 5000;
+      "sharing": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     for (int p = 0; p < PORTS; p++) begin
@@ -940,6 +1472,7 @@ module qm_directed_tb;
       cell_class[p] = 0;
       beat[p] = 0;
       cell_tag[p] = 0;
+      cells_in[p] = 0;
     end
     for (int q = 0; q < QUEUES; q++) cells_out[q] = 0;
     for (int b = 0; b < DATA_BANKS; b++) clear_monitor(b);
@@ -964,6 +1497,8 @@ module qm_directed_tb;
       "banks": run_banks();
       "full": run_full();
       "order": run_order();
+      "sharing": run_sharing();
+      "recycle": run_recycle();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
