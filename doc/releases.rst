@@ -30,6 +30,28 @@ those databases.
      - ``4d0bde0``
      - ``runs/closure.rst``
 
+Release 1.6
+-----------
+
+Release 1.6 is revision 0x04, laid out anew at both levels. Its closure run, ``make signoff``
+with ``--record`` from a fresh clone of ``f6dffee`` with an empty ``build/``, gave SIGNOFF PASS
+on both levels with every own check (``runs/closure_1_6.rst``).
+
+What changed from release 1.5:
+
+- The write arbiter keeps one round-robin start for each set of ports that wait for the same rows:
+  one for each output over its own ports, moved only by that output's writes, one over the
+  outputs, and one over the outputs that hold all their reserved rows, moved only by writes of
+  shared rows. Inputs that wait for the rows of one output take them in turn behind two inputs
+  whose cells complete at the same edges too (139 of 834 rows each in the second pass of the
+  bench's ``fairness`` test), and outputs that hold all their reserved rows take the shared rows
+  that come free in turn. Every other figure of the bench is release 1.5's.
+- ``ID`` reads 0x4B514D04. No spare cell is in use.
+- The directed bench has two new runs: ``sharing``, on the shared rows of two hot outputs, and
+  ``recycle``, on rows that pile up in one bank's free list and are taken again at once.
+- The interface's register table gives ``ID``'s reset value as 0x4B514D04. It had kept
+  revision 0x02's value in release 1.5.
+
 Release 1.5
 -----------
 
@@ -44,8 +66,12 @@ What changed from release 1.4:
 
 - The write arbiter's round-robin start moves past the port that it takes only when another port
   asked in the same cycle. Inputs that wait for the rows of one output take the rows that it frees
-  in turn (119 or 120 of 835 each in the bench's ``fairness`` test), where one input could take
-  nearly all of them before. Every figure of the bench is release 1.4's.
+  in turn while one other input writes alone between those rows (119 or 120 of 835 each in the
+  first pass of the bench's ``fairness`` test), where one input could take nearly all of them
+  before. Behind two inputs whose cells complete at the same edges they still do not: the inputs
+  just after those two in index order take nearly all of the rows (833, 416, 2, 0, 0, 0, 833 and
+  416 of 835 to inputs 0 to 7, with busy inputs 6 and 0), which release 1.6 mends. Every other
+  figure of the bench is release 1.4's.
 - Revision 0x02's changes are in the RTL, and ``ID`` reads 0x4B514D03. A data bank's BIST stops
   at its first mismatch and ``STATUS`` bit 9, ``DROP_SEEN``, reads 1 exactly when ``DROP_COUNT``
   is not 0, as in revision 0x02. No spare cell is in use.
