@@ -11,6 +11,9 @@ those databases.
    * - release
      - commit
      - closure run
+   * - 1.6
+     - ``414f18c``
+     - ``runs/closure_1_6.rst``
    * - 1.5
      - ``8eb6608``
      - ``runs/closure_1_5.rst``
@@ -33,9 +36,12 @@ those databases.
 Release 1.6
 -----------
 
-Release 1.6 is revision 0x04, laid out anew at both levels. Its closure run, ``make signoff``
-with ``--record`` from a fresh clone of ``f6dffee`` with an empty ``build/``, gave SIGNOFF PASS
-on both levels with every own check (``runs/closure_1_6.rst``).
+Release 1.6 is revision 0x04 at commit ``414f18c``, laid out anew at both levels. Its closure
+run, ``make signoff`` with ``--record`` from a fresh clone of ``f6dffee`` with an empty
+``build/``, gave SIGNOFF PASS on both levels with every own check. At the commit of record
+``signoff run --release`` passed on both levels, the hand-off was written in that clone with a
+manifest naming the commit without local changes, and CI passed in a fresh clone
+(``runs/closure_1_6.rst``).
 
 What changed from release 1.5:
 
