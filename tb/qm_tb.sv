@@ -2009,9 +2009,79 @@ module qm_tb;
     wait_drain(12000, "fairness");
   endtask
 
+  // A hot output without credits takes its reserved rows and the whole shared pool, 100 cells from
+  // each input. Six inputs then send back to back to their own outputs, at six of every eight
+  // edges, in the order of those outputs after output o, so that each of their cells that meets
+  // one of o's comes just after a write of an output before it. Input o sends to output o, which
+  // returns no credit, and o must still take its last reserved row.
+  task automatic last_row_pass();
+    int o;
+    int hot;
+    int slot;
+    int p;
+    int phase [6];
+    longint first_due;
+    logic [31:0] used;
+    logic [31:0] count;
+    main_reset(8, 1'b0);
+    phase = '{1, 2, 4, 5, 6, 0};
+    o = rnd_range(RNG_TEST, 0, PORTS - 1);
+    hot = (o + rnd_range(RNG_TEST, 1, PORTS - 1)) % PORTS;
+    set_receivers(RCV_AT_ONCE, 16);
+    set_receiver(hot, RCV_MANUAL, 0);
+    set_receiver(o, RCV_MANUAL, 0);
+    announce_credits();
+    /* verilator unroll_disable */
+    for (int source = 0; source < PORTS; source++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < (RESERVED_ROWS + SHARED_ROWS) / PORTS; i++) begin
+        void'(queue_cell(source, hot, 0));
+      end
+    end
+    wait_cycles(1500);
+    reg_read(REG_BUFFER_USED, used);
+    if (used != 32'(RESERVED_ROWS + SHARED_ROWS)) begin
+      fail($sformatf("last row: %0d rows in use after the hot output's cells", used));
+    end
+
+    first_due = ((cycle + 64) / 8) * 8;
+    slot = 0;
+    /* verilator unroll_disable */
+    for (int k = 1; k < PORTS; k++) begin
+      p = (o + k) % PORTS;
+      if (p != hot) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 400; i++) begin
+          void'(queue_cell(p, p, 0, 0, first_due + phase[slot] + 8 * i));
+        end
+        slot++;
+      end
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_cell(o, o, 0, 0, first_due + 2 + 8 * i));
+    end
+    wait_cycles(3000);
+    reg_read(REG_QUEUE_BASE + 16'(16 * o), count);
+    $display("last row: output %0d, hot output %0d, queue %0d holds %0d cells", o, hot, 4 * o, count[10:0]);
+    if (count[10:0] != 11'(RESERVED_ROWS)) begin
+      fail($sformatf("last row: output %0d holds %0d rows with a cell of input %0d staged for it and its reserved row free",
+                     o, count[10:0], o));
+    end
+
+    // every accepted cell leaves
+    stop_senders();
+    set_receiver(hot, RCV_AT_ONCE, 16);
+    give_credits(hot, 16);
+    set_receiver(o, RCV_AT_ONCE, 16);
+    give_credits(o, 16);
+    wait_drain(12000, "last row");
+  endtask
+
   task automatic test_fairness();
     fairness_pass(1);
     fairness_pass(2);
+    last_row_pass();
   endtask
 
   // TEST: REQUESTS THAT MEET
