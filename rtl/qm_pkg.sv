@@ -63,7 +63,7 @@ package qm_pkg;
   parameter logic [15:0] REG_QUEUE_BASE  = 16'h0200;  // + 4 * queue
   parameter logic [15:0] REG_CREDIT_BASE = 16'h0300;  // + 4 * output
 
-  parameter logic [31:0] ID_VALUE = 32'h4B51_4D04;
+  parameter logic [31:0] ID_VALUE = 32'h4B51_4D05;
 
   // STATUS bits
   parameter int ST_REINIT_BUSY = 0;

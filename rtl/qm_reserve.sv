@@ -94,8 +94,9 @@ module qm_reserve
 
   // ADMISSION
   // The write of this cycle is not known in time, so every output that is allowed now is
-  // assumed to take a row. A flag can thus drop for one cycle near a limit, after which the
-  // outputs that were assumed drop out and the flags become exact again.
+  // assumed to take a row. Near a limit, an output that is allowed and not written therefore
+  // loses its flag for the next cycle and regains it in the cycle after, for as long as it
+  // waits. The write arbiter keeps such an output's place in turn.
   logic [PORTS-1:0][1:0]         held_step;      // rows gained at worst, plus one
   logic [PORTS-1:0]              held_ok;
   logic [PORTS-1:0]              over_after;     // held at or above the reservation, last write in

@@ -40,6 +40,7 @@ module qm_write_arb
   logic [PORTS-1:0][PORT_W-1:0]   port_start_q;    // by output: first port in round-robin order
   logic [PORT_W-1:0]              output_start_q;  // first output in round-robin order
   logic [PORT_W-1:0]              shared_start_q;  // first output for a shared row
+  logic [PORTS-1:0]               waited_q;        // asked in the last cycle and not written
   logic [BANK_W-1:0]              bank_turn_q;     // first bank on equal counts
 
   logic [BANKS-1:0][BANKS-1:0]    prefer_q;        // bank a beats bank b, by free rows and then by turn
@@ -57,11 +58,14 @@ module qm_write_arb
   logic [PORTS-1:0]               output_asks;
   logic [PORTS-1:0][PORTS-1:0]    port_first;      // by output, the port its round robin takes
   logic [PORTS-1:0]               output_first;
+  logic [PORTS-1:0]               order_first;     // first output asking or waiting
+  logic                           order_held;
+  logic [PORT_W-1:0]              order_index;
+  logic [PORTS-1:0]               output_written;
   logic [PORTS-1:0]               shared_first;
   logic                           shared_turn;
   logic [PORTS-1:0]               output_taken;
   logic [PORT_W-1:0]              output_index;
-  logic [PORT_W-1:0]              first_index;
   logic [PORTS-1:0]               write_taken;
   logic [PORTS-1:0]               drop_taken;
   logic [PORT_W-1:0]              port;
@@ -162,12 +166,13 @@ module qm_write_arb
 
   // ROUND ROBIN OF WRITES
   // Ports ask only while their output may take a row, so a start that any write moved could pass
-  // a waiting port at writes for which it could not ask. Each start therefore orders the ports or
-  // outputs that wait for the same rows, and moves only at writes of those rows. Each output has
-  // a start over its own ports. The outputs asking are taken from a start over outputs that
-  // moves at every write, since an output that loses keeps its reserved rows. When the output it
-  // gives holds all of them, the shared row goes to the next output of those that hold all theirs,
-  // from a start that moves only at writes of shared rows.
+  // a waiting port at writes for which it could not ask. Each output has a start over its own
+  // ports, moved only at that output's writes. The outputs asking are taken from a start over
+  // outputs that moves at every write. An output that asked and was not written cannot ask in
+  // the next cycle if the admission flags assumed its write, so the start over outputs stops at
+  // it in that cycle instead of passing it. When the output given holds all its reserved rows, the
+  // shared row goes to the next output of those that hold all theirs, from a start that moves only
+  // at writes of shared rows, at which all of them ask.
   function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request,
                                                    input logic [PORT_W-1:0] start);
     logic [PORTS-1:0] first_upper;
@@ -194,16 +199,19 @@ module qm_write_arb
       port_first[o] = round_robin(asks_for[o], port_start_q[o]);
     end
     output_first = round_robin(output_asks, output_start_q);
+    order_first = round_robin(output_asks | waited_q, output_start_q);
+    order_held = |(order_first & ~output_asks);
     shared_first = round_robin(output_asks & reserve_full, shared_start_q);
     shared_turn = |(output_first & reserve_full);
     output_taken = shared_turn ? shared_first : output_first;
+    output_written = output_taken & {PORTS{write_open}};
     write_taken = '0;
     output_index = '0;
-    first_index = '0;
+    order_index = '0;
     for (int o = 0; o < PORTS; o++) begin
-      write_taken = write_taken | ({PORTS{output_taken[o] && write_open}} & port_first[o]);
+      write_taken = write_taken | ({PORTS{output_written[o]}} & port_first[o]);
       output_index = output_index | ({PORT_W{output_taken[o]}} & PORT_W'(o));
-      first_index = first_index | ({PORT_W{output_first[o]}} & PORT_W'(o));
+      order_index = order_index | ({PORT_W{order_first[o]}} & PORT_W'(o));
     end
   end
 
@@ -268,11 +276,13 @@ module qm_write_arb
       port_start_q <= '0;
       output_start_q <= '0;
       shared_start_q <= '0;
+      waited_q <= '0;
       bank_turn_q <= '0;
     end else begin
+      waited_q <= output_asks & ~output_written;
       if (wr_en) begin
         port_start_q[output_index] <= port + 3'd1;
-        output_start_q <= first_index + 3'd1;
+        output_start_q <= order_held ? order_index : order_index + 3'd1;
       end
       if (wr_en && shared_turn) begin
         shared_start_q <= output_index + 3'd1;

@@ -5,7 +5,7 @@ module qm_directed_tb;
   import qm_pkg::*;
 
   // EXPECTED VALUES
-  localparam logic [31:0] REVISION_ID = 32'h4B51_4D04;
+  localparam logic [31:0] REVISION_ID = 32'h4B51_4D05;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
   localparam int DROP_SEEN = 9;                      // STATUS bit
   localparam int DATA_BANKS = SLICES * BANKS;
