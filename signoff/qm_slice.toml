@@ -40,4 +40,4 @@ files = [
   "tb/models/fakeregfile_64x64.sv",
   "tb/qm_directed_tb.sv",
 ]
-plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order", "+test=sharing", "+test=recycle"]
+plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order", "+test=sharing", "+test=recycle", "+test=lastshared"]

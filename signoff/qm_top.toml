@@ -20,4 +20,4 @@ gds = "$top_layout/13_final.gds"
 [[extra_bench]]
 top = "qm_directed_tb"
 files = ["tb/qm_directed_tb.sv"]
-plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order", "+test=sharing", "+test=recycle"]
+plusargs = ["+test=drop", "+test=banks", "+test=full", "+test=order", "+test=sharing", "+test=recycle", "+test=lastshared"]

@@ -218,6 +218,7 @@ module qm_directed_tb;
   int          beat [PORTS];
   int unsigned cell_tag [PORTS];
   int unsigned next_tag = 0;
+  int          cell_phase [PORTS];                   // edge modulo BEATS of each first beat, -1 for any
   int          cells_in [PORTS];                     // accepted, by input
   int          cells_out [QUEUES];
 
@@ -237,8 +238,8 @@ module qm_directed_tb;
     end
     #(clk_period / 4.0);
     for (int p = 0; p < PORTS; p++) begin
-      rx_valid[p] = cells_left[p] > 0;
-      rx_first[p] = cells_left[p] > 0 && beat[p] == 0;
+      rx_valid[p] = cells_left[p] > 0 && (beat[p] != 0 || cell_phase[p] < 0 || (cycle + 1) % BEATS == cell_phase[p]);
+      rx_first[p] = rx_valid[p] && beat[p] == 0;
       rx_data[p] = {32'(cell_tag[p]), 29'd0, 3'(beat[p])};
       rx_dest[p] = 3'(cell_dest[p]);
       rx_class[p] = 2'(cell_class[p]);
@@ -255,6 +256,14 @@ module qm_directed_tb;
     cell_dest[port] = dest;
     cell_class[port] = class_index;
     cells_left[port] = count;
+    cell_phase[port] = -1;
+  endfunction
+
+  // first beats only at edges equal to phase modulo BEATS
+  function automatic void send_paced(input int port, input int dest, input int class_index, input int count,
+                                     input int phase);
+    send_cells(port, dest, class_index, count);
+    cell_phase[port] = phase % BEATS;
   endfunction
 
   function automatic bit senders_busy();
@@ -1455,6 +1464,121 @@ module qm_directed_tb;
     score_on = 1'b0;
   endtask
 
+  // LAST SHARED ROW
+  // Hot output H holds its reserved rows and the whole shared pool, and output W its reserved rows,
+  // neither with a credit. The six other inputs send back to back to their own outputs, with first
+  // beats at six fixed edges of every eight in the order of their outputs after W, and input W
+  // sends to W at the second of those edges. One credit to H then frees one shared row, and W must
+  // take it while the six keep writing their reserved rows. Pair i has its credit counted at edge
+  // i of the eight, to place the row's free at a different point of the six writes in each pair.
+  localparam int LAST_PAIRS = 8;
+  localparam int LAST_LEAD = 400;                    // cycles of paced traffic before the credit
+  localparam int LAST_WINDOW = 2000;                 // cycles from the credit to the reads
+  localparam int WAITING_PHASE = 2;                  // the edge of the second of the six
+
+  task automatic last_shared_pair(input int waiting, input int hot, input int credit_edge);
+    int          phase [PORTS - 2];
+    int          slot;
+    int          port;
+    int          taken [PORTS];
+    int          waiting_rows;
+    int          hot_rows;
+    logic [31:0] used;
+    logic        ready;
+    string       pair;
+    string       schedule;
+    string       counts;
+    phase = '{1, 2, 4, 5, 6, 8};
+    pair = $sformatf("W=%0d H=%0d credit@%0d", waiting, hot, credit_edge);
+
+    // fresh block, no credits
+    stop_receivers();
+    main_reset();
+    clear_score();
+    clear_lists();
+    start_receivers();
+    score_on = 1'b1;
+
+    // pool to H, reserved rows to W
+    for (int p = 0; p < PORTS; p++) send_cells(p, hot, 0, (RESERVED_ROWS + SHARED_ROWS) / PORTS);
+    wait_senders((RESERVED_ROWS + SHARED_ROWS) / PORTS * BEATS + 200, $sformatf("lastshared fill of H, %s", pair));
+    wait_cycles(30);
+    send_cells(waiting, waiting, 0, RESERVED_ROWS);
+    wait_senders(RESERVED_ROWS * BEATS + 100, $sformatf("lastshared reserved rows of W, %s", pair));
+    wait_cycles(30);
+    expect_register(REG_BUFFER_USED, 32'(2 * RESERVED_ROWS + SHARED_ROWS), 32'hFFFF_FFFF,
+                    $sformatf("lastshared set-up, %s", pair));
+
+    // paced traffic
+    @(negedge clk);
+    slot = 0;
+    schedule = "";
+    for (int k = 1; k < PORTS; k++) begin
+      port = (waiting + k) % PORTS;
+      if (port != hot) begin
+        set_receiver(port, RECEIVE_AT_ONCE, 16);
+        send_paced(port, port, 0, ENDLESS, phase[slot]);
+        schedule = {schedule, $sformatf(" %0d@%0d", port, phase[slot] % BEATS)};
+        slot++;
+      end
+    end
+    send_paced(waiting, waiting, 0, ENDLESS, WAITING_PHASE);
+    wait_cycles(LAST_LEAD);
+
+    // one shared row comes free
+    do @(negedge clk); while ((cycle + 1) % BEATS != credit_edge);
+    for (int p = 0; p < PORTS; p++) taken[p] = cells_in[p];
+    set_receiver(hot, RECEIVE_NONE, 1);
+    wait_cycles(LAST_WINDOW);
+    read_rows(waiting, waiting_rows);
+    read_rows(hot, hot_rows);
+    register_read(REG_BUFFER_USED, used);
+    @(negedge clk);
+    ready = rx_ready[waiting];
+    counts = "";
+    for (int p = 0; p < PORTS; p++) begin
+      taken[p] = cells_in[p] - taken[p];
+      counts = {counts, $sformatf(" %0d", taken[p])};
+    end
+    $display("lastshared: %s, first beats (input@edge mod %0d)%s and %0d@%0d, W held %0d rows and H %0d rows %0d cycles after H's credit, BUFFER_USED %0d, rx_ready of W %0d; cells taken by inputs 0 to 7:%s",
+             pair, BEATS, schedule, waiting, WAITING_PHASE, waiting_rows, hot_rows, LAST_WINDOW, used, ready, counts);
+
+    // H sent one cell and the six kept pace
+    check(score_started[hot] == 1 && hot_rows == RESERVED_ROWS + SHARED_ROWS - 1,
+          $sformatf("lastshared set-up, %s: H sent %0d cells and holds %0d rows, expected 1 and %0d", pair,
+                    score_started[hot], hot_rows, RESERVED_ROWS + SHARED_ROWS - 1));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != waiting && p != hot) begin
+        check(taken[p] >= LAST_WINDOW / BEATS,
+              $sformatf("lastshared set-up, %s: input %0d took %0d cells after H's credit, expected one every %0d cycles",
+                        pair, p, taken[p], BEATS));
+      end
+    end
+
+    // W takes the free shared row, then waits
+    check(waiting_rows == RESERVED_ROWS + 1,
+          $sformatf("lastshared: output W=%0d holds %0d rows %0d cycles after output H=%0d freed a shared row, expected %0d",
+                    waiting, waiting_rows, LAST_WINDOW, hot, RESERVED_ROWS + 1));
+    check(!ready, $sformatf("lastshared: input W=%0d is ready with the shared pool full again, H=%0d", waiting, hot));
+
+    // every accepted cell leaves
+    drain_everything(8000, $sformatf("lastshared drain, %s", pair));
+    check(score_cells.num() == 0, $sformatf("lastshared, %s: %0d tags still held after the drain", pair, score_cells.num()));
+    expect_register(REG_BUFFER_USED, 32'd0, 32'hFFFF_FFFF, $sformatf("buffer after the lastshared drain, %s", pair));
+    expect_register(REG_STATUS, STATUS_RESET, 32'hFFFF_FFFF, $sformatf("STATUS after the lastshared drain, %s", pair));
+    score_on = 1'b0;
+    stop_receivers();
+  endtask
+
+  // every output as W, H one to seven outputs after it
+  task automatic run_lastshared();
+    int waiting [LAST_PAIRS];
+    int hot [LAST_PAIRS];
+    waiting = '{6, 1, 3, 5, 0, 2, 4, 7};
+    hot = '{4, 2, 7, 0, 2, 7, 3, 5};
+    for (int i = 0; i < LAST_PAIRS; i++) last_shared_pair(waiting[i], hot[i], i);
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] data;
@@ -1464,6 +1588,7 @@ module qm_directed_tb;
       "full": watchdog_cycles = 30000;
       "order": watchdog_cycles = 5000;
       "sharing": watchdog_cycles = 40000;
+      "lastshared": watchdog_cycles = 120000;
       default: watchdog_cycles = 30000;
     endcase
     for (int p = 0; p < PORTS; p++) begin
@@ -1472,6 +1597,7 @@ module qm_directed_tb;
       cell_class[p] = 0;
       beat[p] = 0;
       cell_tag[p] = 0;
+      cell_phase[p] = -1;
       cells_in[p] = 0;
     end
     for (int q = 0; q < QUEUES; q++) cells_out[q] = 0;
@@ -1499,6 +1625,7 @@ module qm_directed_tb;
       "order": run_order();
       "sharing": run_sharing();
       "recycle": run_recycle();
+      "lastshared": run_lastshared();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
