@@ -4,7 +4,7 @@ Kavieng-QM interface
 Kavieng-QM is the shared-buffer queue manager of one switch port group. It takes cells from eight
 ingress ports, holds them in a buffer of 1,024 cells as 32 queues (four classes for each of eight
 outputs) and sends them to eight egress ports. This note gives what is seen at the ports and the
-registers of ``qm_top`` in revision 0x04, which is release 1.6. All timing is in cycles of
+registers of ``qm_top`` in revision 0x05, which is release 1.7. All timing is in cycles of
 ``clk`` (937.5 MHz) unless ``reg_clk`` is named.
 
 Ports
@@ -264,7 +264,7 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4B514D04
+     - 0x4B514D05
      - bits 31:8 block identifier 0x4B514D, bits 7:0 ``REVISION``
    * - 0x0004
      - ``CONTROL``
@@ -324,7 +324,7 @@ Registers
 
 Bits not listed read as 0 and ignore writes.
 
-``REVISION`` is 0x04. Each of its bits is driven by one of a pair of tie cells, so that a change
+``REVISION`` is 0x05. Each of its bits is driven by one of a pair of tie cells, so that a change
 in metal alone can set any revision (Kavieng-QM specification, "Spare cells"). Earlier revisions
 are listed under "Revisions" below.
 
@@ -689,9 +689,11 @@ Revisions
 Revision 0x01 is release 1.3. Revision 0x02, release 1.4, was made from it in metal alone.
 Revision 0x03, release 1.5, is laid out anew from RTL that holds revision 0x02's changes and a
 first change of the write arbiter's order. Revision 0x04, release 1.6, is laid out anew with the
-arbiter's order kept by output and by shared row ("Ingress", "Ordering and integrity"). The ports,
-their timing and every register not listed below are the same in all four, and the reset value of
-``STATUS`` stays 0x2.
+arbiter's order kept by output and by shared row ("Ingress", "Ordering and integrity"). Revision
+0x05, release 1.7, is laid out anew with an arbiter whose order over outputs keeps the place of an
+output that waits at its last reserved row or at the last free shared row. The ports, their timing
+and every register not listed below are the same in all five, and the reset value of ``STATUS``
+stays 0x2.
 
 .. list-table::
    :header-rows: 1
@@ -701,14 +703,17 @@ their timing and every register not listed below are the same in all four, and t
      - revision 0x02
      - revision 0x03
      - revision 0x04
+     - revision 0x05
    * - ``ID``
      - 0x4B514D01
      - 0x4B514D02
      - 0x4B514D03
      - 0x4B514D04
+     - 0x4B514D05
    * - ``STATUS`` bit 9, ``DROP_SEEN`` (RO)
      - reads 0
      - reads 1 exactly when ``DROP_COUNT`` is not 0
+     - as revision 0x02
      - as revision 0x02
      - as revision 0x02
    * - ``BIST[i]`` of a data bank (i = 0 to 15), a test that finds a mismatch
@@ -716,8 +721,10 @@ their timing and every register not listed below are the same in all four, and t
      - stops early with the same result and frees the bank for a new start
      - as revision 0x02
      - as revision 0x02
+     - as revision 0x02
    * - ``BIST[i]`` of the other macros (i = 16 to 23), and every passing test
      - as specified
+     - unchanged, cycle for cycle
      - unchanged, cycle for cycle
      - unchanged, cycle for cycle
      - unchanged, cycle for cycle
@@ -727,8 +734,24 @@ their timing and every register not listed below are the same in all four, and t
      - take them in turn while one other input writes alone between those rows, but the inputs
        after two that write at the same edges can take nearly all of them
      - take the rows it frees in turn
+     - as revision 0x04
    * - outputs that hold all their reserved rows ("Ingress")
      - one of them can take nearly all the shared rows that come free
      - as revision 0x01
      - as revision 0x01
      - take the shared rows that come free in turn
+     - as revision 0x04
+   * - an output at its last reserved row while six other outputs write on fixed edges
+       ("Ordering and integrity")
+     - can wait without end
+     - as revision 0x01
+     - takes it
+     - can wait without end
+     - takes it
+   * - an output that holds all its reserved rows as one shared row comes free, while six other
+       outputs write on fixed edges ("Ingress")
+     - can wait without end
+     - as revision 0x01
+     - takes it
+     - can wait without end
+     - takes it

@@ -175,18 +175,25 @@ Write
 
 A round-robin arbiter picks one port with a complete staged cell in each cycle. The cell's queue
 is checked (a failed queue drops it) and its output's reservation (32 rows, then the shared pool).
-The arbiter keeps one round-robin start for each set of ports that wait for the same rows, and a
-start moves only at writes of those rows, in which every port of the set that waits was asking:
+A port asks only while its output may take a row. The admission flags are registered, and they
+count a write in the current cycle for every output allowed in it, so an output at its last
+reserved row, or at the last free shared row, that asks and is not written cannot ask in the next
+cycle. It asks in alternate cycles for as long as it waits. The arbiter keeps three kinds of
+round-robin start:
 
 - Each output orders the ports whose cell goes to it from a start of its own, which moves past
-  the port taken at each write to that output. Ports that wait for one output thus take the rows
-  that it frees in turn.
+  the port taken at each write to that output. Ports that wait for one output ask together, so
+  they take the rows that it frees in turn.
 - The outputs with a port asking are ordered from a start over the outputs, which moves past the
-  output it gives at each write. An output that waits with a reserved row keeps that row, since no
-  other output can take it, so it is given within eight writes.
+  output it gives at each write. An output that asked in the last cycle and was not written
+  counts as asking for this start, so at a write the start stops at it instead of passing it.
+  The start thus never passes an output that waits with a reserved row, which no other output can
+  take, and it comes to that output once each output ahead of it has had its turn or stopped
+  asking.
 - When that output holds all its reserved rows, the write takes a shared row, and the output
   that gets it is the next, from a third start, of those that hold all their reserved rows and
-  have a port asking. That start moves only at writes of shared rows, so these outputs take the
+  have a port asking. That start moves only at writes of shared rows. These outputs share the
+  pool's flag, so each of them with a cell staged asks at every such write, and they take the
   shared rows that come free in turn.
 
 The top allocates a row in a bank that the read of the same cycle does not use and that has a
