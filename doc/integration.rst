@@ -8,8 +8,8 @@ notes give what the chip must provide at the block's boundary and what it must k
 the block. Ports, registers and their behaviour are specified in ``doc/interface.rst``, and the
 port budgets are derived in ``doc/budgets.rst``.
 
-The figures come from the release 1.6 closure run (``runs/closure_1_6.rst``): both levels built
-from RTL to GDS in a fresh clone of commit ``f6dffee``, and the whole sign-off run of each level
+The figures come from the release 1.7 closure run (``runs/closure_1_7.rst``): both levels built
+from RTL to GDS in a fresh clone of commit ``20526bd``, and the whole sign-off run of each level
 on them, unless a figure names another run record in ``runs/``. Both levels sign off.
 
 Outline and pins
@@ -172,32 +172,32 @@ any phase between them. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` a
      - limit
      - record
    * - insertion delay, latest sink, flat at SS
-     - 391.5 ps
+     - 385.0 ps
      - 595 ps
-     - ``runs/closure_1_6.rst``
-   * - skew over 35,004 sinks, flat
-     - 65.8 ps at SS, 60.6 ps at FF
+     - ``runs/closure_1_7.rst``
+   * - skew over 35,012 sinks, flat
+     - 50.7 ps at SS, 52.8 ps at FF
      - 100 ps
-     - ``runs/closure_1_6.rst``
+     - ``runs/closure_1_7.rst``
    * - top tree, ``clk`` pin to the slice clock pins
-     - 164.2 ps
+     - 169.5 ps
      - 300 ps
-     - ``runs/closure_1_6.rst``
+     - ``runs/closure_1_7.rst``
    * - slice tree
-     - 219.0 ps
+     - 216.8 ps
      - 250 ps
-     - ``runs/closure_1_6.rst``
+     - ``runs/closure_1_7.rst``
    * - mean arrival at the top's port registers, ``clk``
-     - 351.0 ps at SS, 210.0 ps at FF
+     - 355.4 ps at SS, 212.5 ps at FF
      -
-     - top sign-off report, ``runs/closure_1_6.rst``
+     - top sign-off report, ``runs/closure_1_7.rst``
    * - mean arrival at the top's port registers, ``reg_clk``
-     - 56.2 ps at SS
+     - 58.6 ps at SS
      -
-     - top sign-off report, ``runs/closure_1_6.rst``
+     - top sign-off report, ``runs/closure_1_7.rst``
 
 Because every port delay counts from the mean register arrival, the chip's registers on the other
-side of the ports must be clocked with the same insertion, about 351 ps at SS and 210 ps at FF
+side of the ports must be clocked with the same insertion, about 355 ps at SS and 213 ps at FF
 after the block's ``clk`` pin, or the difference must be taken out of the port budgets. The
 595 ps limit and every figure above count from the block's ``clk`` pin, so the chip's own tree up
 to the pin is not part of them.
@@ -276,8 +276,8 @@ IR drop
 Static IR drop may take 3% of the supply on each rail over both levels together. The slice's
 share is 0.8%. The top's own cells see only the top's drop, limited to 3.0%; a cell of a slice sees
 the top's drop at the slice's power pins plus the slice's own, which the project's check ``ir_sum``
-holds to 3.0%. Figures are at the workload of record (below), from the release 1.6 closure run
-(``runs/closure_1_6.rst``).
+holds to 3.0%. Figures are at the workload of record (below), from the release 1.7 closure run
+(``runs/closure_1_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ holds to 3.0%. Figures are at the workload of record (below), from the release 1
      - 2.10% / 1.88%
    * - a cell of a slice (``ir_sum``)
      - 3.0%
-     - 2.57%
+     - 2.56%
      - 2.34%
      - 2.68% / 2.34%
 
@@ -312,9 +312,9 @@ The workload of record is the bench run ``sustained`` from the time its queues s
 its held traffic (1.40 to 21.65 us), the heaviest traffic that can last: every input at line rate
 with a queue standing at every output. The buffer banks are then accessed in 20.8% of cycles, the
 pointer register files in 41.7% and the free lists in 2.6%, for reads and writes alike
-(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 216.8 mW
+(``runs/qm_top_power.rst``). The chip's own IR run must assume at least that load, and 216.9 mW
 for the block at TT on the macro models, of which each slice draws 43.65 mW and the top's own
-cells 22.21 mW. At release 1.0's workload, at which no queue holds more than one cell, the
+cells 22.33 mW. At release 1.0's workload, at which no queue holds more than one cell, the
 register files draw 1.66 mW of Liberty power in all against 10.06 mW at the workload of record,
 and the top's worst VDD drop moves from the slices to the pointer banks in the north strip. With a
 bump of each rail every 50 um, the register files clocked in every cycle read 2.01% and 1.35% at
@@ -365,8 +365,8 @@ The Liberty figures are those of each instance clocked in every cycle. The regis
 and write clocks pass through clock gates enabled by their enables, so at the workload of record
 they draw 10.06 mW in all (1.66 mW at release 1.0's workload), and sign-off's added figures (3 mW
 for each pointer bank and 2 mW for each free list) stand for most of their power. The block draws
-216.8 mW at the workload of record at TT, the four slices 43.65 mW each of it
-(``runs/closure_1_6.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following
+216.9 mW at the workload of record at TT, the four slices 43.65 mW each of it
+(``runs/closure_1_7.rst``; 208.7 mW and 44.03 mW at release 1.0's workload). The following
 figures rest on the macro models and are estimates:
 
 - the power of both levels;
@@ -417,16 +417,16 @@ clock, and no chain ends on the first stage of a synchronizer.
      - ``clk``
      - 608
      - no
-   * - 48, 50, 52, 54
-     - top chains 0, 2, 4, 6
-     - ``clk``
-     - 647
-     - yes
-   * - 49, 51, 53, 55, 56
-     - top chains 1, 3, 5, 7, 8
+   * - 48, 49, 51, 53, 55
+     - top chains 0, 1, 3, 5, 7
      - ``clk``
      - 648
      - no
+   * - 50, 52, 54, 56
+     - top chains 2, 4, 6, 8
+     - ``clk``
+     - 649
+     - yes
    * - 57
      - top chain 9, register port
      - ``reg_clk``

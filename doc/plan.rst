@@ -614,8 +614,8 @@ complement of what was shifted in.
 
 Each slice has twelve chains of 607 or 608 flip-flops (7,286 in all), brought to pins on its south
 edge directly above the top's ``scan_in`` and ``scan_out`` pins. Chain ``c`` stands with port
-``c`` modulo 8. The top has ten chains of its own on its north edge, nine on ``clk`` of 647 or 648
-flip-flops and the last, for the register port's ``reg_clk`` flip-flops, of 79 (5,907 in all).
+``c`` modulo 8. The top has ten chains of its own on its north edge, nine on ``clk`` of 648 or 649
+flip-flops and the last, for the register port's ``reg_clk`` flip-flops, of 79 (5,915 in all).
 Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable on ``scan_en``, and the
 layout sizes them up. The slice has 217 of them. The top has 68: one for each read and write
 clock of the eight register files (sized to ``ICGx4`` to drive the macro pin), and the rest for
@@ -683,7 +683,7 @@ north edge. Every pin is on M5 at a 0.192 um pitch. Signals route on M2 to M6.
      - 109.08 / 8
    * - routed utilization
      - 54.2%, height over width 1.49
-     - own outline check, release 1.6 closure run (``runs/closure_1_6.rst``)
+     - own outline check, release 1.7 closure run (``runs/closure_1_7.rst``)
 
 Top
 ~~~
@@ -802,11 +802,11 @@ between two neighbouring flip-flops: the spare's ``SI`` takes the first one's ou
 one's ``SI`` takes the spare's ``QN``, ``SE`` joins the nearest ``scan_en`` net, and the chain
 report grows by one. ``SDFHx1`` has only ``QN``, so the chain inverts once more past the spare.
 Revision 0x02 was made so from release 1.3, with one flip-flop at the top and, in the slice, the
-NOR2, INV, AO22, AND2, NAND2 and XNOR2 of the cluster nearest each bank engine. Releases 1.5 and
-1.6 hold that change in their RTL, so every spare is unused again. A change that forces an engine's sequencer
+NOR2, INV, AO22, AND2, NAND2 and XNOR2 of the cluster nearest each bank engine. Releases 1.5 to
+1.7 hold that change in their RTL, so every spare is unused again. A change that forces an engine's sequencer
 needs six OR-type and two AND-type gates an engine, which one cluster cannot give. That would take
 two clusters within 10 um of each bank engine, or clusters with two AO22 and two AND2 there, and the
-slice of releases 1.5 and 1.6 keeps release 1.3's clusters ("Revision 0x02", section "Spares for a later
+slice of releases 1.5 to 1.7 keeps release 1.3's clusters ("Revision 0x02", section "Spares for a later
 base").
 
 Clusters stand on a regular grid over each level's cell rows, at a pitch chosen so that no cell is
@@ -840,10 +840,10 @@ points.
      - 55, 660 (110)
    * - share of functional cells
      - 1.57% of 19,050
-     - 1.47% of 44,946
+     - 1.49% of 44,322
    * - distance to the nearest cluster, maximum and 95th percentile
      - 17.0 and 14.4 um (at most 20)
-     - 25.1 and 19.2 um (at most 30)
+     - 25.0 and 19.0 um (at most 30)
 
 The slice is hardened once, so its four instances carry the same 300 spares. The top's routes
 run through the slice channels, and the first global route of release 1.2 overflowed only at a
@@ -852,7 +852,7 @@ channels hold their input buffers, whose farthest cells lie about 34 um from any
 the 30 um distance needs one cluster in each, at mid-height, where routing was seen to close. The
 slice's utilization is 54.2% with its spares and 53.9% without, against the mission's 54%, and
 both die areas are unchanged. Figures are from the own spare distance and outline checks on the
-databases of the release 1.6 closure run (``runs/closure_1_6.rst``).
+databases of the release 1.7 closure run (``runs/closure_1_7.rst``).
 
 Clock and power
 ---------------
@@ -886,26 +886,26 @@ carries. The ECO stage delays the clock of one ingress flag (``cell_allowed`` of
      - margin
    * - insertion, flat, SS
      - 595 ps
-     - 391.5 ps (latest top register; 164.2 ps of top tree and 219.0 ps of slice tree)
-     - 203.5 ps
+     - 385.0 ps (latest sink a slice register; 169.5 ps of top tree and 216.8 ps of slice tree)
+     - 210.0 ps
    * - skew, flat
      - 100 ps
-     - 65.8 ps at SS, 60.6 ps at FF
-     - 34.2 ps
+     - 50.7 ps at SS, 52.8 ps at FF
+     - 47.2 ps
    * - top tree to the slice clock pins
      - 300 ps
-     - 164.2 ps
-     - 135.8 ps
+     - 169.5 ps
+     - 130.5 ps
    * - slice tree, in the top
      - 250 ps
-     - 219.0 ps
-     - 31.0 ps
+     - 216.8 ps
+     - 33.2 ps
    * - slice alone, insertion and skew at SS
      - 250 ps
      - 234.5 ps, 24.6 ps
      - 15.5 ps
 
-All figures come from the release 1.6 closure run (``runs/closure_1_6.rst``), the flat ones from
+All figures come from the release 1.7 closure run (``runs/closure_1_7.rst``), the flat ones from
 its own checks and the slice's own from the slice's sign-off report. The register files' clock
 gates are leaves of the top's tree, so that the tree builder balances their clock pins with the
 registers and sees their load. Hung on the built tree, as up to release 1.2, four of them slowed
@@ -962,7 +962,7 @@ routed clean but took up to 89 ps of setup at the pointer banks, so neither was 
 The top is fed at the bump sites, one bump of each rail every 100 um in both directions,
 staggered between VDD and VSS. We take the lattice with a VSS site 10 um inside the die's
 south-west corner, which puts 15 VSS and 10 VDD bumps on the die, and a bump as a 16 um pad.
-Chip integration must keep that phase. At the block's 216.8 mW at the workload of record, 310 mA
+Chip integration must keep that phase. At the block's 216.9 mW at the workload of record, 310 mA
 flow through it, or 31 mA a VDD bump and 21 mA a VSS bump.
 
 Power and drop are signed off at the workload of record: the bench run ``sustained`` from the time
@@ -979,6 +979,6 @@ about 56 mW in a band 120 um wide. The register files' whole power is their cloc
 power, so their read and write clocks are now gated by their enables, and the top's idle
 registers with them. At the workload of record the slice drops 0.46% on VDD and on VSS, the
 top 2.43% on VDD (in the north strip) and 1.88% on VSS (at ``u_slice1``), and the sum at the slices
-is 2.57% and 2.34% (release 1.6 closure run, ``runs/closure_1_6.rst``). Spreading the register files
+is 2.56% and 2.34% (release 1.7 closure run, ``runs/closure_1_7.rst``). Spreading the register files
 along the strip and a denser M7 were tried first, and both cost more setup than the design has
 (``runs/qm_top_power.rst``).

@@ -11,6 +11,9 @@ those databases.
    * - release
      - commit
      - closure run
+   * - 1.7
+     - candidate, release runs pending
+     - ``runs/closure_1_7.rst``
    * - 1.6
      - ``414f18c``
      - ``runs/closure_1_6.rst``
@@ -32,6 +35,28 @@ those databases.
    * - 1.0
      - ``4d0bde0``
      - ``runs/closure.rst``
+
+Release 1.7
+-----------
+
+Release 1.7 is revision 0x05, laid out anew at both levels. Its closure run, ``make signoff`` with
+``--record`` from a fresh clone of ``20526bd`` with an empty ``build/``, gave SIGNOFF PASS on both
+levels with every own check (``runs/closure_1_7.rst``). The release runs at the commit that
+records it have not run yet.
+
+What changed from release 1.6:
+
+- The write arbiter's start over outputs stops at an output that asked in the last cycle and was
+  not written, instead of passing it. The admission flags count a write for every output allowed
+  in a cycle, so an output at its last reserved row, or at the last free shared row, asks only in
+  alternate cycles while it waits. In release 1.6 the writes of six inputs on fixed edges could
+  keep it waiting without end; it now takes the row (third pass of the bench's ``fairness`` test,
+  directed run ``lastshared``). Every other figure of the bench is release 1.6's.
+- ``ID`` reads 0x4B514D05. No spare cell is in use.
+- The directed bench has a new run, ``lastshared``, and its senders can start cells on a fixed
+  edge modulo 8.
+- The free-list control mutant that survived in release 1.6 is proved equivalent by the sign-off
+  command in release 1.7's runs.
 
 Release 1.6
 -----------

@@ -324,6 +324,15 @@ held at 0 as in sign-off, because the flow leaves it free.
      - n/a
      - 0
      - slice 9,600, top 81,968
+   * - `closure run, release 1.7 <closure_1_7.rst>`_
+     - whole sign-off of both levels from a fresh clone, SIGNOFF PASS on both, own checks, release
+       runs, hand-off and CI at the commit of record
+     - 0 (slice +54.1, top +40.4 sign-off)
+     - 0
+     - slice +13.1, top +12.1 sign-off
+     - n/a
+     - 0
+     - slice 9,600, top 81,946
 
 The closure rows other than the closure run itself are routed tops of the
 layout flow with one change each, judged at global route or with the
@@ -339,4 +348,6 @@ run ``sustained`` in `sustained_traffic.rst <sustained_traffic.rst>`_, the
 first metal-only ECO in `eco_trial.rst <eco_trial.rst>`_, the first metal revision in
 `revision_0x02.rst <revision_0x02.rst>`_, and the write arbiter's mend with the layout of
 revision 0x03 in `closure_1_5.rst <closure_1_5.rst>`_, and the arbiter's order by rows with the
-layout of revision 0x04 in `closure_1_6.rst <closure_1_6.rst>`_.
+layout of revision 0x04 in `closure_1_6.rst <closure_1_6.rst>`_, and the place kept for an output
+that waits at its last row, with the layout of revision 0x05, in `closure_1_7.rst
+<closure_1_7.rst>`_.

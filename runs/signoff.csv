@@ -38,19 +38,19 @@ qm_top,bench_latency_cycles,11
 qm_top,bench_sustained_cells_per_kcycle,833
 qm_top,bench_sustained_end_ns,21652
 qm_top,bench_sustained_stood_ns,1398
-qm_top,cell_area_um2,6142.63
+qm_top,cell_area_um2,6120.29
 qm_top,core_area_um2,102887
 qm_top,die_area_um2,104380
 qm_top,excepted_endpoints,345
 qm_top,exceptions,13
-qm_top,hold_slack_ns,0.012348
+qm_top,hold_slack_ns,0.01213
 qm_top,max_delays_ns,1.2667
 qm_top,period_ns,1.0667
-qm_top,power_mw,216.801
-qm_top,setup_slack_ns,0.025162
-qm_top,synth_cells,33156
-qm_top,timed_endpoints,43527
-qm_top,wire_length_um,483982
+qm_top,power_mw,216.923
+qm_top,setup_slack_ns,0.04038
+qm_top,synth_cells,32871
+qm_top,timed_endpoints,43575
+qm_top,wire_length_um,482358
 qm_top-rev02,bench_cells_per_kcycle,1000
 qm_top-rev02,bench_latency_cycles,11
 qm_top-rev02,bench_sustained_cells_per_kcycle,833
