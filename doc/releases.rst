@@ -12,7 +12,7 @@ those databases.
      - commit
      - closure run
    * - 1.7
-     - candidate, release runs pending
+     - ``3f10afe``
      - ``runs/closure_1_7.rst``
    * - 1.6
      - ``414f18c``
@@ -39,10 +39,12 @@ those databases.
 Release 1.7
 -----------
 
-Release 1.7 is revision 0x05, laid out anew at both levels. Its closure run, ``make signoff`` with
-``--record`` from a fresh clone of ``20526bd`` with an empty ``build/``, gave SIGNOFF PASS on both
-levels with every own check (``runs/closure_1_7.rst``). The release runs at the commit that
-records it have not run yet.
+Release 1.7 is revision 0x05 at commit ``3f10afe``, laid out anew at both levels. Its closure
+run, ``make signoff`` with ``--record`` from a fresh clone of ``20526bd`` with an empty
+``build/``, gave SIGNOFF PASS on both levels with every own check. At the commit of record
+``signoff run --release`` passed on both levels, the hand-off was written in that clone with a
+manifest naming the commit without local changes, and CI passed in a fresh clone
+(``runs/closure_1_7.rst``).
 
 What changed from release 1.6:
 

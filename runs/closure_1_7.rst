@@ -201,3 +201,54 @@ write +81.2 ps, free-list write +370.8 ps and read data +335.7 ps. Flat at SS th
 into the slices keep +239.8 ps and those out of them +332.0 ps. The top's ten chains hold 5,915
 flip-flops, nine of 648 or 649 on ``clk`` (chains 2, 4, 6 and 8 invert) and one of 79 on
 ``reg_clk``. Its spare grid has 55 clusters (660 spares, 110 of them flip-flops), all unused.
+
+``make own-check-cases`` ran in the release clone on these databases, and all 12 cases failed as
+they must (``excerpts/own_check_cases_1_7.txt``).
+
+Release runs
+------------
+
+The closure run's clone was moved to commit ``3f10afe``, which adds only this record, the figures
+of ``runs/signoff.csv`` and documents, so its working tree was clean and no input of the databases
+changed. ``signoff run --release`` ran there on each level, at 4 and 7 cores side by side, each
+into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared 19 and 20 figures with ``runs/signoff.csv`` as the closure run wrote it,
+and all lay within their bounds. The status lines are in ``excerpts/qm_slice_release_1_7.txt``
+and ``excerpts/qm_top_release_1_7.txt``.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` ran in the same clone at ``3f10afe`` on the closure run's databases,
+beside the release runs, and wrote every view. The manifest names commit ``3f10afe`` with no local
+change, revision 0x05 and ``ID`` 0x4B514D05. Its hashes of both levels' DEF and GDS match the
+files that the sign-off runs judged, the flat netlist is equivalent to the two level netlists,
+and the eight SDC files read back (``excerpts/handoff_1_7.txt``). ``make handoff-cases`` then ran
+there: the flat netlist with one gate changed was found not equivalent, the read-back refused an
+SDC that sources other files and one that names a missing port, and the BIST register map failed
+as out of date on a package with its base moved.
+
+CI
+--
+
+``.ci/run`` ran with an empty ``HOME`` in a fresh clone of ``3f10afe`` with an empty ``build/``:
+every step of ``make ci`` passed (10 of 10) in 700 s, beside the release runs, and the clone's
+working tree stayed clean.
+
+Not run
+-------
+
+- No DRC beyond the sign-off command's own draw of windows.
+- The metal ECO of release 1.3 (``eco/``), which this layout makes unnecessary, did not run again.
+  Its scripts run at commit ``c17be00``.
+- The time an output that waits at its last row takes to be written is not measured. The bench
+  reads its queue count once, 3,000 cycles (``last_row_pass``) or 2,000 cycles (``lastshared``)
+  after the case is set up.
+- On release 1.6, whether ``lastshared`` catches the fault depends on the edge at which the shared
+  row comes free, and each edge is taken with one pair of outputs only.
